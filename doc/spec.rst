@@ -1,0 +1,713 @@
+=================================
+Jararaca-RMU Specification
+=================================
+
+1 Design
+========
+
+The remap unit turns shadow physical addresses into gathered physical element
+addresses for one DDR5-6400 channel of a CXL memory-expansion controller. The
+controller has four channels with one unit each. A shadow-line request names a
+64-byte line of a 4 KB shadow page. The page's descriptor gives a
+pseudo-virtual (PV) base, an element size and a stride, so each of the line's
+eight lanes maps to one PV address. Each PV address is translated by a banked
+TLB, and the line leaves as eight 48-bit element requests. Misses in either
+cache go to one table walker, which reads 64-byte table lines from memory.
+
+The unit is one flat block in ASAP7 with 21 SRAM macros and about 52,000
+placed cells, clocked at 800 MHz. On hits without bank conflicts it sustains
+one line (eight translations, 51.2 GB/s) per core cycle, which matches the
+channel, with a hit latency of 8 core cycles against a limit of 9. The top
+module and the sign-off level are both named ``rmu``. Everything seen at the
+ports and registers is specified in the interface specification, which this
+document refers to by section.
+
+2 Sizes
+=======
+
+The main sizes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Shadow and physical addresses
+     - 48 bits, 4 KB pages, 64-byte lines
+   * - PV address
+     - 39 bits, 4 KB pages, 27-bit VPN
+   * - Descriptor
+     - 57 bits and 7 SEC-DED check bits
+   * - Descriptor cache
+     - 256 sets, 4 ways, pseudo-LRU
+   * - TLB
+     - 8 banks of 128 sets and 2 ways, LRU
+   * - Miss table, ``MISS_DEPTH``
+     - 16 entries, accepted from 12 to 24
+   * - Line slots
+     - 2 x ``MISS_DEPTH`` + 10
+   * - Walk cache
+     - 16 entries in flops, round-robin
+   * - Request FIFO
+     - 16 words of 64 bits in flops, asynchronous
+   * - Credits per link
+     - 32
+
+``MISS_DEPTH`` sets how many walks are outstanding, not the hit rate. It is
+the sizing parameter of the design and is fixed at the first synthesis
+(section 11.6).
+
+3 Ports and address mapping
+===========================
+
+The ports form four groups by prefix, and each group sits on one edge. The
+groups are given in the following table, and each port is listed in the
+interface specification, section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 12 32
+
+   * - Prefix
+     - Use
+     - Edge
+     - Clock
+   * - ``fab_``
+     - Request words, valid/ready
+     - west
+     - ``fabric_clk``
+   * - ``el_``
+     - Element beats and credits, link-up
+     - east
+     - ``core_clk``
+   * - ``tbl_``
+     - Table reads and responses, credits, link-up
+     - east
+     - ``core_clk``
+   * - ``evt_``
+     - Event pulses
+     - south
+     - ``core_clk``
+
+The request words and registers are given in the interface specification,
+sections 3 and 4. A request's shadow page number (SPN) selects its descriptor
+after a region check. The descriptor cache is indexed by SPN[7:0]. Each lane's
+PV address is the descriptor's base plus the element index times the stride
+and element size, and its VPN selects the TLB bank from its low three bits, so
+any eight consecutive pages fall in eight banks. Unit and odd page strides
+therefore never conflict at any alignment. Strides of an even number of pages
+do conflict, and no bank function avoids both cases. The PV table is a radix
+tree of three levels. The formulas and the outcome of every case are given in
+the interface specification, sections 6 to 8.
+
+4 Hit pipeline
+==============
+
+The pipeline never stalls after issue. Every stall and back-pressure decision
+is taken at issue from registered counts, so no stall signal crosses the die
+in one cycle. The stages are given in the following table, with the cycle in
+which each works (cycle 0 is the FIFO read).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 60 24
+
+   * - Cycle
+     - Stage
+     - Work
+     - Place
+   * - 0
+     - IS
+     - FIFO read, decode, region check, issue choice, descriptor cache address
+     - west
+   * - 1
+     - DL
+     - Descriptor SRAM read, four tag compares, way select
+     - descriptor cache
+   * - 2
+     - DE
+     - SEC-DED check and correction, miss and fault detection
+     - descriptor cache
+   * - 3
+     - G1
+     - Line base (PV base plus 8 x line x stride, scaled by size), lane offsets
+     - centre
+   * - 4
+     - G2
+     - Eight 39-bit adds, VPNs, banks, lane-pair VPN equality
+     - centre
+   * - 5
+     - XB
+     - Per-bank choice and merge, forward crossbar to the TLB macros' address
+       pins
+     - TLB centre
+   * - 6
+     - TL
+     - TLB SRAM read, two tag compares, PPN select, LRU update
+     - each bank
+   * - 7
+     - RX
+     - Return crossbar, physical address, miss-table search, output register
+     - east
+
+The SRAMs register address, data and enables at the clock edge, so IS and XB
+end at the macro pins, and the tag and lane map are captured in flops on the
+same edge. ``el_req_valid`` rises in cycle 8. The spare cycle is kept for the
+forward crossbar, which can be split into a choice stage and a wire stage if
+placed timing calls for it. The SRAM-to-compare paths of DL and TL must each
+fit one cycle, because the channel scheduler's ordering window allows no
+further stage.
+
+Issue takes, in this order of priority, a fill bubble for the walker, a ready
+line slot (a replay), and the FIFO head. A line from the FIFO issues only when
+a line slot and an element credit are free.
+
+5 Misses, replay and fills
+==========================
+
+5.1 Line slots
+--------------
+
+A line slot holds a line that is in flight or parked: its request, descriptor,
+pending lane mask, one forwarded translation and the miss-table entry that it
+waits on. A line owns its slot from issue until its last lane has left. Lanes
+that lose a bank conflict leave the pipeline through their slot and replay
+with the descriptor attached. Merged lines share one miss-table entry, and the
+slots allow two parked lines for each entry, so the slots do not bound the
+open walks before ``MISS_DEPTH`` does.
+
+5.2 Miss table and wait queue
+-----------------------------
+
+Descriptor misses found at DE are carried down the pipeline and search the
+miss table at RX, together with TLB misses, so there is one search in each
+cycle. A line searches for its descriptor, or else for its lowest missing
+lane, with the key {type, page number}. A match merges, and otherwise a free
+entry is allocated. Search and allocate form one single-cycle loop, so that
+back-to-back misses to one page merge.
+
+A line that finds neither a match nor a free entry joins a wait queue, oldest
+first, and does not replay until an entry is released. The released entry is
+reserved for the line at the queue head until that line has searched again.
+Other searches can merge into other entries but cannot allocate the reserved
+one, so descriptor misses cannot starve a waiting TLB miss, and waiting lines
+never crowd the FIFO out of issue.
+
+5.3 Walks and fills
+-------------------
+
+The walker issues table reads as credits allow, at most one for each entry,
+with the entry index as the read's identifier. It selects the 64-bit entry
+from the 512-bit response next to the table port, so only 64 bits travel on.
+The walk cache holds level-2 and level-1 entries, so a walk takes one to three
+reads.
+
+A result is written into the cache through a fill bubble, which is claimed at
+issue and reaches the SRAM in its own stage, so a fill never meets a lookup.
+The tag macro has no write mask, so a descriptor fill claims two consecutive
+bubbles: the first reads the set's tag word and the second writes the merged
+word with the new way's tag and data. A TLB fill needs one bubble, because
+each TLB way is a macro of its own. The result is then broadcast to the
+waiting slots, which capture it as their forwarded translation and become
+ready. A replay uses that translation without a lookup, so every replay that
+a walk wakes resolves the descriptor or at least one lane, and no line can
+livelock.
+
+5.4 Linger and errors
+---------------------
+
+After its fill an entry lingers for 10 cycles, the depth of the pipeline, and
+still matches searches and forwards its result. A lookup that read the set
+before the fill therefore merges instead of starting a second walk, and no
+page is ever held in two ways. A descriptor with a two-bit error is dropped
+and read again. A parity error on a tag or TLB word invalidates that way and
+counts as a miss. Faults are never cached.
+
+6 Serialization
+===============
+
+Configuration writes and invalidates serialize. When one reaches the FIFO
+head, only issue from the FIFO stops. Fills and replays go on until nothing is
+in flight, parked, walking or lingering, and then the word takes effect. No
+walk can therefore race an invalidate or a root change, and parked lines and
+open walks cannot deadlock behind the word. The rules are given in the
+interface specification, section 5.
+
+7 Memories
+==========
+
+The 21 macros are given in the following table. Each sits behind a wrapper
+with the kit's pin names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 18 38
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Word
+   * - Descriptor tags
+     - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84.0
+     - Four ways of tag and parity
+   * - Descriptor data
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - Descriptor and check bits, one macro per way
+   * - TLB
+     - ``fakeram7_128x64``
+     - 16
+     - 16.72 x 21.6
+     - Tag, PPN and parity, one macro per bank and way
+
+The kit ships no simulation model of ``fakeram7_128x64``, so the project's own
+model is used in the testbench and the gate simulations. It reads before
+write, and its output shows the word addressed in the cycle before.
+
+The macros have a typical Liberty view only, with 218 ps from clock to output
+and 50 ps setup and hold. They are timed at every corner with a 10% derate, and
+every figure that rests on them is an estimate.
+
+The other arrays are flops: the request FIFO, line slots, miss table, walk
+cache, the 512-bit response register, and the valid and replacement bits
+(1,792 in the descriptor cache and 3,072 in the TLB). Valid bits in flops let
+an invalidate of everything take one cycle, and no sweep follows a reset.
+
+8 Clocks, resets and test
+=========================
+
+8.1 Clocks
+----------
+
+The clocks of each mode are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 18 44
+
+   * - Mode
+     - SDC clock
+     - Port
+     - Period
+   * - ``func``
+     - ``core_clk``
+     - ``core_clk``
+     - 1.25 ns
+   * - ``func``
+     - ``fabric_clk``
+     - ``fabric_clk``
+     - 1.00 ns, asynchronous to ``core_clk``
+   * - ``shift``
+     - ``scan_clk``
+     - ``core_clk``
+     - 10 ns
+   * - ``shift``
+     - ``scan_fabric_clk``
+     - ``fabric_clk``
+     - 10 ns
+
+Uncertainty is 40 ps for setup and 5 ps for hold, with 5% OCV. Maximum
+transition is 150 ps on data nets and 60 ps on clock nets. The fabric clock
+reaches only the request FIFO's write side and scan chain 15. The FIFO crosses
+with Gray pointers through two-flop synchronizers, bounded by
+``set_max_delay`` of one fabric period.
+
+8.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through its own
+synchronizer, and all other flops reset synchronously, because ASAP7's scan
+flops have no asynchronous reset. Every clock-gate enable includes its
+domain's synchronized reset, so gated arrays are cleared too.
+``fab_req_ready`` is gated by the asynchronous reset levels of both domains
+and rises only after the core's release has been synchronized back into the
+fabric domain. The FIFO write enable is built from the reset levels
+synchronized into ``fabric_clk``, never from that asynchronous gating, so a
+reset edge close to a clock edge cannot corrupt the write pointer.
+
+A reset of one domain alone never resets a Gray pointer or its synchronizer.
+It empties the FIFO instead: the read pointer follows the synchronized write
+pointer while the fabric side holds ready low. The pointers return to zero
+only while both resets are asserted. After a fabric reset alone, ready stays
+low until every line taken before the reset has left, so old tags are out of
+the unit before the transaction layer can reuse them. The effects, minimum
+length and first cycle after each reset are given in the interface
+specification, section 12, and the minimum length is derived in section 11.8.
+
+8.3 Test
+--------
+
+The design has full scan with 16 chains, chains 0 to 14 on the core clock and
+chain 15 on the fabric clock. ASAP7's ``SDFHx1`` has only a QN output, so every
+scan flop inverts and the chains are inverting. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind a wrapper, with their test enable on
+``scan_en``, on the flop arrays and on stage registers. The modes are ``func``
+(``scan_en`` 0, ``test_mode`` 0) and ``shift`` (``scan_en`` 1, ``test_mode``
+1), each with its own SDC. In test mode the reset synchronizers are bypassed,
+so the resets are controlled from their pins.
+
+9 Floorplan
+===========
+
+9.1 Outline and placement
+-------------------------
+
+The outline is a rectangle of about 2:1 (east-west) at 56% utilization, cells
+and macros over the core. The estimate gives about 268 x 134 um (section
+11.5). The outline is fixed from the measured area at RTL freeze, and the
+fixed outline is given in the run records. Data flows from west to east, as
+sketched below.
+
+::
+
+    west                                                         east
+    +------+-----------------+--------+-----------------------+--------+
+    | FIFO | DC tag  DC data | G1 G2  |  TLB banks 0-3  XB    | RX out |
+    | IS   | (3 columns of   | line   |  TLB banks 4-7        | walker |
+    | cfg  |  84 um, south)  | slots  |  (2 x 4 bank pairs)   | tbl    |
+    +------+-----------------+--------+-----------------------+--------+
+
+The descriptor cache is three columns of 84 um (the tag macro, data ways 0 and
+1, data ways 2 and 3), flush with the south edge, so a corridor of about 45 um
+stays free on the north side for the slot and fill buses. Each TLB bank is a
+pair of macros mirrored to face a shared channel that holds the bank's
+compare, valid and LRU flops. The bank pairs form two columns of four around
+the crossbar channel. Macro pins, all on one vertical edge in M4, face the
+logic that uses them, orientations are R0 or MY, and a macro lies flush with a
+core edge wherever the rows beside it would be narrower than 14 um.
+
+9.2 Pins and layers
+-------------------
+
+The pin sides and layers are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Pins
+     - Edge
+     - Layers
+   * - ``fab_`` ports, ``fabric_clk``, ``fabric_rst_n``, ``scan_in[15]``,
+       ``scan_out[15]``
+     - west
+     - M4, M6
+   * - ``el_`` and ``tbl_`` ports
+     - east
+     - M4, M6
+   * - ``core_clk`` (centre), ``core_rst_n``
+     - north
+     - M5
+   * - ``evt_`` ports, ``scan_en``, ``test_mode``, other scan ports
+     - south
+     - M5
+
+Signals route on M1 to M7.
+
+9.3 Power grid and clock tree
+-----------------------------
+
+Power uses followpin rails on M1 and M2, straps on M5 and M6, and a mesh on M8
+and M9, with the macros joined by a macro grid. The supply pins of the block
+are on the M9 mesh.
+
+The core clock enters at the centre of the north edge, and its tree is built
+with clock wires estimated on M5. The SRAM clock pins are taken off the tree
+builder's macro tree and placed on the register tree, because the macros need
+50 ps of hold. Each macro clock pin loads 25 fF, so it gets a leaf buffer of
+its own (``BUFx12f`` class) at the pin to hold the 60 ps transition. Clock
+gates drive buffered subtrees, and their enable paths are budgeted for a gate
+clock about 100 ps earlier than the flops' clock.
+
+10 Verification
+===============
+
+10.1 Testbench
+--------------
+
+The specification and a transaction-level SystemVerilog reference model come
+before the RTL. The self-checking testbench is written from the interface
+specification and checks every element beat and table read against the
+model. Its runs are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Sustained hits at unit and odd page strides over many alignments. Prints
+       both figures and gives the activity for power.
+   * - ``+test=conflicts``
+     - Two-page and eight-page strides, pass counts, lane merging
+   * - ``+test=misses``
+     - Misses with merging, two and three misses to one set (one into an
+       invalid way that holds an old tag), walks at each level with and
+       without walk-cache hits, 2 x ``MISS_DEPTH`` lines parked, all entries
+       busy with hits queued behind, a waiting TLB miss among descriptor
+       misses, lines missing in consecutive cycles
+   * - ``+test=faults``
+     - Region, disabled, invalid and misaligned descriptors, invalid PV entries
+       at each level, table response errors
+   * - ``+test=errors``
+     - One-bit and two-bit ECC errors, tag and TLB parity errors through
+       ERR_INJECT
+   * - ``+test=config``
+     - Configuration writes and invalidates in traffic, behind parked lines
+       and open walks at each level
+   * - ``+test=credits``
+     - Credits withheld, link-up, the first credit in the first cycle after
+       link-up
+   * - ``+test=reset_core``
+     - Core reset alone in mid-traffic, then a request to a page cached before
+       it
+   * - ``+test=reset_fabric``
+     - Fabric reset alone in mid-traffic, with lines still in the unit
+   * - ``+test=reset_both``
+     - Each reset at its minimum length, alone and together, from a random
+       start, at each cycle offset of a FIFO transfer
+   * - ``+test=random +seed=1``
+     - Random mix of all request kinds
+   * - ``+test=model_cases``
+     - The counterexamples of the model check
+
+The workload run's steady window and the two figures are defined in the
+interface specification, section 13. The goals are at least 1,000 for
+``hit_lines_per_kcycle`` and at most 9 for ``hit_latency_cycles``.
+
+10.2 Model check
+----------------
+
+The miss, merge, fill and replay rules, with serializing configuration, are
+model-checked in Murphi before their RTL is written. The models, what they
+leave out and what they found are given in the model-check chapter.
+
+10.3 Coverage, mutants and netlists
+-----------------------------------
+
+All runs together must reach 90% of the RTL's lines and branches. The runs
+must catch 26 of 30 mutants drawn over all modules and 14 of 20 more in
+control logic. Every run must also pass on the synthesized and the final
+netlists, from three random starts and from all ones.
+
+10.4 Own checks
+---------------
+
+The project's own scripts cover what the sign-off command does not measure.
+Each is seen to fail once on a bad input kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Content
+   * - Scan shift simulation
+     - Shifts a pattern through every chain of the final netlist in
+       ``shift`` mode and compares it with the chain's length and inversion
+   * - Four-state reset simulation
+     - A short Icarus run of the netlist in which no control output is
+       unknown after reset
+   * - Floorplan and scan check
+     - Holds the placed design and the flow settings to utilization,
+       keep-outs, pin sides, macro orientation, chains and routing layers;
+       runs in CI
+   * - Other targets
+     - SLVT share of cells, outline aspect ratio, and for stepping B the hold
+       buffer area and the share of changed instances
+
+11 Budgets
+==========
+
+11.1 Cycle
+----------
+
+The slow-corner cycle budget of a flop-to-flop path is given in the following
+table. It follows the clock constraint of *Circuit Timing*, section
+"Synchronous Design Clock Constraint".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Period at 800 MHz
+     - 1,250
+   * - Setup uncertainty
+     - -40
+   * - Setup of the capturing scan flop
+     - -30
+   * - Clock to output of the launching scan flop
+     - -70
+   * - OCV, 5% of the clock and cell delays
+     - -40
+   * - Left for logic and wire
+     - 1,070
+
+11.2 SRAM paths
+---------------
+
+In DL and TL the macro launches the path. Its 218 ps from clock to output
+with the 10% derate is about 240 ps, which takes the place of the flop's
+70 ps in the table above, so the path must arrive within 1,140 ps of the
+clock. The compare and select are estimated to end near 650 ps, which leaves
+about 490 ps for the wire from the macro pins and for the error of the
+estimate. The bank's compare flops sit in the channel between its two macros
+to keep that wire short. The measured slack of these paths is given in the
+run records.
+
+11.3 Crossbar and miss table
+----------------------------
+
+XB ends at the TLB macros' address pins, with 50 ps of macro setup, and its
+wires span about 100 um of the long axis. Without repeaters the delay of such
+a wire grows with the square of its length, and with repeaters it grows
+linearly (*RC delay*, section "Why delay grows with length squared";
+*Interconnessioni: ritardo dei fili, ripetitori, diafonia ed
+elettromigrazione*, section "I ripetitori"), so the crossbar is buffered. The
+miss-table search and allocate loop compares a 37-bit
+key against every entry and allocates in one cycle, and its depth grows with
+``MISS_DEPTH``. Both are checked in placed timing at the slow corner, and the
+figures are given in the run records.
+
+11.4 Ports
+----------
+
+The external budgets are the specification's and are given in the integration
+notes, section 5. The time left inside the block for each port group is given
+in the following table, as the period less the external budget and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Period (ps)
+     - External (ps)
+     - Inside (ps)
+   * - ``fab_`` inputs, ``fab_req_ready``
+     - 1,000
+     - 450
+     - 510
+   * - ``tbl_rsp_*``, ``el_credit``, ``tbl_req_credit``
+     - 1,250
+     - 600
+     - 610
+   * - ``tbl_req_*``, ``tbl_link_up``
+     - 1,250
+     - 550
+     - 660
+   * - ``evt_`` ports, test ports in ``func``
+     - 1,250
+     - 625
+     - 585
+   * - ``el_req_*``, ``el_link_up``
+     - 1,250
+     - 500
+     - 710
+
+Every port therefore has at least 510 ps inside the block. Each port is
+registered within about 30 um of its pin, so the wire takes a small part of
+that time, and the port registers' clocks arrive near the mean of the tree.
+
+11.5 Cells and outline
+----------------------
+
+The cell estimate and the outline that follows from it are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - Flops
+     - 17,000, about 6,200 um2 as scan flops
+   * - Other cells
+     - 35,000 at about 0.11 um2, about 3,850 um2
+   * - Cell area
+     - about 10,000 um2
+   * - Macro area
+     - 9,990 um2
+   * - Core at 56% utilization
+     - about 35,800 um2, 268 x 134 um at 2:1
+
+The placed count is the sign-off command's ``placed_cells``, which includes
+clock and repair buffers and leaves out taps, fill and decap. The counts at
+the first synthesis and at placement are given in the run table.
+
+11.6 Miss-table depth
+---------------------
+
+Each step of ``MISS_DEPTH`` adds one entry and two line slots, about 1,000
+cells. The accepted range of 12 to 24 therefore moves the count from about
+4,000 below to 8,000 above the planned depth of 16. The depth is set at the
+first synthesis, with the buffers and clock tree of placement and CTS
+estimated, to bring the placed count nearest 52,000.
+
+11.7 Line slots and credits
+---------------------------
+
+A line holds its slot for 10 cycles, from issue in cycle 0 until its release,
+registered after RX, reaches the issue count in cycle 9. Ten slots therefore
+sustain one line per cycle. The other 2 x ``MISS_DEPTH`` slots hold up to two
+parked lines for each entry, so parked lines do not lower the hit rate. In the
+same way an element credit is held from issue until the partner returns it,
+so the hit rate needs about 10 credits plus the partner's return latency, and
+32 credits cover a return latency of up to about 20 cycles.
+
+11.8 Reset length
+-----------------
+
+A reset must clear the synchronizers, the FIFO flush and a gated edge of every
+array. A reset level reaches the other domain through a two-flop synchronizer
+in up to three edges, the pointers need one more edge with both levels seen,
+a gated array needs one enabled edge, and the flush needs the write pointer
+synchronized in three edges and one edge for the read pointer to follow. That
+is about eight edges of the slower clock, and the minimum of 16 edges of each
+clock doubles it. At 800 MHz, 16 core edges take 20 ns.
+
+11.9 IR drop
+------------
+
+The static drop is at most 3% per rail. The macros are estimated at 2.0 mW
+for each 256-word macro and 1.0 mW for each ``fakeram7_128x64``, 26 mW in all,
+and the cells at the power of the workload run. The block is flat, so its own
+drop is the whole budget inside the block, and chip integration holds the
+drop above the block's supply pins in its own share. The measured drop is
+given in the run records.
+
+11.10 Flat timing
+-----------------
+
+The block is flat, so its own timing is its flat timing, and no separate flat
+timing run is needed.
+
+12 Stepping B
+=============
+
+Stepping B adopts reliability limits: a hold uncertainty of 10 ps and a
+data-net transition of 110 ps, with all other targets unchanged. It is an ECO
+script on stepping A's routed database, with no RTL change, and it must meet
+these limits:
+
+* setup still met at 800 MHz;
+* hold buffers within 10% of cell area;
+* at most 4% of instances added, resized or moved.
+
+Macros, pins, flops and the clock tree stay in place, and the result is proved
+equivalent to stepping A's frozen netlist. Stepping A is therefore repaired
+for transition with a margin toward 110 ps, and its 56% utilization leaves
+room for hold buffers beside the flops (*Circuit Timing*, section "Hold-time
+Violations"). Stepping B has its own sign-off configuration, ``rmu_b``, which
+includes stepping A's limits, tightens them and names what stays frozen. The
+measured figures of both steppings are given in the run records.

@@ -1,0 +1,2159 @@
+// ----------------------------------------------------------------------
+// rmu_tb.sv : self-checking top-level testbench of the remap unit
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rmu_tb;
+
+  import rmu_model_pkg::*;
+
+  localparam int MISS_DEPTH = rmu_pkg::MISS_DEPTH;
+
+  // ----------------------------------------------------------------------
+  // Clocks, resets and ports
+  // ----------------------------------------------------------------------
+
+  real          core_period   = 1.25;
+  real          fabric_period = 1.0;
+
+  logic         core_clk      = 1'b0;
+  logic         fabric_clk    = 1'b0;
+  logic         core_rst_n    = 1'b1;
+  logic         fabric_rst_n  = 1'b1;
+
+  logic         fab_req_valid = 1'b0;
+  logic         fab_req_ready;
+  logic [63:0]  fab_req_data  = 64'h0;
+
+  logic         el_req_valid;
+  logic [7:0]   el_req_mask;
+  logic [7:0]   el_req_fault;
+  logic [11:0]  el_req_tag;
+  logic [1:0]   el_req_size;
+  logic [383:0] el_req_addr;
+  logic         el_link_up;
+  logic         el_credit     = 1'b0;
+
+  logic         tbl_req_valid;
+  logic [63:0]  tbl_req_data;
+  logic         tbl_link_up;
+  logic         tbl_req_credit = 1'b0;
+  logic         tbl_rsp_valid  = 1'b0;
+  logic [4:0]   tbl_rsp_id     = 5'h0;
+  logic         tbl_rsp_err    = 1'b0;
+  logic [511:0] tbl_rsp_data   = 512'h0;
+
+  logic         evt_ecc_corrected;
+  logic         evt_ecc_uncorrectable;
+  logic         evt_parity;
+  logic         evt_fault;
+
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in   = 16'h0;
+  logic [15:0]  scan_out;
+
+  rmu dut (
+    .core_clk              (core_clk),
+    .fabric_clk            (fabric_clk),
+    .core_rst_n            (core_rst_n),
+    .fabric_rst_n          (fabric_rst_n),
+    .fab_req_valid         (fab_req_valid),
+    .fab_req_ready         (fab_req_ready),
+    .fab_req_data          (fab_req_data),
+    .el_req_valid          (el_req_valid),
+    .el_req_mask           (el_req_mask),
+    .el_req_fault          (el_req_fault),
+    .el_req_tag            (el_req_tag),
+    .el_req_size           (el_req_size),
+    .el_req_addr           (el_req_addr),
+    .el_link_up            (el_link_up),
+    .el_credit             (el_credit),
+    .tbl_req_valid         (tbl_req_valid),
+    .tbl_req_data          (tbl_req_data),
+    .tbl_link_up           (tbl_link_up),
+    .tbl_req_credit        (tbl_req_credit),
+    .tbl_rsp_valid         (tbl_rsp_valid),
+    .tbl_rsp_id            (tbl_rsp_id),
+    .tbl_rsp_err           (tbl_rsp_err),
+    .tbl_rsp_data          (tbl_rsp_data),
+    .evt_ecc_corrected     (evt_ecc_corrected),
+    .evt_ecc_uncorrectable (evt_ecc_uncorrectable),
+    .evt_parity            (evt_parity),
+    .evt_fault             (evt_fault),
+    .scan_en               (scan_en),
+    .test_mode             (test_mode),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  // ----------------------------------------------------------------------
+  // Run state
+  // ----------------------------------------------------------------------
+
+  string        test_name      = "workload";
+  int           seed           = 1;
+  int           error_count    = 0;
+  bit           finished       = 1'b0;
+  longint       core_cycle     = 0;
+  longint       fabric_edges   = 0;
+  longint       last_progress  = 0;
+  longint       watchdog_limit = 200000;
+  bit [31:0]    random_state   = 32'h2545_F491;
+
+  rmu_memory    memory;
+  rmu_model     model;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic void report_error(string text);
+    if (finished)
+      return;
+    error_count++;
+    $display("ERROR %0.3f ns cycle %0d: %s", $realtime, core_cycle, text);
+    if (error_count >= 12) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %0d errors in test=%s", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Scoreboard
+  // ----------------------------------------------------------------------
+
+  typedef struct {
+    bit [41:0]    line_address;
+    line_expect_t expect_line;
+    bit [7:0]     received;
+    int           beats;
+    bit [7:0]     beat_masks [8];
+    bit           check_beats;
+    bit [7:0]     warm_masks [8];
+    int           warm_count;
+    bit           measure_latency;
+    longint       accept_edges;
+    longint       accept_cycle;
+    int           order;
+    int           group;
+    bit           before_fabric_reset;
+  } line_record_t;
+
+  typedef struct {
+    bit [63:0]    word;
+    bit           check_beats;
+    bit           measure_latency;
+    int           group;
+  } send_item_t;
+
+  line_record_t lines [int];
+  send_item_t   send_queue [$];
+  int           free_tags [$];
+  bit           tag_busy [4096];
+  bit           dropped_tag [4096];
+
+  longint       core_edges          = 0;
+  int           word_sequence       = 0;
+  int           lines_accepted      = 0;
+  int           lines_completed     = 0;
+  int           configs_accepted    = 0;
+  int           invalidates_accepted = 0;
+  int           beats_received      = 0;
+  int           faulted_beats       = 0;
+  int           lines_dropped       = 0;
+  int           group_completed [16];
+  longint       group_last_cycle [16];
+  int           max_latency         = -1;
+  int           latency_samples     = 0;
+  int           max_beat_sequence   = -1;
+  bit           window_open         = 1'b0;
+  int           window_lines        = 0;
+
+  function automatic int allocate_tag();
+    int tag;
+    if (free_tags.size() == 0)
+      return -1;
+    tag = free_tags.pop_front();
+    tag_busy[tag]    = 1'b1;
+    dropped_tag[tag] = 1'b0;
+    return tag;
+  endfunction
+
+  function automatic void release_tag(int tag);
+    tag_busy[tag] = 1'b0;
+    free_tags.push_back(tag);
+  endfunction
+
+  // Take a particular free tag, so that tags of dropped lines can be reused at once
+  function automatic bit claim_tag(int tag);
+    int index [$];
+    if (tag_busy[tag])
+      return 1'b0;
+    index = free_tags.find_first_index(t) with (t == tag);
+    if (index.size() == 0)
+      return 1'b0;
+    free_tags.delete(index[0]);
+    tag_busy[tag]    = 1'b1;
+    dropped_tag[tag] = 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string lane_text(line_record_t record, int lane);
+    return $sformatf("tag %0d LA %h lane %0d", 0, record.line_address, lane);
+  endfunction
+
+  function automatic void complete_line(int tag, line_record_t record);
+    bit [7:0] expected [8];
+    bit [7:0] seen [8];
+    bit       matched;
+    if (record.check_beats) begin
+      if (record.beats != record.warm_count)
+        report_error($sformatf("tag %0d LA %h: %0d beats, expected %0d on a warm TLB", tag,
+                               record.line_address, record.beats, record.warm_count));
+      else begin
+        expected = record.warm_masks;
+        seen     = record.beat_masks;
+        for (int i = 0; i < record.beats; i++) begin
+          matched = 1'b0;
+          for (int k = 0; k < record.warm_count; k++)
+            if (!matched && expected[k] == seen[i]) begin
+              expected[k] = 8'h00;
+              matched     = 1'b1;
+            end
+          if (!matched)
+            report_error($sformatf("tag %0d LA %h: beat mask %h is not a stated pass", tag,
+                                   record.line_address, seen[i]));
+        end
+      end
+    end
+    lines_completed++;
+    if (record.group >= 0 && record.group < 16) begin
+      group_completed[record.group]++;
+      group_last_cycle[record.group] = core_cycle;
+    end
+    if (window_open)
+      window_lines++;
+    if (record.before_fabric_reset)
+      note_ready_condition();
+    lines.delete(tag);
+    release_tag(tag);
+  endfunction
+
+  function automatic void take_beat(bit [11:0] tag, bit [7:0] mask, bit [7:0] fault,
+                                    bit [1:0] size, bit [383:0] address);
+    line_record_t record;
+    bit [47:0]    lane_address;
+    beats_received++;
+    last_progress = core_cycle;
+    if (fault != 8'h00)
+      faulted_beats++;
+    if (mask == 8'h00)
+      report_error($sformatf("tag %0d: beat with an empty mask", tag));
+    if ((fault & ~mask) != 8'h00)
+      report_error($sformatf("tag %0d: fault %h outside mask %h", tag, fault, mask));
+    if (dropped_tag[tag]) begin
+      report_error($sformatf("tag %0d: beat of a line dropped by a reset", tag));
+      return;
+    end
+    if (!lines.exists(int'(tag))) begin
+      report_error($sformatf("tag %0d: beat with no outstanding line", tag));
+      return;
+    end
+    record = lines[int'(tag)];
+    if ((record.received & mask) != 8'h00)
+      report_error($sformatf("tag %0d LA %h: lanes %h carried twice", tag, record.line_address,
+                             record.received & mask));
+    for (int j = 0; j < 8; j++) begin
+      lane_address = address[48*j +: 48];
+      if ((!mask[j] || fault[j]) && lane_address != 48'h0)
+        report_error($sformatf("tag %0d LA %h lane %0d: address %h, expected 0", tag,
+                               record.line_address, j, lane_address));
+    end
+    if (record.expect_line.outcome != 2'(OUTCOME_LANES)) begin
+      if (mask != 8'hFF || fault != 8'hFF || size != 2'd0)
+        report_error($sformatf("tag %0d LA %h: %s fault expected one beat FF/FF size 0, got mask %h fault %h size %0d",
+                               tag, record.line_address,
+                               record.expect_line.outcome == 2'(OUTCOME_REGION) ? "region" : "descriptor",
+                               mask, fault, size));
+    end else begin
+      if (size != record.expect_line.size)
+        report_error($sformatf("tag %0d LA %h: size %0d, expected %0d", tag, record.line_address,
+                               size, record.expect_line.size));
+      for (int j = 0; j < 8; j++) begin
+        if (!mask[j])
+          continue;
+        lane_address = address[48*j +: 48];
+        if (fault[j] != record.expect_line.fault[j])
+          report_error($sformatf("tag %0d LA %h lane %0d: fault %0d, expected %0d (VPN %h)", tag,
+                                 record.line_address, j, fault[j], record.expect_line.fault[j],
+                                 record.expect_line.vpn[j]));
+        else if (!fault[j] && lane_address != record.expect_line.address[j])
+          report_error($sformatf("tag %0d LA %h lane %0d: address %h, expected %h (VPN %h)", tag,
+                                 record.line_address, j, lane_address,
+                                 record.expect_line.address[j], record.expect_line.vpn[j]));
+      end
+    end
+    if (record.beats == 0 && record.measure_latency) begin
+      latency_samples++;
+      if (int'(core_edges - record.accept_edges) - 3 > max_latency)
+        max_latency = int'(core_edges - record.accept_edges) - 3;
+    end
+    if (record.beats < 8)
+      record.beat_masks[record.beats] = mask;
+    record.beats++;
+    record.received |= mask;
+    if (record.order > max_beat_sequence)
+      max_beat_sequence = record.order;
+    if (record.received == 8'hFF)
+      complete_line(int'(tag), record);
+    else
+      lines[int'(tag)] = record;
+  endfunction
+
+  function automatic void accept_word(send_item_t item);
+    line_record_t record;
+    bit [63:0]    word;
+    int           tag;
+    word = item.word;
+    last_progress = core_cycle;
+    case (word[63:62])
+      2'b00: begin
+        tag = int'(word[53:42]);
+        if (lines.exists(tag))
+          report_error($sformatf("bench: tag %0d reused while outstanding", tag));
+        record.line_address    = word[41:0];
+        record.received        = 8'h00;
+        record.beats           = 0;
+        record.warm_count      = 0;
+        record.before_fabric_reset = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+          record.beat_masks[i] = 8'h00;
+          record.warm_masks[i] = 8'h00;
+        end
+        record.expect_line     = model.predict(word[41:0]);
+        record.check_beats     = item.check_beats;
+        record.measure_latency = item.measure_latency;
+        record.accept_edges    = core_edges;
+        record.accept_cycle    = core_cycle;
+        record.order        = word_sequence;
+        record.group           = item.group;
+        if (item.check_beats)
+          record.warm_count = warm_passes(record.expect_line, record.warm_masks);
+        lines[tag] = record;
+        lines_accepted++;
+      end
+      2'b01: begin
+        model.apply_word(word);
+        configs_accepted++;
+      end
+      2'b10: invalidates_accepted++;
+      default: ;
+    endcase
+    word_sequence++;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Fabric driver
+  // ----------------------------------------------------------------------
+
+  bit           fabric_pause        = 1'b0;
+  int           fabric_gap_percent  = 0;
+  bit           recovery_pending    = 1'b0;
+  bit           fabric_only_pending = 1'b0;
+  longint       condition_edge      = 0;
+  int           first_accept_checks = 0;
+  bit           expect_first_accept = 1'b0;
+
+  function automatic void note_ready_condition();
+    condition_edge = fabric_edges;
+  endfunction
+
+  function automatic void resolve_fabric_reset();
+    int keys [$];
+    int dropped_min;
+    dropped_min = 32'h7FFF_FFFF;
+    foreach (lines[tag])
+      if (lines[tag].before_fabric_reset)
+        keys.push_back(tag);
+    foreach (keys[i]) begin
+      if (lines[keys[i]].received == 8'h00) begin
+        if (lines[keys[i]].order < dropped_min)
+          dropped_min = lines[keys[i]].order;
+        dropped_tag[keys[i]] = 1'b1;
+        lines.delete(keys[i]);
+        release_tag(keys[i]);
+        lines_dropped++;
+      end else begin
+        report_error($sformatf("tag %0d: fab_req_ready rose while a line taken before the fabric reset was still open (mask %h)",
+                               keys[i], lines[keys[i]].received));
+        lines[keys[i]].before_fabric_reset = 1'b0;
+      end
+    end
+    if (dropped_min <= max_beat_sequence)
+      report_error($sformatf("words taken before the fabric reset are not a prefix (word %0d dropped, word %0d taken)",
+                             dropped_min, max_beat_sequence));
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    fabric_edges++;
+    if ((!core_rst_n || !fabric_rst_n) && fab_req_ready)
+      report_error("fab_req_ready high while a reset pin is low");
+
+    // Recovery after a reset
+    if (recovery_pending && core_rst_n && fabric_rst_n && fab_req_ready) begin
+      if (fabric_edges - condition_edge > 17)
+        report_error($sformatf("fab_req_ready rose %0d fabric edges after the last reset condition",
+                               fabric_edges - condition_edge));
+      if (fabric_only_pending)
+        resolve_fabric_reset();
+      recovery_pending    = 1'b0;
+      fabric_only_pending = 1'b0;
+      if (expect_first_accept && fab_req_valid)
+        first_accept_checks++;
+    end
+
+    // Transfer
+    if (fab_req_valid && fab_req_ready) begin
+      if (!core_rst_n || !fabric_rst_n)
+        report_error("word transferred while a reset pin is low");
+      if (send_queue.size() == 0 || send_queue[0].word != fab_req_data)
+        report_error("bench: fabric queue out of step");
+      else begin
+        accept_word(send_queue[0]);
+        void'(send_queue.pop_front());
+      end
+    end
+
+    // Next word
+    if (send_queue.size() > 0 && !fabric_pause &&
+        (fabric_gap_percent == 0 || random_range(0, 99) >= fabric_gap_percent)) begin
+      fab_req_valid <= 1'b1;
+      fab_req_data  <= send_queue[0].word;
+    end else begin
+      fab_req_valid <= 1'b0;
+      fab_req_data  <= {random_word(), random_word()};
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Element partner
+  // ----------------------------------------------------------------------
+
+  int           element_limit        = 32;
+  bit           element_hold         = 1'b0;
+  bit           element_return       = 1'b1;
+  int           element_return_min   = 1;
+  int           element_return_max   = 3;
+  int           element_given        = 0;
+  longint       element_busy [$];
+  bit           element_credit_real  = 1'b0;
+  bit           element_link_seen    = 1'b0;
+  int           element_granted      = 0;
+  bit           junk_in_reset        = 1'b0;
+  int           core_reset_edges     = 0;
+  int           edges_since_release  = 100;
+  bit           link_was_up          = 1'b0;
+
+  int           count_corrected      = 0;
+  int           count_uncorrectable  = 0;
+  int           count_parity         = 0;
+  int           expect_corrected     = 0;
+  int           expect_uncorrectable = 0;
+  int           expect_parity        = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edges++;
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      edges_since_release = 0;
+      if (core_reset_edges >= 2) begin
+        if (el_req_valid || tbl_req_valid || el_link_up || tbl_link_up)
+          report_error($sformatf("core reset: outputs not quiet (el_req_valid %0d tbl_req_valid %0d link-ups %0d %0d)",
+                                 el_req_valid, tbl_req_valid, el_link_up, tbl_link_up));
+        if (evt_ecc_corrected || evt_ecc_uncorrectable || evt_parity || evt_fault)
+          report_error("core reset: an event output is high");
+      end
+      element_given       = 0;
+      element_busy.delete();
+      element_link_seen   = 1'b0;
+      link_was_up         = 1'b0;
+      element_credit_real <= 1'b0;
+      el_credit           <= junk_in_reset ? random_word() % 2 == 0 : 1'b0;
+    end else begin
+      core_reset_edges = 0;
+      if (edges_since_release < 100)
+        edges_since_release++;
+
+      // Link-up
+      if (el_link_up != tbl_link_up)
+        report_error("el_link_up and tbl_link_up differ");
+      if (edges_since_release >= 5 && !el_link_up)
+        report_error("el_link_up still low four core edges after core_rst_n rose");
+      if (link_was_up && !el_link_up)
+        report_error("el_link_up fell outside a core reset");
+      link_was_up = el_link_up;
+
+      // Beat
+      if (el_req_valid) begin
+        if (!el_link_up)
+          report_error("element beat before link-up");
+        if (element_given <= 0)
+          report_error($sformatf("element beat without a credit (tag %0d)", el_req_tag));
+        element_given--;
+        element_busy.push_back(core_cycle + random_range(element_return_min, element_return_max));
+        take_beat(el_req_tag, el_req_mask, el_req_fault, el_req_size, el_req_addr);
+      end
+      if (evt_fault != (el_req_valid && el_req_fault != 8'h00))
+        report_error($sformatf("evt_fault %0d with beat valid %0d fault %h", evt_fault,
+                               el_req_valid, el_req_fault));
+      if (evt_ecc_corrected)
+        count_corrected++;
+      if (evt_ecc_uncorrectable)
+        count_uncorrectable++;
+      if (evt_parity)
+        count_parity++;
+
+      // Credit
+      if (element_credit_real) begin
+        element_given++;
+        element_granted++;
+      end
+      if (element_return)
+        while (element_busy.size() > 0 && element_busy[0] <= core_cycle)
+          void'(element_busy.pop_front());
+      if (el_link_up)
+        element_link_seen = 1'b1;
+      if (element_link_seen && !element_hold &&
+          element_given + element_busy.size() < element_limit) begin
+        el_credit           <= 1'b1;
+        element_credit_real <= 1'b1;
+      end else begin
+        el_credit           <= 1'b0;
+        element_credit_real <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Table memory partner
+  // ----------------------------------------------------------------------
+
+  typedef struct {
+    int        id;
+    bit [41:0] line;
+    longint    due;
+  } response_t;
+
+  int           table_limit        = 32;
+  bit           table_hold         = 1'b0;
+  int           table_release      = 0;
+  bit           table_return       = 1'b1;
+  int           table_latency_min  = 4;
+  int           table_latency_max  = 24;
+  bit           table_reorder      = 1'b1;
+  bit           table_stray        = 1'b0;
+  int           table_given        = 0;
+  int           table_busy         = 0;
+  bit           table_credit_real  = 1'b0;
+  bit           table_link_seen    = 1'b0;
+  bit           table_open [32];
+  response_t    table_queue [$];
+  int           table_reads        = 0;
+  int           table_responses    = 0;
+  int           table_line_reads [bit [41:0]];
+  int           table_stray_sent   = 0;
+
+  function automatic int reads_of(bit [47:0] address);
+    if (table_line_reads.exists(address[47:6]))
+      return table_line_reads[address[47:6]];
+    return 0;
+  endfunction
+
+  function automatic int table_outstanding();
+    int count;
+    count = 0;
+    for (int i = 0; i < 32; i++)
+      if (table_open[i])
+        count++;
+    return count;
+  endfunction
+
+  function automatic void take_read(bit [63:0] data);
+    int        id;
+    bit [41:0] line;
+    response_t response;
+    id   = int'(data[52:48]);
+    line = data[47:6];
+    table_reads++;
+    last_progress = core_cycle;
+    if (data[5:0] != 6'h0 || data[63:53] != 11'h0)
+      report_error($sformatf("table read word %h has nonzero reserved bits", data));
+    if (id >= MISS_DEPTH)
+      report_error($sformatf("table read id %0d beyond the miss table", id));
+    if (table_open[id])
+      report_error($sformatf("second outstanding table read for id %0d", id));
+    if (table_given <= 0)
+      report_error("table read without a credit");
+    if (!model.needed_lines.exists(line))
+      report_error($sformatf("table read of line %h that no request needs", {line, 6'h0}));
+    table_given--;
+    table_busy++;
+    table_open[id] = 1'b1;
+    if (table_line_reads.exists(line))
+      table_line_reads[line]++;
+    else
+      table_line_reads[line] = 1;
+    response.id   = id;
+    response.line = line;
+    response.due  = core_cycle + random_range(table_latency_min, table_latency_max);
+    table_queue.push_back(response);
+  endfunction
+
+  always @(posedge core_clk) begin
+    int pick;
+    int due_count;
+    if (!core_rst_n) begin
+      table_given       = 0;
+      table_busy        = 0;
+      table_link_seen   = 1'b0;
+      table_queue.delete();
+      for (int i = 0; i < 32; i++)
+        table_open[i] = 1'b0;
+      table_credit_real <= 1'b0;
+      tbl_req_credit    <= junk_in_reset ? random_word() % 2 == 0 : 1'b0;
+      tbl_rsp_valid     <= junk_in_reset ? random_word() % 2 == 0 : 1'b0;
+      tbl_rsp_id        <= 5'(random_word());
+      tbl_rsp_err       <= 1'(random_word());
+      tbl_rsp_data      <= {16{random_word()}};
+    end else begin
+      if (tbl_req_valid) begin
+        if (!tbl_link_up)
+          report_error("table read before link-up");
+        take_read(tbl_req_data);
+      end
+      if (table_credit_real)
+        table_given++;
+
+      // Response
+      tbl_rsp_valid <= 1'b0;
+      tbl_rsp_err   <= 1'b0;
+      tbl_rsp_id    <= 5'(random_word());
+      tbl_rsp_data  <= {16{random_word()}};
+      pick      = -1;
+      due_count = 0;
+      if (!table_hold || table_release > 0) begin
+        foreach (table_queue[i])
+          if (table_queue[i].due <= core_cycle) begin
+            due_count++;
+            if (pick < 0 || (table_reorder && random_range(0, due_count - 1) == 0))
+              pick = i;
+          end
+      end
+      if (pick >= 0) begin
+        tbl_rsp_valid <= 1'b1;
+        tbl_rsp_id    <= 5'(table_queue[pick].id);
+        tbl_rsp_err   <= memory.line_error(table_queue[pick].line);
+        tbl_rsp_data  <= memory.read_line(table_queue[pick].line);
+        table_open[table_queue[pick].id] = 1'b0;
+        table_queue.delete(pick);
+        table_responses++;
+        last_progress = core_cycle;
+        if (table_hold)
+          table_release--;
+        if (table_return)
+          table_busy--;
+      end else if (table_stray && table_given == 0 && !table_credit_real) begin
+        // Without a credit the unit cannot have a read in flight that the
+        // partner has not seen, so an identifier that is not open is safe.
+        for (int i = 0; i < MISS_DEPTH; i++)
+          if (!table_open[i] && pick < 0 && random_range(0, 3) == 0)
+            pick = i;
+        if (pick >= 0) begin
+          tbl_rsp_valid <= 1'b1;
+          tbl_rsp_id    <= 5'(pick);
+          tbl_rsp_err   <= 1'(random_word());
+          table_stray_sent++;
+        end
+      end
+
+      // Credit
+      if (tbl_link_up)
+        table_link_seen = 1'b1;
+      if (table_link_seen && table_given + table_busy < table_limit) begin
+        tbl_req_credit    <= 1'b1;
+        table_credit_real <= 1'b1;
+      end else begin
+        tbl_req_credit    <= 1'b0;
+        table_credit_real <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Watchdog
+  // ----------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (!finished && core_cycle > watchdog_limit) begin
+      report_error($sformatf("watchdog: run exceeded %0d core cycles", watchdog_limit));
+      finish_run();
+    end
+    if (!finished && (lines.num() > 0 || send_queue.size() > 0) &&
+        core_cycle - last_progress > 8000) begin
+      report_error($sformatf("no progress for 8000 cycles: %0d lines open, %0d words queued, ready %0d",
+                             lines.num(), send_queue.size(), fab_req_ready));
+      finish_run();
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Common steps
+  // ----------------------------------------------------------------------
+
+  localparam bit [47:0] DESC_ROOT_A  = 48'h0000_8000_0048;
+  localparam bit [47:0] DESC_ROOT_B  = 48'h0000_9000_0010;
+  localparam bit [35:0] REGION_BASE  = 36'h0_0012_3400;
+  localparam bit [35:0] REGION_LIMIT = 36'h0_0012_43FF;
+  localparam bit [47:0] PV_ROOT_A    = {LEVEL2_PAGE, 12'h000};
+  localparam bit [47:0] PV_ROOT_B    = {LEVEL2_PAGE + 36'd1, 12'h000};
+
+  function automatic bit [35:0] spn_of(int index);
+    return REGION_BASE + 36'(index);
+  endfunction
+
+  function automatic bit [41:0] line_of(int index, int line);
+    return {spn_of(index), 6'(line)};
+  endfunction
+
+  function automatic bit [47:0] descriptor_address_of(bit [47:0] root, int index);
+    return root + 48'(index) * 8;
+  endfunction
+
+  function automatic void set_descriptor(int index, bit valid, bit [26:0] vpn, bit [11:0] offset,
+                                         bit [1:0] size, int stride);
+    memory.write_word(descriptor_address_of(DESC_ROOT_A, index),
+                      descriptor_word(valid, {vpn, offset}, size, 16'(stride)));
+  endfunction
+
+  function automatic bit [47:0] level_address(bit [35:0] root_page, bit [26:0] vpn, int level);
+    bit [35:0] page;
+    bit [63:0] entry;
+    page = root_page;
+    for (int l = 2; l > level; l--) begin
+      entry = memory.read_word({page, vpn[9*l +: 9], 3'b000});
+      page  = entry[47:12];
+    end
+    return {page, vpn[9*level +: 9], 3'b000};
+  endfunction
+
+  // Background senders are counted, because wait fork is not used
+  int senders_running = 0;
+
+  task automatic wait_senders();
+    while (senders_running > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic enqueue(bit [63:0] word, bit check_beats = 1'b0, bit measure_latency = 1'b0,
+                         int group = 0);
+    send_item_t item;
+    item.word            = word;
+    item.check_beats     = check_beats;
+    item.measure_latency = measure_latency;
+    item.group           = group;
+    send_queue.push_back(item);
+  endtask
+
+  task automatic send_line(bit [41:0] line_address, int group = 0, bit check_beats = 1'b0,
+                           bit measure_latency = 1'b0);
+    int tag;
+    tag = allocate_tag();
+    while (tag < 0) begin
+      @(posedge core_clk);
+      tag = allocate_tag();
+    end
+    enqueue(line_word(12'(tag), line_address), check_beats, measure_latency, group);
+  endtask
+
+  task automatic send_config(int number, bit [47:0] value);
+    enqueue(config_word(number, value));
+  endtask
+
+  task automatic send_invalidate(int kind, bit [35:0] page);
+    enqueue(invalidate_word(kind, page));
+  endtask
+
+  task automatic configure_unit();
+    send_config(REG_DESC_ROOT,    DESC_ROOT_A);
+    send_config(REG_PV_ROOT,      PV_ROOT_A);
+    send_config(REG_REGION_BASE,  48'(REGION_BASE));
+    send_config(REG_REGION_LIMIT, 48'(REGION_LIMIT));
+    send_config(REG_ENABLE,       48'h1);
+  endtask
+
+  task automatic wait_idle(int limit, string step);
+    int waited;
+    waited = 0;
+    while (send_queue.size() > 0 || fab_req_valid || lines.num() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("%s: not idle after %0d cycles (%0d lines open, %0d words queued)",
+                               step, limit, lines.num(), send_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads_open(int count, int limit, string step);
+    int waited;
+    waited = 0;
+    while (table_outstanding() < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("%s: %0d table reads open after %0d cycles, expected %0d", step,
+                               table_outstanding(), limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_events(string step);
+    if (count_corrected != expect_corrected || count_uncorrectable != expect_uncorrectable ||
+        count_parity != expect_parity)
+      report_error($sformatf("%s: events corrected/uncorrectable/parity %0d/%0d/%0d, expected %0d/%0d/%0d",
+                             step, count_corrected, count_uncorrectable, count_parity,
+                             expect_corrected, expect_uncorrectable, expect_parity));
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    $display("RUN test=%s: %0d words sent, %0d lines accepted, %0d completed, %0d dropped by resets",
+             test_name, word_sequence, lines_accepted, lines_completed, lines_dropped);
+    $display("RUN %0d configuration writes, %0d invalidates, %0d beats (%0d with faults)",
+             configs_accepted, invalidates_accepted, beats_received, faulted_beats);
+    $display("RUN %0d table reads, %0d responses, %0d stray responses, %0d element credits granted",
+             table_reads, table_responses, table_stray_sent, element_granted);
+    $display("RUN events: corrected %0d uncorrectable %0d parity %0d; %0d core cycles",
+             count_corrected, count_uncorrectable, count_parity, core_cycle);
+    finished = 1'b1;
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test=%s", error_count, test_name);
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------
+
+  function automatic void reset_asserted(bit core, bit fabric);
+    int keys [$];
+    if (core) begin
+      foreach (lines[tag])
+        keys.push_back(tag);
+      foreach (keys[i]) begin
+        dropped_tag[keys[i]] = 1'b1;
+        lines.delete(keys[i]);
+        release_tag(keys[i]);
+        lines_dropped++;
+      end
+      model.reset_registers();
+      fabric_only_pending = 1'b0;
+    end else if (fabric) begin
+      foreach (lines[tag])
+        lines[tag].before_fabric_reset = 1'b1;
+      if (!recovery_pending || fabric_only_pending)
+        fabric_only_pending = 1'b1;
+    end
+    recovery_pending = 1'b1;
+  endfunction
+
+  // Hold the chosen resets for the minimum length of the specification
+  // (20 ns and 16 rising edges of each clock), plus an extra time.
+  task automatic pulse_reset(bit core, bit fabric, real extra_ns = 0.0);
+    if (core)
+      core_rst_n = 1'b0;
+    if (fabric)
+      fabric_rst_n = 1'b0;
+    reset_asserted(core, fabric);
+    fork
+      repeat (16) @(posedge core_clk);
+      repeat (16) @(posedge fabric_clk);
+      #(20.0);
+    join
+    if (extra_ns > 0.0)
+      #(extra_ns);
+    if (core)
+      core_rst_n = 1'b1;
+    if (fabric)
+      fabric_rst_n = 1'b1;
+    if (core_rst_n && fabric_rst_n)
+      note_ready_condition();
+  endtask
+
+  // Let the unit run after a core reset until link-up, then configure it
+  task automatic recover_core(string step);
+    int waited;
+    waited = 0;
+    while (!el_link_up) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20) begin
+        report_error($sformatf("%s: no link-up after a core reset", step));
+        return;
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Workload descriptors
+  // ----------------------------------------------------------------------
+
+  typedef struct {
+    int        index;
+    bit [1:0]  size;
+    int        stride;
+    bit [26:0] vpn;
+    bit [11:0] offset;
+  } descriptor_plan_t;
+
+  descriptor_plan_t workload_plan [12];
+  int               workload_lines [8] = '{0, 1, 2, 3, 5, 8, 13, 21};
+  bit [41:0]        hit_lines [$];
+
+  task automatic plan_workload();
+    // Unit, odd and sub-page strides at many bank alignments and offsets
+    workload_plan[0]  = '{'h011, 2'd3,    512, 27'h0001000, 12'h000};
+    workload_plan[1]  = '{'h022, 2'd2,   1024, 27'h0002083, 12'h124};
+    workload_plan[2]  = '{'h033, 2'd3,   1536, 27'h0003105, 12'h7F8};
+    workload_plan[3]  = '{'h044, 2'd3,   -512, 27'h0004187, 12'h010};
+    workload_plan[4]  = '{'h055, 2'd1,  10240, 27'h0005206, 12'hFFE};
+    workload_plan[5]  = '{'h066, 2'd0,  28672, 27'h0006291, 12'h001};
+    workload_plan[6]  = '{'h077, 2'd3,      0, 27'h0007302, 12'h888};
+    workload_plan[7]  = '{'h088, 2'd3,      1, 27'h0008383, 12'hF80};
+    workload_plan[8]  = '{'h099, 2'd3,     64, 27'h0009404, 12'h100};
+    workload_plan[9]  = '{'h0AA, 2'd3,  32256, 27'h000A4A8, 12'h208};
+    workload_plan[10] = '{'h0BB, 2'd3,  -1536, 27'h000B65F, 12'h3F0};
+    workload_plan[11] = '{'h0CC, 2'd2,    768, 27'h000C595, 12'h040};
+    hit_lines.delete();
+    foreach (workload_plan[d]) begin
+      set_descriptor(workload_plan[d].index, 1'b1, workload_plan[d].vpn, workload_plan[d].offset,
+                     workload_plan[d].size, workload_plan[d].stride);
+      foreach (workload_lines[l])
+        hit_lines.push_back(line_of(workload_plan[d].index, workload_lines[l]));
+    end
+  endtask
+
+  // The hit set must fit the TLB (two ways) and need one pass per line
+  task automatic check_hit_set();
+    int           used [bit [9:0]];
+    bit           seen [bit [26:0]];
+    line_expect_t expect_line;
+    bit [7:0]     masks [8];
+    foreach (hit_lines[i]) begin
+      expect_line = model.predict(hit_lines[i]);
+      if (expect_line.outcome != 2'(OUTCOME_LANES) || expect_line.fault != 8'h00)
+        report_error($sformatf("bench: hit line %h does not translate", hit_lines[i]));
+      if (warm_passes(expect_line, masks) != 1)
+        report_error($sformatf("bench: hit line %h needs more than one pass", hit_lines[i]));
+      for (int j = 0; j < 8; j++)
+        if (!seen.exists(expect_line.vpn[j])) begin
+          seen[expect_line.vpn[j]] = 1'b1;
+          if (used.exists(expect_line.vpn[j][9:0]))
+            used[expect_line.vpn[j][9:0]]++;
+          else
+            used[expect_line.vpn[j][9:0]] = 1;
+          if (used[expect_line.vpn[j][9:0]] > 2)
+            report_error($sformatf("bench: hit set overfills TLB bank/set %h", expect_line.vpn[j][9:0]));
+        end
+    end
+  endtask
+
+  task automatic warm_hit_set(string step);
+    int reads_before;
+    foreach (hit_lines[i])
+      send_line(hit_lines[i], 1);
+    wait_idle(20000, {step, " warm-up"});
+    reads_before = table_reads;
+    foreach (hit_lines[i])
+      send_line(hit_lines[i], 1);
+    wait_idle(5000, {step, " hit check"});
+    if (table_reads != reads_before)
+      report_error($sformatf("%s: %0d table reads for lines whose descriptors and translations are cached",
+                             step, table_reads - reads_before));
+  endtask
+
+  // Offer hit lines at every fabric edge
+  task automatic stream_hits(int count, int group);
+    for (int i = 0; i < count; i++) begin
+      while (send_queue.size() >= 40)
+        @(posedge fabric_clk);
+      send_line(hit_lines[random_range(0, hit_lines.size() - 1)], group);
+    end
+  endtask
+
+  task automatic basic_setup();
+    plan_workload();
+    configure_unit();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: workload
+  // ----------------------------------------------------------------------
+
+  task automatic test_workload();
+    int     window_cycles;
+    longint window_start;
+    int     figure;
+    element_return_min = 1;
+    element_return_max = 3;
+    table_latency_min  = 8;
+    table_latency_max  = 40;
+    basic_setup();
+    warm_hit_set("workload");
+    check_hit_set();
+
+    // Latency of uncontended hits at many phases
+    for (int i = 0; i < 40; i++) begin
+      send_line(hit_lines[random_range(0, hit_lines.size() - 1)], 2, 1'b0, 1'b1);
+      wait_idle(200, "workload latency");
+      core_wait(random_range(2, 9));
+      #(0.125 * random_range(0, 7));
+    end
+
+    // Sustained hits
+    senders_running++;
+    fork
+      begin
+        stream_hits(2800, 3);
+        senders_running--;
+      end
+    join_none
+    while (group_completed[3] < 400)
+      @(posedge core_clk);
+    window_cycles = 2000;
+    window_lines  = 0;
+    window_open   = 1'b1;
+    window_start  = core_cycle;
+    core_wait(window_cycles);
+    window_open = 1'b0;
+    figure = (1000 * window_lines) / window_cycles;
+    wait_senders();
+    wait_idle(5000, "workload stream");
+    check_events("workload");
+
+    $display("RUN workload: %0d hit lines in the window of %0d cycles from cycle %0d", window_lines,
+             window_cycles, window_start);
+    $display("RUN workload: %0d latency samples", latency_samples);
+    $display("FIGURE hit_lines_per_kcycle %0d", figure);
+    $display("FIGURE hit_latency_cycles %0d", max_latency);
+    if (latency_samples == 0)
+      report_error("workload: no latency sample");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: conflicts
+  // ----------------------------------------------------------------------
+
+  descriptor_plan_t conflict_plan [12];
+  int               conflict_lines [4] = '{0, 1, 7, 30};
+  int               conflict_stated [12] = '{2, 8, 4, 2, 8, 8, 1, 1, 1, 2, 4, 4};
+
+  task automatic test_conflicts();
+    bit [41:0]    conflict_set [$];
+    line_expect_t expect_line;
+    bit [7:0]     masks [8];
+    int           passes;
+    int           beats_before;
+    int           lines_before;
+    basic_setup();
+    conflict_plan[0]  = '{'h111, 2'd3,  1024, 27'h0100003, 12'h018};
+    conflict_plan[1]  = '{'h122, 2'd3,  4096, 27'h0110005, 12'h000};
+    conflict_plan[2]  = '{'h133, 2'd2,  4096, 27'h0120001, 12'h104};
+    conflict_plan[3]  = '{'h144, 2'd3,  3072, 27'h0130006, 12'hFF8};
+    conflict_plan[4]  = '{'h155, 2'd3,  8192, 27'h0140007, 12'h200};
+    conflict_plan[5]  = '{'h166, 2'd3, 12288, 27'h0150002, 12'h008};
+    conflict_plan[6]  = '{'h177, 2'd3,     0, 27'h0160004, 12'h7F0};
+    conflict_plan[7]  = '{'h188, 2'd0,     1, 27'h0170003, 12'hFFD};
+    conflict_plan[8]  = '{'h199, 2'd3,  2560, 27'h0180001, 12'h040};
+    conflict_plan[9]  = '{'h1AA, 2'd3,  5120, 27'h0190006, 12'h018};
+    conflict_plan[10] = '{'h1BB, 2'd3, -2048, 27'h01A07F5, 12'h000};
+    conflict_plan[11] = '{'h1CC, 2'd3,  6144, 27'h01B0002, 12'h100};
+    foreach (conflict_plan[d]) begin
+      set_descriptor(conflict_plan[d].index, 1'b1, conflict_plan[d].vpn, conflict_plan[d].offset,
+                     conflict_plan[d].size, conflict_plan[d].stride);
+      foreach (conflict_lines[l])
+        conflict_set.push_back(line_of(conflict_plan[d].index, conflict_lines[l]));
+    end
+
+    // Warm every translation
+    foreach (conflict_set[i])
+      send_line(conflict_set[i], 1);
+    wait_idle(20000, "conflicts warm-up");
+    foreach (conflict_set[i]) begin
+      expect_line = model.predict(conflict_set[i]);
+      passes = warm_passes(expect_line, masks);
+      if (passes != conflict_stated[i / 4])
+        report_error($sformatf("bench: line %h gives %0d passes, the stated count is %0d",
+                               conflict_set[i], passes, conflict_stated[i / 4]));
+    end
+
+    // One at a time, then back to back, then mixed with hits
+    beats_before = beats_received;
+    lines_before = lines_completed;
+    foreach (conflict_set[i]) begin
+      send_line(conflict_set[i], 2, 1'b1);
+      wait_idle(500, "conflicts single");
+    end
+    $display("RUN conflicts: %0d lines one at a time in %0d beats", lines_completed - lines_before,
+             beats_received - beats_before);
+    for (int round = 0; round < 4; round++)
+      foreach (conflict_set[i])
+        send_line(conflict_set[(i * 7 + round) % conflict_set.size()], 3, 1'b1);
+    wait_idle(5000, "conflicts back to back");
+    warm_hit_set("conflicts");
+    for (int i = 0; i < 400; i++) begin
+      if (random_range(0, 2) == 0)
+        send_line(conflict_set[random_range(0, conflict_set.size() - 1)], 4, 1'b1);
+      else
+        send_line(hit_lines[random_range(0, hit_lines.size() - 1)], 4, 1'b1);
+    end
+    wait_idle(5000, "conflicts mixed");
+    check_events("conflicts");
+    $display("RUN conflicts: %0d lines checked beat by beat", group_completed[2] + group_completed[3] +
+             group_completed[4]);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: misses
+  // ----------------------------------------------------------------------
+
+  // A descriptor of one VPN page (stride of one element, lines stay in the page)
+  function automatic void set_page_descriptor(int index, bit [26:0] vpn);
+    set_descriptor(index, 1'b1, vpn, 12'h000, 2'd3, 1);
+  endfunction
+
+  task automatic test_misses();
+    int           reads_before;
+    int           lines_before;
+    bit [26:0]    vpn;
+    int           index;
+    longint       start;
+    int           figure;
+    basic_setup();
+    table_latency_min = 40;
+    table_latency_max = 90;
+    warm_hit_set("misses");
+
+    // Many lines to one missing page merge into one descriptor read and one walk
+    vpn = 27'h0234_5A8;
+    set_page_descriptor('h300, vpn);
+    for (int l = 0; l < 24; l++)
+      send_line(line_of('h300, l), 5);
+    wait_idle(5000, "misses merge");
+    if (reads_of(descriptor_address_of(DESC_ROOT_A, 'h300)) != 1)
+      report_error($sformatf("misses merge: %0d reads of the descriptor line, expected 1",
+                             reads_of(descriptor_address_of(DESC_ROOT_A, 'h300))));
+    if (reads_of(level_address(LEVEL2_PAGE, vpn, 0)) != 1)
+      report_error($sformatf("misses merge: %0d reads of the level-0 line, expected 1",
+                             reads_of(level_address(LEVEL2_PAGE, vpn, 0))));
+
+    // Two and three misses in flight to one descriptor set, with an invalid way
+    // that still holds its old tag
+    for (int m = 1; m <= 10; m++)
+      set_page_descriptor('h040 + 256 * m, 27'h0300_000 + 27'(m * 'h111));
+    for (int m = 1; m <= 4; m++) begin
+      send_line(line_of('h040 + 256 * m, 0), 6);
+      wait_idle(2000, "same set warm-up");
+    end
+    send_invalidate(INV_DESC_ONE, spn_of('h040 + 256 * 1));
+    table_hold = 1'b1;
+    send_line(line_of('h040 + 256 * 5, 1), 6);
+    send_line(line_of('h040 + 256 * 6, 1), 6);
+    wait_reads_open(2, 2000, "two misses to one set");
+    table_hold = 1'b0;
+    wait_idle(4000, "two misses to one set");
+    for (int m = 1; m <= 6; m++)
+      send_line(line_of('h040 + 256 * m, 2), 6);
+    wait_idle(4000, "two misses to one set, every page");
+    send_invalidate(INV_DESC_ONE, spn_of('h040 + 256 * 2));
+    table_hold = 1'b1;
+    send_line(line_of('h040 + 256 * 7, 1), 6);
+    send_line(line_of('h040 + 256 * 8, 1), 6);
+    send_line(line_of('h040 + 256 * 9, 1), 6);
+    wait_reads_open(3, 2000, "three misses to one set");
+    table_hold = 1'b0;
+    wait_idle(4000, "three misses to one set");
+    for (int round = 0; round < 2; round++)
+      for (int m = 1; m <= 10; m++)
+        send_line(line_of('h040 + 256 * m, 3 + round), 6);
+    wait_idle(6000, "three misses to one set, every page");
+
+    // Walks at each level, with and without walk-cache hits
+    for (int w = 0; w < 4; w++)
+      set_page_descriptor('h310 + w, w == 0 ? 27'h0456_789 :
+                                     w == 1 ? 27'h0456_7F2 :
+                                     w == 2 ? 27'h0456_C01 : 27'h0512_345);
+    for (int w = 0; w < 4; w++)
+      send_line(line_of('h310 + w, 0), 7);
+    wait_idle(4000, "walk levels warm-up");
+    send_invalidate(INV_PV_ALL, 36'h0);
+    for (int w = 0; w < 4; w++) begin
+      reads_before = table_reads;
+      send_line(line_of('h310 + w, 1), 7);
+      wait_idle(2000, "walk levels");
+      if (table_reads - reads_before < 1 || table_reads - reads_before > 3)
+        report_error($sformatf("walk levels: %0d table reads for one walk", table_reads - reads_before));
+      $display("RUN misses: walk %0d took %0d table reads", w, table_reads - reads_before);
+    end
+    reads_before = table_reads;
+    for (int w = 0; w < 4; w++)
+      send_line(line_of('h310 + w, 2), 7);
+    wait_idle(2000, "walk levels cached");
+    if (table_reads != reads_before)
+      report_error("walk levels: table read for cached translations");
+
+    // Pages for parking: descriptors cached, translations invalidated
+    for (int p = 0; p < 2 * MISS_DEPTH; p++)
+      set_page_descriptor('h400 + p, 27'h0600_000 + 27'(p * 8));
+    for (int p = 0; p < 2 * MISS_DEPTH; p++)
+      send_line(line_of('h400 + p, 0), 8);
+    wait_idle(8000, "parking warm-up");
+    for (int p = 0; p < 2 * MISS_DEPTH; p++)
+      send_invalidate(INV_PV_ONE, 36'(27'h0600_000 + 27'(p * 8)));
+    warm_hit_set("misses parking");
+
+    // 2 x MISS_DEPTH lines parked on MISS_DEPTH walks while hits flow
+    table_hold = 1'b1;
+    for (int p = 0; p < MISS_DEPTH; p++) begin
+      send_line(line_of('h400 + p, 1), 9);
+      send_line(line_of('h400 + p, 2), 9);
+    end
+    wait_reads_open(MISS_DEPTH, 3000, "parking");
+    core_wait(50);
+    lines_before = group_completed[10];
+    senders_running++;
+    fork
+      begin
+        stream_hits(2600, 10);
+        senders_running--;
+      end
+    join_none
+    while (group_completed[10] - lines_before < 300)
+      @(posedge core_clk);
+    window_lines = 0;
+    window_open  = 1'b1;
+    start        = core_cycle;
+    core_wait(2000);
+    window_open = 1'b0;
+    figure = (1000 * window_lines) / 2000;
+    if (group_completed[9] != 0)
+      report_error("parking: a parked line completed while its walk was held");
+    $display("RUN misses: %0d hit lines per 1000 cycles with %0d lines parked", figure, 2 * MISS_DEPTH);
+    if (figure < 990)
+      report_error($sformatf("parking: hit rate %0d per 1000 cycles with lines parked", figure));
+    wait_senders();
+    table_hold = 1'b0;
+    wait_idle(8000, "parking release");
+
+    // Every entry busy, lines waiting for an entry, hits queued behind
+    for (int p = 0; p < 2 * MISS_DEPTH; p++)
+      send_invalidate(INV_PV_ONE, 36'(27'h0600_000 + 27'(p * 8)));
+    table_hold = 1'b1;
+    for (int p = 0; p < MISS_DEPTH + 4; p++)
+      send_line(line_of('h400 + p, 3), 11);
+    wait_reads_open(MISS_DEPTH, 3000, "entries busy");
+    lines_before = group_completed[12];
+    stream_hits(200, 12);
+    start = core_cycle;
+    while (group_completed[12] - lines_before < 200 && core_cycle - start < 3000)
+      @(posedge core_clk);
+    if (group_completed[12] - lines_before < 200)
+      report_error($sformatf("entries busy: only %0d of 200 hits passed the waiting lines",
+                             group_completed[12] - lines_before));
+    if (group_completed[11] != 0)
+      report_error("entries busy: a line completed while every walk was held");
+    table_hold = 1'b0;
+    wait_idle(8000, "entries busy release");
+
+    // A TLB miss waiting for an entry while descriptor misses keep arriving
+    for (int p = 0; p < 2 * MISS_DEPTH; p++)
+      send_invalidate(INV_PV_ONE, 36'(27'h0600_000 + 27'(p * 8)));
+    for (int d = 0; d < 48; d++)
+      set_page_descriptor('h500 + d, 27'h0600_000 + 27'((d % 8) * 8 + 256));
+    for (int d = 0; d < 8; d++)
+      set_page_descriptor('h580 + d, 27'h0600_000 + 27'(d * 8 + 256));
+    for (int d = 0; d < 8; d++)
+      send_line(line_of('h580 + d, 0), 13);
+    wait_idle(4000, "descriptor-miss pages warm-up");
+    table_hold         = 1'b1;
+    table_latency_min  = 20;
+    table_latency_max  = 30;
+    for (int p = 0; p < MISS_DEPTH; p++)
+      send_line(line_of('h400 + p, 4), 14);
+    wait_reads_open(MISS_DEPTH, 3000, "waiting TLB miss");
+    send_line(line_of('h400 + 2 * MISS_DEPTH - 1, 4), 15);
+    core_wait(30);
+    start = core_cycle;
+    table_hold = 1'b0;
+    senders_running++;
+    fork
+      begin
+        for (int d = 0; d < 48; d++) begin
+          send_line(line_of('h500 + d, 0), 14);
+          core_wait(6);
+        end
+        senders_running--;
+      end
+    join_none
+    while (group_completed[15] == 0 && core_cycle - start < 3000)
+      @(posedge core_clk);
+    if (group_completed[15] == 0)
+      report_error("waiting TLB miss: not completed within 3000 cycles while descriptor misses arrived");
+    else
+      $display("RUN misses: waiting TLB miss completed %0d cycles after the walks resumed",
+               core_cycle - start);
+    wait_senders();
+    wait_idle(8000, "waiting TLB miss");
+
+    // A descriptor miss and a TLB miss close together, in both orders
+    for (int spacing = 0; spacing < 4; spacing++)
+      for (int order = 0; order < 2; order++) begin
+        index = 'h600 + spacing * 2 + order;
+        set_page_descriptor(index, 27'h0700_000 + 27'(index * 16));
+        set_page_descriptor(index + 'h40, 27'h0700_800 + 27'(index * 16));
+        send_line(line_of(index + 'h40, 0), 13);
+        wait_idle(2000, "miss pair warm-up");
+        send_invalidate(INV_PV_ONE, 36'(27'h0700_800 + 27'(index * 16)));
+        wait_idle(2000, "miss pair invalidate");
+        if (order == 0)
+          send_line(line_of(index, 0), 13);
+        else
+          send_line(line_of(index + 'h40, 1), 13);
+        for (int s = 0; s < spacing; s++)
+          enqueue({2'b11, 62'(s)});
+        if (order == 0)
+          send_line(line_of(index + 'h40, 1), 13);
+        else
+          send_line(line_of(index, 0), 13);
+        wait_idle(3000, "miss pair");
+      end
+    check_events("misses");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: faults
+  // ----------------------------------------------------------------------
+
+  task automatic test_faults();
+    int        reads_before;
+    bit [26:0] vpn;
+    bit [47:0] address;
+    int        faults_before;
+    basic_setup();
+    warm_hit_set("faults");
+
+    // Region and enable
+    reads_before = table_reads;
+    send_line({REGION_BASE - 36'd1, 6'd3});
+    send_line({REGION_LIMIT + 36'd1, 6'd4});
+    send_line({36'h0, 6'd0});
+    send_line({36'hF_FFFF_FFFF, 6'd63});
+    send_config(REG_ENABLE, 48'h0);
+    send_line(hit_lines[0]);
+    send_line(line_of('h7FF, 0));
+    send_config(REG_ENABLE, 48'hFFFF_FFFF_FFFE);
+    send_line(hit_lines[1]);
+    send_config(REG_ENABLE, 48'h1);
+    send_line(hit_lines[2]);
+    wait_idle(2000, "region faults");
+    if (table_reads != reads_before)
+      report_error("region faults: table read for a request outside the region");
+
+    // Descriptor faults
+    memory.write_word(descriptor_address_of(DESC_ROOT_A, 'h700),
+                      descriptor_word(1'b0, {27'h0800_000, 12'h0}, 2'd3, 1));
+    memory.write_word(descriptor_address_of(DESC_ROOT_A, 'h702),
+                      descriptor_word(1'b1, {27'h0800_010, 12'h004}, 2'd3, 1));
+    memory.write_word(descriptor_address_of(DESC_ROOT_A, 'h704),
+                      descriptor_word(1'b1, {27'h0800_020, 12'h002}, 2'd2, 1));
+    memory.write_word(descriptor_address_of(DESC_ROOT_A, 'h706),
+                      descriptor_word(1'b1, {27'h0800_030, 12'h001}, 2'd1, 1));
+    set_descriptor('h708, 1'b1, 27'h0800_040, 12'h003, 2'd0, 1);
+    address = descriptor_address_of(DESC_ROOT_A, 'h710);
+    set_descriptor('h710, 1'b1, 27'h0800_050, 12'h000, 2'd3, 1);
+    memory.error_lines[address[47:6]] = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      send_line(line_of('h700, round));
+      send_line(line_of('h702, round));
+      send_line(line_of('h704, round));
+      send_line(line_of('h706, round));
+      send_line(line_of('h708, round));
+      send_line(line_of('h710, round));
+      wait_idle(3000, "descriptor faults");
+    end
+    if (reads_of(descriptor_address_of(DESC_ROOT_A, 'h700)) < 2)
+      report_error("descriptor faults: an invalid descriptor was not read again");
+    if (reads_of(descriptor_address_of(DESC_ROOT_A, 'h710)) < 2)
+      report_error("descriptor faults: a failed descriptor read was not repeated");
+
+    // Invalid PV entries at each level, lanes of a line on both sides
+    vpn = 27'h0900_000;
+    memory.write_word(level_address(LEVEL2_PAGE, 27'h0A00_000, 2), 64'h0000_0012_3450_0000);
+    memory.write_word(level_address(LEVEL2_PAGE, 27'h0B00_400, 1), 64'hFFFF_0000_0000_0FFE);
+    memory.write_word(level_address(LEVEL2_PAGE, 27'h0C00_003, 0), 64'h0000_0000_7777_7000);
+    set_descriptor('h720, 1'b1, 27'h09FF_FFD, 12'h010, 2'd3, 512);
+    set_descriptor('h721, 1'b1, 27'h0B00_3FD, 12'h020, 2'd3, 512);
+    set_descriptor('h722, 1'b1, 27'h0C00_000, 12'h030, 2'd2, 1024);
+    set_descriptor('h723, 1'b1, 27'h0C00_003, 12'h040, 2'd3, 0);
+
+    // Failed reads at each walk level
+    address = level_address(LEVEL2_PAGE, 27'h0D00_000, 2);
+    memory.error_lines[address[47:6]] = 1'b1;
+    address = level_address(LEVEL2_PAGE, 27'h0E00_200, 1);
+    memory.error_lines[address[47:6]] = 1'b1;
+    address = level_address(LEVEL2_PAGE, 27'h0F00_105, 0);
+    memory.error_lines[address[47:6]] = 1'b1;
+    set_descriptor('h724, 1'b1, 27'h0D00_000, 12'h000, 2'd3, 512);
+    set_descriptor('h725, 1'b1, 27'h0E00_1FC, 12'h008, 2'd3, 512);
+    set_descriptor('h726, 1'b1, 27'h0F00_100, 12'h100, 2'd3, 512);
+    faults_before = faulted_beats;
+    for (int round = 0; round < 3; round++) begin
+      for (int d = 'h720; d <= 'h726; d++)
+        send_line(line_of(d, round));
+      wait_idle(4000, "translation faults");
+    end
+    for (int i = 0; i < 60; i++) begin
+      if (random_range(0, 1) == 0)
+        send_line(line_of('h720 + random_range(0, 6), random_range(0, 3)));
+      else
+        send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+    end
+    wait_idle(6000, "faults mixed");
+    if (faulted_beats == faults_before)
+      report_error("faults: no faulted beat seen");
+    check_events("faults");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: errors
+  // ----------------------------------------------------------------------
+
+  task automatic expect_step(string step, int corrected, int uncorrectable, int parity);
+    expect_corrected     += corrected;
+    expect_uncorrectable += uncorrectable;
+    expect_parity        += parity;
+    core_wait(4);
+    check_events(step);
+  endtask
+
+  task automatic test_errors();
+    int reads_before;
+    basic_setup();
+    warm_hit_set("errors");
+    for (int e = 0; e < 8; e++)
+      set_page_descriptor('h800 + 256 * (e % 2) + e, 27'h0A10_000 + 27'(e * 'h21));
+    set_page_descriptor('h904, 27'h0A10_800);
+
+    // One-bit error: corrected at every later lookup
+    send_config(REG_ERR_INJECT, 48'h1);
+    send_line(line_of('h800, 0));
+    wait_idle(2000, "one-bit fill");
+    expect_step("one-bit fill", 0, 0, 0);
+    for (int i = 0; i < 3; i++) begin
+      send_line(line_of('h800, 1 + i));
+      wait_idle(1000, "one-bit lookup");
+    end
+    expect_step("one-bit lookups", 3, 0, 0);
+    for (int i = 0; i < 4; i++)
+      send_line(line_of('h800, 8 + i));
+    wait_idle(1000, "one-bit back to back");
+    expect_step("one-bit back to back", 4, 0, 0);
+    send_invalidate(INV_DESC_ONE, spn_of('h800));
+
+    // Two-bit error: dropped and read again
+    send_config(REG_ERR_INJECT, 48'h2);
+    send_line(line_of('h901, 0));
+    wait_idle(2000, "two-bit fill");
+    reads_before = reads_of(descriptor_address_of(DESC_ROOT_A, 'h901));
+    send_line(line_of('h901, 1));
+    wait_idle(2000, "two-bit lookup");
+    expect_step("two-bit lookup", 0, 1, 0);
+    if (reads_of(descriptor_address_of(DESC_ROOT_A, 'h901)) != reads_before + 1)
+      report_error("two-bit error: descriptor not read again");
+    send_line(line_of('h901, 2));
+    wait_idle(2000, "two-bit refetched");
+    expect_step("two-bit refetched", 0, 0, 0);
+
+    // Both flags: the two-bit error is stored
+    send_config(REG_ERR_INJECT, 48'h3);
+    send_line(line_of('h802, 0));
+    wait_idle(2000, "both flags fill");
+    send_line(line_of('h802, 1));
+    wait_idle(2000, "both flags lookup");
+    expect_step("both flags lookup", 0, 1, 0);
+    send_line(line_of('h802, 2));
+    wait_idle(2000, "both flags refetched");
+    expect_step("both flags refetched", 0, 0, 0);
+
+    // Tag parity on the page looked up
+    send_config(REG_ERR_INJECT, 48'h4);
+    send_line(line_of('h903, 0));
+    wait_idle(2000, "tag parity fill");
+    reads_before = reads_of(descriptor_address_of(DESC_ROOT_A, 'h903));
+    send_line(line_of('h903, 1));
+    wait_idle(2000, "tag parity lookup");
+    expect_step("tag parity lookup", 0, 0, 1);
+    if (reads_of(descriptor_address_of(DESC_ROOT_A, 'h903)) != reads_before + 1)
+      report_error("tag parity: descriptor not read again");
+    send_line(line_of('h903, 2));
+    wait_idle(2000, "tag parity refetched");
+    expect_step("tag parity refetched", 0, 0, 0);
+
+    // Tag parity found by a lookup of another page of the set
+    send_line(line_of('h804 + 256, 0));
+    wait_idle(2000, "tag parity neighbour warm-up");
+    send_config(REG_ERR_INJECT, 48'h4);
+    send_line(line_of('h804, 0));
+    wait_idle(2000, "tag parity neighbour fill");
+    send_line(line_of('h804 + 256, 1));
+    wait_idle(2000, "tag parity neighbour lookup");
+    expect_step("tag parity neighbour lookup", 0, 0, 1);
+    reads_before = reads_of(descriptor_address_of(DESC_ROOT_A, 'h804));
+    send_line(line_of('h804, 1));
+    wait_idle(2000, "tag parity invalidated way");
+    expect_step("tag parity invalidated way", 0, 0, 0);
+    if (reads_of(descriptor_address_of(DESC_ROOT_A, 'h804)) != reads_before + 1)
+      report_error("tag parity: invalidated way did not miss");
+
+    // TLB parity
+    send_line(line_of('h905, 0));
+    wait_idle(2000, "TLB parity warm-up");
+    send_invalidate(INV_PV_ONE, 36'(27'h0A10_000 + 27'(5 * 'h21)));
+    send_config(REG_ERR_INJECT, 48'h8);
+    send_line(line_of('h905, 1));
+    wait_idle(2000, "TLB parity fill");
+    reads_before = table_reads;
+    send_line(line_of('h905, 2));
+    wait_idle(2000, "TLB parity lookup");
+    expect_step("TLB parity lookup", 0, 0, 1);
+    if (table_reads == reads_before)
+      report_error("TLB parity: translation not walked again");
+    send_line(line_of('h905, 3));
+    wait_idle(2000, "TLB parity refilled");
+    expect_step("TLB parity refilled", 0, 0, 0);
+
+    // Errors in traffic
+    send_config(REG_ERR_INJECT, 48'h1);
+    send_line(line_of('h806, 0));
+    wait_idle(2000, "one-bit in traffic fill");
+    for (int i = 0; i < 40; i++) begin
+      send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+      if (i % 4 == 0)
+        send_line(line_of('h806, 1 + i / 4));
+    end
+    wait_idle(3000, "one-bit in traffic");
+    expect_step("one-bit in traffic", 10, 0, 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: config
+  // ----------------------------------------------------------------------
+
+  task automatic hold_walk_at_level(int level, bit [41:0] line_address, string step);
+    table_hold    = 1'b1;
+    table_release = 0;
+    send_line(line_address, 1);
+    wait_reads_open(1, 2000, step);
+    for (int l = 2; l > level; l--) begin
+      table_release = 1;
+      while (table_release > 0)
+        @(posedge core_clk);
+      wait_reads_open(1, 2000, step);
+    end
+  endtask
+
+  task automatic test_config();
+    int        behind_before;
+    bit [47:0] address;
+    bit [63:0] entry;
+    int        index;
+    basic_setup();
+    for (int d = 0; d < 16; d++)
+      set_page_descriptor('hA00 + d, 27'h0B10_000 + 27'(d * 'h203));
+    warm_hit_set("config");
+
+    // Packets in traffic
+    for (int i = 0; i < 500; i++) begin
+      case (random_range(0, 19))
+        0: send_config(REG_ENABLE, 48'(random_range(0, 1)));
+        1: send_config(REG_REGION_LIMIT, 48'(REGION_BASE + 36'(random_range('h050, 'h7FF))));
+        2: send_invalidate(random_range(0, 3),
+                           random_range(0, 1) ? 36'(spn_of(workload_plan[random_range(0, 11)].index))
+                                              : 36'(workload_plan[random_range(0, 11)].vpn));
+        3: send_config(6 + random_range(0, 1), {random_word(), random_word()});
+        4: enqueue({2'b11, 30'(random_word()), random_word()});
+        5, 6, 7: send_line(line_of('hA00 + random_range(0, 15), random_range(0, 63)));
+        default: send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+      endcase
+    end
+    send_config(REG_ENABLE, 48'h1);
+    send_config(REG_REGION_LIMIT, 48'(REGION_LIMIT));
+    wait_idle(30000, "packets in traffic");
+
+    // Packets behind parked lines and open walks at each level
+    for (int d = 0; d < 16; d++)
+      send_line(line_of('hA00 + d, 9));
+    wait_idle(4000, "walk held warm-up");
+    for (int level = 2; level >= 0; level--) begin
+      behind_before = group_completed[2];
+      send_invalidate(INV_PV_ALL, 36'h0);
+      hold_walk_at_level(level, line_of('hA00 + level, 10), "walk held");
+      send_line(line_of('hA00 + level, 11));
+      case (level)
+        2: begin
+          send_config(REG_PV_ROOT, PV_ROOT_B);
+          send_invalidate(INV_PV_ALL, 36'h0);
+        end
+        1: send_invalidate(INV_PV_ONE, 36'(27'h0B10_000 + 27'(level * 'h203)));
+        default: begin
+          send_config(REG_REGION_LIMIT, 48'(REGION_BASE + 36'h0A01));
+        end
+      endcase
+      for (int d = 0; d < 4; d++)
+        send_line(line_of('hA00 + d, 12), 2);
+      core_wait(100);
+      if (group_completed[2] != behind_before)
+        report_error("walk held: a line behind the packet finished before the walk ended");
+      table_hold = 1'b0;
+      wait_idle(4000, "walk held release");
+      send_config(REG_PV_ROOT, PV_ROOT_A);
+      send_config(REG_REGION_LIMIT, 48'(REGION_LIMIT));
+      send_invalidate(INV_PV_ALL, 36'h0);
+      wait_idle(2000, "walk held restore");
+    end
+
+    // A changed level-0 entry behind an invalidate of its page, then of all
+    index = 'hA05;
+    for (int step = 0; step < 2; step++) begin
+      send_line(line_of(index, 0));
+      wait_idle(2000, "entry change warm-up");
+      address = level_address(LEVEL2_PAGE, 27'h0B10_000 + 27'(5 * 'h203), 0);
+      memory.write_word(address, {16'h0, 36'h5_5500_0000 + 36'(step * 'h100), 12'h001});
+      send_invalidate(step == 0 ? INV_PV_ONE : INV_PV_ALL, 36'(27'h0B10_000 + 27'(5 * 'h203)));
+      send_line(line_of(index, 1));
+      send_line(line_of(index, 2));
+      wait_idle(2000, "entry change");
+    end
+
+    // A changed level-1 entry behind an invalidate of all translations
+    address = level_address(LEVEL2_PAGE, 27'h0B10_000 + 27'(6 * 'h203), 1);
+    entry   = memory.read_word(level_address(LEVEL2_PAGE + 36'd1, 27'h0B10_000 + 27'(6 * 'h203), 1));
+    send_line(line_of('hA06, 0));
+    wait_idle(2000, "level-1 change warm-up");
+    memory.write_word(address, entry);
+    send_invalidate(INV_PV_ALL, 36'h0);
+    for (int l = 0; l < 8; l++)
+      send_line(line_of('hA06, l));
+    wait_idle(2000, "level-1 change");
+
+    // A changed descriptor behind an invalidate of its page, then of all
+    for (int step = 0; step < 2; step++) begin
+      send_line(line_of('hA07, 0));
+      wait_idle(2000, "descriptor change warm-up");
+      set_descriptor('hA07, 1'b1, 27'h0B20_000 + 27'(step), 12'h010 * 12'(step + 1), 2'd2, 3 + step);
+      send_invalidate(step == 0 ? INV_DESC_ONE : INV_DESC_ALL, spn_of('hA07));
+      send_line(line_of('hA07, 1));
+      wait_idle(2000, "descriptor change");
+    end
+
+    // Roots and region base switched in traffic, each behind its invalidate
+    for (int d = 0; d < 64; d++)
+      memory.write_word(descriptor_address_of(DESC_ROOT_B, 'hA00 + d),
+                        descriptor_word(1'b1, {27'h0C00_000 + 27'(d * 'h45), 12'h008}, 2'd3, 512 * (2 * (d % 4) + 1)));
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 30; i++)
+        send_line(i % 2 ? hit_lines[random_range(0, hit_lines.size() - 1)]
+                        : line_of('hA00 + random_range(0, 15), random_range(0, 63)));
+      case (round)
+        0: begin
+          send_config(REG_PV_ROOT, PV_ROOT_B);
+          send_invalidate(INV_PV_ALL, 36'h0);
+        end
+        1: begin
+          send_config(REG_DESC_ROOT, DESC_ROOT_B);
+          send_invalidate(INV_DESC_ALL, 36'h0);
+        end
+        default: begin
+          send_config(REG_REGION_BASE, 48'(REGION_BASE + 36'h10));
+          send_invalidate(INV_DESC_ALL, 36'h0);
+        end
+      endcase
+      for (int i = 0; i < 30; i++)
+        send_line(i % 2 ? hit_lines[random_range(0, hit_lines.size() - 1)]
+                        : line_of('hA00 + random_range(0, 31), random_range(0, 63)));
+    end
+    wait_idle(8000, "root switches");
+    check_events("config");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: credits
+  // ----------------------------------------------------------------------
+
+  task automatic test_credits();
+    int beats_before;
+    int reads_before;
+    basic_setup();
+    warm_hit_set("credits");
+
+    // Few credits, returned late
+    element_limit      = 2;
+    element_return_min = 10;
+    element_return_max = 40;
+    table_limit        = 1;
+    table_latency_min  = 30;
+    table_latency_max  = 60;
+    for (int d = 0; d < 8; d++)
+      set_page_descriptor('hB00 + d, 27'h0D10_000 + 27'(d * 'h81));
+    for (int i = 0; i < 120; i++)
+      send_line(i % 3 == 0 ? line_of('hB00 + random_range(0, 7), random_range(0, 63))
+                           : hit_lines[random_range(0, hit_lines.size() - 1)]);
+    wait_idle(20000, "few credits");
+
+    // Element credits withheld for a long period
+    element_limit      = 32;
+    element_return_min = 1;
+    element_return_max = 3;
+    table_limit        = 32;
+    table_latency_min  = 4;
+    table_latency_max  = 24;
+    element_hold       = 1'b1;
+    core_wait(50);
+    beats_before = beats_received;
+    for (int i = 0; i < 150; i++)
+      send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+    core_wait(1500);
+    if (beats_received - beats_before > 32)
+      report_error($sformatf("withheld credits: %0d beats left on 32 credits", beats_received - beats_before));
+    $display("RUN credits: %0d beats on the credits granted before the hold", beats_received - beats_before);
+    element_hold = 1'b0;
+    wait_idle(4000, "withheld element credits");
+
+    // Table credits withheld, with responses to identifiers that have no read
+    table_limit  = 0;
+    table_stray  = 1'b1;
+    send_invalidate(INV_PV_ALL, 36'h0);
+    for (int i = 0; i < 40; i++)
+      send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+    core_wait(1200);
+    table_limit = 32;
+    wait_idle(6000, "withheld table credits");
+    table_stray = 1'b0;
+
+    // After a core reset the partners grant one credit each, from the first
+    // cycle after link-up, and return none
+    element_limit  = 1;
+    table_limit    = 1;
+    element_return = 1'b0;
+    table_return   = 1'b0;
+    pulse_reset(1'b1, 1'b0, 3.3);
+    recover_core("credits link-up");
+    beats_before = beats_received;
+    reads_before = table_reads;
+    for (int i = 0; i < 10; i++)
+      send_line(hit_lines[i]);
+    core_wait(400);
+    if (beats_received - beats_before != 1)
+      report_error($sformatf("link-up: %0d beats on the one element credit", beats_received - beats_before));
+
+    // Exactly counted element credits
+    element_limit = 6;
+    core_wait(400);
+    if (beats_received - beats_before != 6)
+      report_error($sformatf("counted credits: %0d beats on 6 element credits", beats_received - beats_before));
+    element_return = 1'b1;
+    element_busy.delete();
+    element_limit  = 32;
+    wait_idle(2000, "counted element credits");
+
+    // Exactly counted table credits
+    configure_unit();
+    for (int d = 0; d < 8; d++)
+      send_line(line_of('hB00 + d, 2));
+    core_wait(600);
+    if (table_reads - reads_before != 1)
+      report_error($sformatf("link-up: %0d table reads on the one table credit", table_reads - reads_before));
+    table_limit = 4;
+    core_wait(600);
+    if (table_reads - reads_before != 4)
+      report_error($sformatf("counted table credits: %0d table reads on 4 credits", table_reads - reads_before));
+    table_return = 1'b1;
+    table_busy   = table_queue.size();
+    table_limit  = 32;
+    wait_idle(6000, "counted table credits");
+    warm_hit_set("credits after reset");
+    check_events("credits");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Resets in traffic
+  // ----------------------------------------------------------------------
+
+  task automatic test_reset_core();
+    bit [47:0] address;
+    int        reads_before;
+    int        base_index;
+    basic_setup();
+    warm_hit_set("reset_core");
+    junk_in_reset     = 1'b1;
+    table_latency_min = 30;
+    table_latency_max = 120;
+    for (int round = 0; round < 3; round++) begin
+      base_index = 'hC00 + 8 * round;
+      for (int d = 0; d < 6; d++)
+        set_page_descriptor(base_index + d, 27'h0E10_000 + 27'((8 * round + d) * 'h99));
+      senders_running++;
+      fork
+        begin
+          for (int i = 0; i < 120; i++)
+            send_line(i % 4 == 0 ? line_of(base_index + random_range(0, 5), random_range(0, 63))
+                                 : hit_lines[random_range(0, hit_lines.size() - 1)]);
+          senders_running--;
+        end
+      join_none
+      core_wait(60 + 37 * round);
+      #(0.1 + 0.31 * round);
+      pulse_reset(1'b1, 1'b0, 2.7 * round);
+
+      // The word offered across the reset goes at the first edge with ready high
+      expect_first_accept = 1'b1;
+      if (send_queue.size() == 0)
+        send_line(hit_lines[3]);
+      recover_core("reset_core");
+      configure_unit();
+      wait_senders();
+      wait_idle(6000, "reset_core recovery");
+      expect_first_accept = 1'b0;
+
+      // A page cached before the reset must be read again
+      address      = descriptor_address_of(DESC_ROOT_A, workload_plan[0].index);
+      reads_before = reads_of(address);
+      send_line(hit_lines[0]);
+      wait_idle(2000, "reset_core cached page");
+      if (reads_of(address) == reads_before)
+        report_error("reset_core: a descriptor cached before the reset hit after it");
+      warm_hit_set("reset_core rewarm");
+    end
+    if (first_accept_checks < 3)
+      report_error($sformatf("reset_core: word offered across the reset taken at the first ready edge %0d of 3 times",
+                             first_accept_checks));
+    junk_in_reset = 1'b0;
+    check_events("reset_core");
+  endtask
+
+  task automatic test_reset_fabric();
+    int reused [$];
+    int tag;
+    basic_setup();
+    warm_hit_set("reset_fabric");
+    for (int round = 0; round < 3; round++) begin
+      for (int d = 0; d < 8; d++)
+        set_page_descriptor('hD00 + 8 * round + d, 27'h0F10_000 + 27'((8 * round + d) * 'h111));
+
+      // Lines parked on held walks, hits, and words still in the FIFO
+      table_hold = 1'b1;
+      for (int d = 0; d < 8; d++)
+        send_line(line_of('hD00 + 8 * round + d, 0));
+      for (int i = 0; i < 60; i++)
+        send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+      core_wait(30 + 11 * round);
+      #(0.07 + 0.23 * round);
+      reused.delete();
+      foreach (lines[t])
+        reused.push_back(t);
+      pulse_reset(1'b0, 1'b1, 1.9 * round);
+      core_wait(40);
+      if (fab_req_ready)
+        report_error("reset_fabric: ready high while lines taken before the reset are parked");
+      table_hold = 1'b0;
+
+      // New requests reuse the tags of the lines that were open
+      while (recovery_pending)
+        @(posedge fabric_clk);
+      foreach (reused[i])
+        if (claim_tag(reused[i]))
+          enqueue(line_word(12'(reused[i]), hit_lines[i % hit_lines.size()]));
+      wait_idle(6000, "reset_fabric recovery");
+    end
+    check_events("reset_fabric");
+  endtask
+
+  task automatic test_reset_both();
+    int kind;
+    for (int offset = 0; offset < 8; offset++)
+      for (kind = 0; kind < 3; kind++) begin
+        if (offset == 0 && kind == 0) begin
+          basic_setup();
+          warm_hit_set("reset_both");
+        end
+        for (int i = 0; i < 24; i++)
+          send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+        while (!(fab_req_valid && fab_req_ready))
+          @(posedge fabric_clk);
+        repeat (offset) @(posedge fabric_clk);
+        #(0.05 + 0.11 * ((offset + kind) % 8));
+        pulse_reset(kind != 1, kind != 0, 0.0);
+        if (kind != 1) begin
+          recover_core("reset_both");
+          configure_unit();
+          warm_hit_set("reset_both rewarm");
+        end else
+          wait_idle(4000, "reset_both fabric");
+      end
+    check_events("reset_both");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: random
+  // ----------------------------------------------------------------------
+
+  task automatic test_random();
+    int choice;
+    basic_setup();
+    for (int d = 0; d < 32; d++)
+      set_descriptor('hE00 + d, random_range(0, 15) != 0, 27'h1000_000 + 27'(random_word() % 'h4000),
+                     12'(random_range(0, 511) * 8), 2'd3,
+                     random_range(0, 3) == 0 ? random_range(-600, 600) : 512 * random_range(-9, 9));
+    memory.write_word(level_address(LEVEL2_PAGE, 27'h1000_000 + 27'h1234, 0), 64'h0);
+    warm_hit_set("random");
+    fabric_gap_percent = 20;
+    for (int episode = 0; episode < 12; episode++) begin
+      table_latency_min  = random_range(1, 20);
+      table_latency_max  = table_latency_min + random_range(0, 150);
+      table_reorder      = random_range(0, 1);
+      element_return_max = random_range(1, 30);
+      element_limit      = random_range(4, 32);
+      table_limit        = random_range(1, 32);
+      for (int i = 0; i < 120; i++) begin
+        choice = random_range(0, 99);
+        if (choice < 50)
+          send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+        else if (choice < 85)
+          send_line(line_of('hE00 + random_range(0, 31), random_range(0, 63)));
+        else if (choice < 88)
+          send_line({REGION_BASE + 36'(random_range(-4, 8000)), 6'(random_range(0, 63))});
+        else if (choice < 91)
+          send_invalidate(random_range(0, 3), random_range(0, 1) ? spn_of('hE00 + random_range(0, 31))
+                                                                 : 36'(27'h1000_000 + 27'(random_range(0, 'h3FFF))));
+        else if (choice < 93)
+          send_config(REG_ENABLE, 48'(random_range(0, 4) != 0));
+        else if (choice < 95)
+          send_config(REG_REGION_LIMIT, 48'(REGION_BASE + 36'(random_range('h100, 'hFFF))));
+        else if (choice < 97) begin
+          element_hold = 1'b1;
+          core_wait(random_range(10, 200));
+          element_hold = 1'b0;
+        end else if (choice < 99) begin
+          table_hold = 1'b1;
+          core_wait(random_range(10, 300));
+          table_hold = 1'b0;
+        end else
+          enqueue({2'b11, 30'(random_word()), random_word()});
+      end
+      send_config(REG_ENABLE, 48'h1);
+    end
+    wait_idle(40000, "random");
+    check_events("random");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: model_cases
+  // ----------------------------------------------------------------------
+
+  task automatic test_model_cases();
+    bit [26:0] vpn;
+    bit [47:0] descriptor_line;
+    bit [47:0] leaf_line;
+    int        index;
+    int        descriptor_before;
+    int        leaf_before;
+    basic_setup();
+    warm_hit_set("model_cases");
+    table_reorder = 1'b0;
+
+    // A fill racing lookups of its own page: lines to a missing page at every
+    // fabric edge before, during and after the fill
+    for (int round = 0; round < 4; round++) begin
+      index = 'hF00 + 16 * round;
+      vpn   = 27'h1100_000 + 27'(round * 'h40);
+      set_page_descriptor(index, vpn);
+      if (round % 2 == 1) begin
+        send_line(line_of(index, 63));
+        wait_idle(2000, "race warm descriptor");
+        send_invalidate(INV_PV_ONE, 36'(vpn));
+      end
+      descriptor_line   = descriptor_address_of(DESC_ROOT_A, index);
+      leaf_line         = level_address(LEVEL2_PAGE, vpn, 0);
+      descriptor_before = reads_of(descriptor_line);
+      leaf_before       = reads_of(leaf_line);
+      table_latency_min = 10 + 7 * round;
+      table_latency_max = 10 + 7 * round;
+      for (int l = 0; l < 60; l++)
+        send_line(line_of(index, l));
+      wait_idle(6000, "fill racing lookups");
+      if (round % 2 == 0 && reads_of(descriptor_line) - descriptor_before != 1)
+        report_error($sformatf("fill racing lookups: %0d reads of one descriptor",
+                               reads_of(descriptor_line) - descriptor_before));
+      if (reads_of(leaf_line) - leaf_before != 1)
+        report_error($sformatf("fill racing lookups: %0d reads of one level-0 entry",
+                               reads_of(leaf_line) - leaf_before));
+    end
+
+    // A descriptor fill racing lookups of other pages of its set
+    for (int round = 0; round < 3; round++) begin
+      index = 'hF80 + 16 * round;
+      set_page_descriptor(index, 27'h1200_000 + 27'(round * 'h40));
+      set_page_descriptor(index - 1024, 27'h1200_800 + 27'(round * 'h40));
+      set_page_descriptor(index - 2048, 27'h1200_400 + 27'(round * 'h40));
+      send_line(line_of(index - 1024, 0));
+      send_line(line_of(index - 2048, 0));
+      wait_idle(2000, "set race warm-up");
+      descriptor_line   = descriptor_address_of(DESC_ROOT_A, index);
+      descriptor_before = reads_of(descriptor_line);
+      table_latency_min = 8 + 5 * round;
+      table_latency_max = 8 + 5 * round;
+      for (int l = 0; l < 42; l++)
+        send_line(line_of(index - 1024 * (l % 3), l));
+      wait_idle(6000, "fill racing its set");
+      if (reads_of(descriptor_line) - descriptor_before != 1)
+        report_error($sformatf("fill racing its set: %0d reads of one descriptor",
+                               reads_of(descriptor_line) - descriptor_before));
+    end
+
+    // A TLB fill racing lookups of another VPN of its bank and set
+    for (int round = 0; round < 3; round++) begin
+      index = 'hFC0 + 16 * round;
+      vpn   = 27'h1300_000 + 27'(round * 'h10);
+      set_page_descriptor(index, vpn);
+      set_page_descriptor(index + 8, vpn + 27'h400);
+      send_line(line_of(index, 0));
+      send_line(line_of(index + 8, 0));
+      wait_idle(2000, "bank race warm-up");
+      send_invalidate(INV_PV_ONE, 36'(vpn));
+      leaf_line   = level_address(LEVEL2_PAGE, vpn, 0);
+      leaf_before = reads_of(leaf_line);
+      table_latency_min = 6 + 4 * round;
+      table_latency_max = 6 + 4 * round;
+      for (int l = 0; l < 40; l++)
+        send_line(line_of(l % 2 ? index : index + 8, l));
+      wait_idle(6000, "TLB fill racing its set");
+      if (reads_of(leaf_line) - leaf_before != 1)
+        report_error($sformatf("TLB fill racing its set: %0d reads of one level-0 entry",
+                               reads_of(leaf_line) - leaf_before));
+    end
+    check_events("model_cases");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------
+
+  initial begin
+    real period;
+    for (int t = 0; t < 4096; t++) begin
+      free_tags.push_back(t);
+      tag_busy[t]    = 1'b0;
+      dropped_tag[t] = 1'b0;
+    end
+    for (int g = 0; g < 16; g++) begin
+      group_completed[g]  = 0;
+      group_last_cycle[g] = 0;
+    end
+    for (int i = 0; i < 32; i++)
+      table_open[i] = 1'b0;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 32'h0)
+      random_state = 32'h1;
+    memory = new();
+    model  = new(memory);
+    $display("RUN test=%s seed=%0d core period %0.3f ns fabric period %0.3f ns", test_name, seed,
+             core_period, fabric_period);
+
+    fork
+      begin
+        #(0.37);
+        forever begin
+          core_clk = 1'b1;
+          #(core_period / 2.0);
+          core_clk = 1'b0;
+          #(core_period / 2.0);
+        end
+      end
+      begin
+        #(0.5);
+        forever begin
+          fabric_clk = 1'b1;
+          #(fabric_period / 2.0);
+          fabric_clk = 1'b0;
+          #(fabric_period / 2.0);
+        end
+      end
+    join_none
+
+    // Power-up reset from whatever state the unit starts in
+    #(0.1);
+    if (test_name == "reset_both")
+      pulse_reset(1'b1, 1'b1, 0.0);
+    else
+      pulse_reset(1'b1, 1'b1, 15.0);
+    recover_core("power-up");
+
+    case (test_name)
+      "workload":    test_workload();
+      "conflicts":   test_conflicts();
+      "misses":      test_misses();
+      "faults":      test_faults();
+      "errors":      test_errors();
+      "config":      test_config();
+      "credits":     test_credits();
+      "reset_core":  test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both":  test_reset_both();
+      "random":      test_random();
+      "model_cases": test_model_cases();
+      default:       report_error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(20000, "end of run");
+    check_events("end of run");
+    finish_run();
+  end
+
+endmodule
