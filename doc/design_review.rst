@@ -94,7 +94,7 @@ fixed. It states no result, and the results are given in the run records.
        later, giving 9 cycles of latency and no spare.
      - serious
      - XB ends at the macro address pins, which sample at the end of cycle 5.
-     - Placed timing of the XB paths at the slow corner;
+     - Placed timing of the XB paths at the slow corner, and
        ``+test=workload`` (latency figure)
    * - 11
      - A macro clock pin loads 25 fF, and on a leaf shared with flops its

@@ -180,7 +180,7 @@ asynchronous reset levels (section 12). Widths of vectors are in bits.
      - in
      - 1
      -
-     - Test mode, 0 in functional mode; bypasses the reset synchronizers
+     - Test mode, 0 in functional mode. It bypasses the reset synchronizers.
    * - ``scan_in``
      - in
      - 16
@@ -567,11 +567,11 @@ has been released, no later than the fourth ``core_clk`` rising edge after
 ``core_rst_n`` rises. ``el_link_up`` and ``tbl_link_up`` rise at the same edge.
 
 The partner sends no credit before it sees ``el_link_up`` high. A credit is
-counted at each ``core_clk`` rising edge at which ``el_credit`` is high and
-``el_link_up`` was already high in the cycle before, so the partner can return
-its first credit in the first cycle after link-up. At most 32 element credits
-may be outstanding. ``el_credit`` is ignored while the core domain is in
-reset.
+counted at each ``core_clk`` rising edge at which ``el_credit`` and
+``el_link_up`` are both high, so the partner can return its first credit in
+the first cycle after link-up. A credit sent before link-up may be lost. At
+most 32 element credits may be outstanding. ``el_credit`` is ignored while the
+core domain is in reset.
 
 A pass takes one element credit when it issues, and every beat uses the credit
 of its pass. A pass that sends no beat returns its credit inside the unit.
@@ -711,8 +711,7 @@ dropped and never takes effect.
 ``fab_req_ready`` rises no later than 16 ``fabric_clk`` cycles after the last
 of these conditions is met: both reset pins are high, and, after a fabric reset
 alone, the last beat of every line taken from the FIFO before the reset has
-left. Until then a word offered on the fabric link is not transferred, and the
-partner keeps offering it.
+left. Until then no word is transferred on the fabric link.
 
 What happens to a request in the first cycle after each reset ends is given in
 the following table.

@@ -206,7 +206,7 @@ reads.
 A result is written into the cache through a fill bubble, which is claimed at
 issue and reaches the SRAM in its own stage, so a fill never meets a lookup.
 The tag macro has no write mask, so a descriptor fill claims two consecutive
-bubbles: the first reads the set's tag word and the second writes the merged
+bubbles. The first reads the set's tag word, and the second writes the merged
 word with the new way's tag and data. A TLB fill needs one bubble, because
 each TLB way is a macro of its own. The result is then broadcast to the
 waiting slots, which capture it as their forwarded translation and become
@@ -331,7 +331,7 @@ synchronized into ``fabric_clk``, never from that asynchronous gating, so a
 reset edge close to a clock edge cannot corrupt the write pointer.
 
 A reset of one domain alone never resets a Gray pointer or its synchronizer.
-It empties the FIFO instead: the read pointer follows the synchronized write
+It empties the FIFO instead. The read pointer follows the synchronized write
 pointer while the fabric side holds ready low. The pointers return to zero
 only while both resets are asserted. After a fabric reset alone, ready stays
 low until every line taken before the reset has left, so old tags are out of
@@ -516,8 +516,8 @@ Each is seen to fail once on a bad input kept in ``tests/cases/``.
        unknown after reset
    * - Floorplan and scan check
      - Holds the placed design and the flow settings to utilization,
-       keep-outs, pin sides, macro orientation, chains and routing layers;
-       runs in CI
+       keep-outs, pin sides, macro orientation, chains and routing layers.
+       It runs in CI.
    * - Other targets
      - SLVT share of cells, outline aspect ratio, and for stepping B the hold
        buffer area and the share of changed instances
@@ -569,7 +569,7 @@ run records.
 XB ends at the TLB macros' address pins, with 50 ps of macro setup, and its
 wires span about 100 um of the long axis. Without repeaters the delay of such
 a wire grows with the square of its length, and with repeaters it grows
-linearly (*RC delay*, section "Why delay grows with length squared";
+linearly (*RC delay*, section "Why delay grows with length squared", and
 *Interconnessioni: ritardo dei fili, ripetitori, diafonia ed
 elettromigrazione*, section "I ripetitori"), so the crossbar is buffered. The
 miss-table search and allocate loop compares a 37-bit
@@ -700,8 +700,8 @@ data-net transition of 110 ps, with all other targets unchanged. It is an ECO
 script on stepping A's routed database, with no RTL change, and it must meet
 these limits:
 
-* setup still met at 800 MHz;
-* hold buffers within 10% of cell area;
+* setup still met at 800 MHz,
+* hold buffers within 10% of cell area,
 * at most 4% of instances added, resized or moved.
 
 Macros, pins, flops and the clock tree stay in place, and the result is proved

@@ -125,17 +125,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Pins by prefix
 # ----------------------------------------------------------------------
 
-proc pin_rule {port} {
-  global pin_sides
-  foreach rule $pin_sides {
-    set pattern [lindex $rule 0]
-    if {[string first * $pattern] < 0 ? $port eq $pattern : [string match [string map {[ \\[ ] \\]} $pattern] $port]} {
-      return $rule
-    }
-  }
-  error "no pin side for $port"
-}
-
 set edge_names {west left east right north top south bottom}
 set groups {}
 foreach bterm [$block getBTerms] {

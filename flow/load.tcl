@@ -47,3 +47,49 @@ proc open_checkpoint {name corners} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_dont_use $dont_use
 }
+
+proc is_flop {inst} { regexp {^(DFF|SDF)} [[$inst getMaster] getName] }
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
+# Flop name to clock port, traced through buffers, inverters and clock
+# gates, which is all that stands on a clock before the tree is built
+proc clock_domains {block} {
+  set domain [dict create]
+  foreach clock {core_clk fabric_clk} {
+    set queue [list [[$block findBTerm $clock] getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_flop $inst] && $pin eq "CLK"} {
+          dict set domain [$inst getName] $clock
+        } elseif {([string match ICG* $name] && $pin eq "CLK") || [regexp {^(BUF|INV|CKINV)} $name]} {
+          lappend queue {*}[output_nets $inst]
+        }
+      }
+    }
+  }
+  return $domain
+}
+
+# The pin side rule of a port, first match in the settings' order
+proc pin_rule {port} {
+  global pin_sides
+  foreach rule $pin_sides {
+    set pattern [lindex $rule 0]
+    if {[string first * $pattern] < 0 ? $port eq $pattern : [string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+      return $rule
+    }
+  }
+  error "no pin side for $port"
+}

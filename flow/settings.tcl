@@ -5,7 +5,7 @@
 set design          rmu
 set platform_dir    [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set build_dir       [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rmu"}]
-set thread_count    6
+set thread_count    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # ----------------------------------------------------------------------
 # Libraries

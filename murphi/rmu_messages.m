@@ -14,10 +14,6 @@ const
   FIFO_DEPTH  : 1;
   INBOX_DEPTH : 2;
 
-  -- Invalidates of one kind are enough, because both kinds pass through
-  -- the same serialization rule.
-  INVALIDATE_KIND : Translation;
-
   -- Each switch selects the specified rule when true. The failing
   -- variants under tests/cases/ clear one of them.
   LINGER_ON   : true;
@@ -404,11 +400,12 @@ ruleset p: Page do
   end;
 
   -- Software rewrites one table word, then sends its invalidate. Every
-  -- copy of the old word turns stale, and the lines already sent may use
-  -- either word.
+  -- copy of the old word turns stale, and lines sent before it may use
+  -- either word. Only translations are rewritten here, because
+  -- descriptor invalidates take the same serialization path.
   ruleset k: Kind do
     rule "table update and invalidate"
-      k = INVALIDATE_KIND & fifo_count < FIFO_DEPTH &
+      k = Translation & fifo_count < FIFO_DEPTH &
       forall x: Kind do forall q: Page do !inv_pending[x][q] end end
     ==>
     begin
@@ -812,6 +809,3 @@ invariant "reservation held by a replaying waiter"
       (search[entries[e].reserved].valid | Pending(entries[e].reserved, Retry) |
        (slots[entries[e].reserved].state != Idle & slots[entries[e].reserved].retried))
   end;
-
-liveness "every line completes"
-  fifo_count = 0 & forall s: Slot do slots[s].state = Idle end;

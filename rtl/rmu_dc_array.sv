@@ -128,15 +128,19 @@ module rmu_dc_array
     assign plru_value[2] = (fill_here && (fill_way[2] || fill_way[3])) ? fill_way[2] : de_touch[2];
 
     always_ff @(posedge set_clk) begin
-      if (!rst_n) begin
-        valid <= '0;
-        plru  <= '0;
-      end else if (inv_all) begin
+      if (!rst_n || inv_all) begin
         valid <= '0;
       end else begin
         valid <= ({WAYS{fill_here}} & fill_way)
                | (valid & ~({WAYS{update_here}} & de_kill));
-        plru  <= (plru_write & plru_value) | (~plru_write & plru);
+      end
+    end
+
+    always_ff @(posedge set_clk) begin
+      if (!rst_n) begin
+        plru <= '0;
+      end else begin
+        plru <= (plru_write & plru_value) | (~plru_write & plru);
       end
     end
 

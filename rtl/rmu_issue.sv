@@ -78,6 +78,8 @@ module rmu_issue
   logic [SLOT_BITS-1:0]  alloc_slot;
   logic [SLOT_BITS-1:0]  replay_slot;
 
+  // Fixed priority is enough for replays, because no FIFO line issues while
+  // any slot is ready and every replay resolves a lane or waits on a walk.
   rmu_first_one #(
     .WIDTH      (SLOT_COUNT),
     .INDEX_BITS (SLOT_BITS)

@@ -92,6 +92,8 @@ module rmu_line_slots
     logic                  capture;
     logic                  gated_clk;
 
+    // A result broadcast in the cycle that the slot records its wait would
+    // otherwise be lost, so the update takes the result directly.
     assign hit_alloc     = alloc_valid & alloc_select[s];
     assign hit_replay    = replay_valid & replay_select[s];
     assign hit_update    = update_valid & (update_slot == SLOT_BITS'(s));

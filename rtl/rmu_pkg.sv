@@ -8,7 +8,7 @@ package rmu_pkg;
   // Sizing
   // ----------------------------------------------------------------------
 
-  localparam int MISS_DEPTH   = 16;
+  localparam int MISS_DEPTH   = 12;
   localparam int ENTRY_BITS   = $clog2(MISS_DEPTH);
   localparam int SLOT_COUNT   = 2 * MISS_DEPTH + 10;
   localparam int SLOT_BITS    = $clog2(SLOT_COUNT);

@@ -15,9 +15,9 @@ module rmu_table_port
   input  logic [LINE_BITS-1:0] issue_line,
   output logic                 credit_ok,
 
-  // Word index lookup of the registered response
-  output logic [ID_BITS-1:0]   response_id,
-  input  logic [2:0]           response_word_index,
+  // Word index lookup of the arriving response
+  output logic [ID_BITS-1:0]   arriving_id,
+  input  logic [2:0]           arriving_word_index,
 
   // Selected response word
   output logic                 word_valid,
@@ -86,9 +86,13 @@ module rmu_table_port
   // ----------------------------------------------------------------------
 
   logic                 response_valid;
+  logic [ID_BITS-1:0]   response_id;
   logic                 response_err;
+  logic [7:0]           response_select;
   logic [511:0]         response_line;
   logic                 response_clk;
+
+  assign arriving_id = tbl_rsp_id;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -105,12 +109,15 @@ module rmu_table_port
     .gated_clk (response_clk)
   );
 
-  // The response payload has no reset, because nothing reads it unless
-  // response_valid, which is reset, marks it.
+  // The word index is looked up as the response arrives and kept one-hot,
+  // so the select of the next cycle starts at flops and only needs its
+  // fanout tree. The payload has no reset, because nothing reads it
+  // unless response_valid, which is reset, marks it.
   always_ff @(posedge response_clk) begin
-    response_id   <= tbl_rsp_id;
-    response_err  <= tbl_rsp_err;
-    response_line <= tbl_rsp_data;
+    response_id     <= tbl_rsp_id;
+    response_err    <= tbl_rsp_err;
+    response_select <= 8'b1 << arriving_word_index;
+    response_line   <= tbl_rsp_data;
   end
 
   // ----------------------------------------------------------------------
@@ -119,7 +126,12 @@ module rmu_table_port
 
   logic [63:0] response_word;
 
-  assign response_word = response_line[64*response_word_index +: 64];
+  always_comb begin
+    response_word = '0;
+    for (int w = 0; w < 8; w++) begin
+      response_word = response_word | (response_line[64*w +: 64] & {64{response_select[w]}});
+    end
+  end
 
   rmu_stage_reg #(
     .WIDTH (ID_BITS + 1 + 64)

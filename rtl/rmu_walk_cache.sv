@@ -71,6 +71,29 @@ module rmu_walk_cache
   assign lookup_level1_hit = |lookup_level1_match;
 
   // ----------------------------------------------------------------------
+  // Fill register
+  // ----------------------------------------------------------------------
+
+  // A fill is registered before its key search, because the search and
+  // the entry's clock-gate enable do not fit behind the response checks.
+  logic                fill_q_valid;
+  logic                fill_q_level1;
+  logic [17:0]         fill_q_key;
+  logic [PPN_BITS-1:0] fill_q_page;
+
+  rmu_stage_reg #(
+    .WIDTH (1 + 18 + PPN_BITS)
+  ) u_fill_reg (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (fill_valid),
+    .in_data   ({fill_level1, fill_key, fill_page}),
+    .out_valid (fill_q_valid),
+    .out_data  ({fill_q_level1, fill_q_key, fill_q_page})
+  );
+
+  // ----------------------------------------------------------------------
   // Fill
   // ----------------------------------------------------------------------
 
@@ -85,14 +108,14 @@ module rmu_walk_cache
     logic upper_equal;
     logic lower_equal;
 
-    assign upper_equal = key[w][17:9] == fill_key[17:9];
-    assign lower_equal = key[w][8:0] == fill_key[8:0];
+    assign upper_equal = key[w][17:9] == fill_q_key[17:9];
+    assign lower_equal = key[w][8:0] == fill_q_key[8:0];
 
-    assign fill_match[w] = valid[w] & (level1[w] == fill_level1) & upper_equal & (lower_equal | ~fill_level1);
+    assign fill_match[w] = valid[w] & (level1[w] == fill_q_level1) & upper_equal & (lower_equal | ~fill_q_level1);
   end
 
   assign fill_present = |fill_match;
-  assign fill_write   = fill_valid & ~fill_present & ~invalidate;
+  assign fill_write   = fill_q_valid & ~fill_present & ~invalidate;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -132,9 +155,9 @@ module rmu_walk_cache
     logic [PPN_BITS-1:0] entry_page;
 
     always_ff @(posedge entry_clk) begin
-      entry_level1 <= fill_level1;
-      entry_key    <= fill_key;
-      entry_page   <= fill_page;
+      entry_level1 <= fill_q_level1;
+      entry_key    <= fill_q_key;
+      entry_page   <= fill_q_page;
     end
 
     assign level1[w] = entry_level1;

@@ -132,6 +132,7 @@ module rmu_walker
   logic [MISS_DEPTH-1:0][VPN_BITS-1:0]  vpn;
   logic [MISS_DEPTH-1:0][2:0]           word_index;
   logic [MISS_DEPTH-1:0][LINE_BITS-1:0] line;
+  logic [MISS_DEPTH-1:0][17:0]          walk_key;
 
   logic [MISS_DEPTH-1:0] start_write;
   logic [MISS_DEPTH-1:0] descend_write;
@@ -192,16 +193,11 @@ module rmu_walker
     assign vpn[e] = entry_vpn;
 
     // Next read
-    always_comb begin
-      case (level[e])
-        2'd2:    table_index = vpn[e][26:18];
-        2'd1:    table_index = vpn[e][17:9];
-        default: table_index = vpn[e][8:0];
-      endcase
-    end
+    assign table_index = (level[e] == 2'd2) ? vpn[e][26:18] : (level[e] == 2'd1) ? vpn[e][17:9] : vpn[e][8:0];
 
     assign line[e]       = {page[e], table_index[8:3]};
     assign word_index[e] = table_index[2:0];
+    assign walk_key[e]   = vpn[e][26:9];
   end
 
   // ----------------------------------------------------------------------
@@ -308,14 +304,14 @@ module rmu_walker
   // Table port
   // ----------------------------------------------------------------------
 
-  logic [ID_BITS-1:0] response_id;
-  logic [2:0]         response_word_index;
+  logic [ID_BITS-1:0] arriving_id;
+  logic [2:0]         arriving_word_index;
 
   always_comb begin
-    response_word_index = '0;
+    arriving_word_index = '0;
     for (int e = 0; e < MISS_DEPTH; e++) begin
-      if (response_id == ID_BITS'(e)) begin
-        response_word_index = word_index[e];
+      if (arriving_id == ID_BITS'(e)) begin
+        arriving_word_index = word_index[e];
       end
     end
   end
@@ -328,8 +324,8 @@ module rmu_walker
     .issue_id            (issue_id),
     .issue_line          (issue_line),
     .credit_ok           (credit_ok),
-    .response_id         (response_id),
-    .response_word_index (response_word_index),
+    .arriving_id         (arriving_id),
+    .arriving_word_index (arriving_word_index),
     .word_valid          (word_valid),
     .word_id             (word_id),
     .word_err            (word_err),
@@ -389,7 +385,7 @@ module rmu_walker
         answer     = word_valid & outstanding[e] & ~request_recent;
         word_kind  = kind[e];
         word_level = level[e];
-        word_key   = vpn[e][26:9];
+        word_key   = walk_key[e];
       end
     end
   end

@@ -103,27 +103,26 @@ set_output_delay {*}$fabric_edge -min 0   [get_ports scan_out[15]]
 # Crossings between core_clk and fabric_clk
 # ----------------------------------------------------------------------
 
-set write_gray     [get_cells -hier *u_fifo*wr_gray*_reg]
-set read_gray      [get_cells -hier *u_fifo*rd_gray*_reg]
-set gray_sync      [get_cells -hier *u_fifo*gray_sync*first_stage_reg]
-set fifo_words     [get_cells -hier *u_fifo*mem*_reg]
-set reset_levels   [get_cells -hier *reset_sync*second_stage_reg]
-set level_sync     [get_cells -hier *u_fifo*level_sync*first_stage_reg]
+set write_sync  [get_cells -hier *u_fifo*u_write_ptr_sync*first_stage_reg]
+set read_sync   [get_cells -hier {*u_fifo*u_read_ptr_sync*first_stage_reg *u_fifo*u_read_open_sync*first_stage_reg}]
+set fifo_words  [get_cells -hier *u_fifo*gen_entry*word*_reg]
 
-# Gray pointers enter the other domain through two-flop synchronizers.
-# The bound of one fabric period keeps the bits' skew below one count.
-set_max_delay 1000 -ignore_clock_latency -from [concat $write_gray $read_gray] -to $gray_sync
-set_false_path -hold -from [concat $write_gray $read_gray] -to $gray_sync
+# The Gray write pointer enters the core domain through two-flop
+# synchronizers. One fabric period bounds it, so no two bits of one count
+# arrive a cycle apart.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $write_sync
+set_false_path -hold -from [get_clocks fabric_clk] -to $write_sync
 
-# FIFO words are read only after their write pointer has been synchronized,
-# so they are stable for two core cycles. One fabric period bounds them.
+# The Gray read pointer and the read side's open level return to the
+# fabric domain the same way.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $read_sync
+set_false_path -hold -from [get_clocks core_clk] -to $read_sync
+
+# A FIFO word is read only after its write pointer has passed the
+# synchronizer, so it has been stable for two core cycles. One fabric
+# period bounds it.
 set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
-
-# Each domain's synchronized reset level crosses through a two-flop
-# synchronizer, bounded like the pointers.
-set_max_delay 1000 -ignore_clock_latency -from $reset_levels -to $level_sync
-set_false_path -hold -from $reset_levels -to $level_sync
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -76,20 +76,20 @@ set_output_delay {*}$core_edge -min 0    $core_out
 # Crossings between scan_clk and scan_fabric_clk
 # ----------------------------------------------------------------------
 
-set write_gray     [get_cells -hier *u_fifo*wr_gray*_reg]
-set read_gray      [get_cells -hier *u_fifo*rd_gray*_reg]
-set gray_sync      [get_cells -hier *u_fifo*gray_sync*first_stage_reg]
-set fifo_words     [get_cells -hier *u_fifo*mem*_reg]
-set reset_levels   [get_cells -hier *reset_sync*second_stage_reg]
-set level_sync     [get_cells -hier *u_fifo*level_sync*first_stage_reg]
+set write_sync  [get_cells -hier *u_fifo*u_write_ptr_sync*first_stage_reg]
+set read_sync   [get_cells -hier {*u_fifo*u_read_ptr_sync*first_stage_reg *u_fifo*u_read_open_sync*first_stage_reg}]
+set fifo_words  [get_cells -hier *u_fifo*gen_entry*word*_reg]
 
-# The functional crossings stay in the timing graph while shifting. They
-# keep the bound of functional mode, one fabric period, with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [concat $write_gray $read_gray] -to $gray_sync
-set_false_path -hold -from [concat $write_gray $read_gray] -to $gray_sync
+# The functional crossings stay in the timing graph while shifting, so
+# they keep the functional bounds here, with no hold check. This one is
+# the write pointer.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_fabric_clk] -to $write_sync
+set_false_path -hold -from [get_clocks scan_fabric_clk] -to $write_sync
 
+# Read pointer and open level, bounded as in functional mode
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to $read_sync
+set_false_path -hold -from [get_clocks scan_clk] -to $read_sync
+
+# FIFO words, bounded as in functional mode
 set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks scan_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks scan_clk]
-
-set_max_delay 1000 -ignore_clock_latency -from $reset_levels -to $level_sync
-set_false_path -hold -from $reset_levels -to $level_sync

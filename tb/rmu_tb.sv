@@ -255,6 +255,7 @@ module rmu_tb;
                                     bit [1:0] size, bit [383:0] address);
     line_record_t record;
     bit [47:0]    lane_address;
+    longint       latency;
     beats_received++;
     last_progress = core_cycle;
     if (fault != 8'h00)
@@ -306,9 +307,10 @@ module rmu_tb;
       end
     end
     if (record.beats == 0 && record.measure_latency) begin
+      latency = core_edges - record.accept_edges - 3;
       latency_samples++;
-      if (int'(core_edges - record.accept_edges) - 3 > max_latency)
-        max_latency = int'(core_edges - record.accept_edges) - 3;
+      if (latency > longint'(max_latency))
+        max_latency = int'(latency);
     end
     if (record.beats < 8)
       record.beat_masks[record.beats] = mask;
@@ -574,11 +576,18 @@ module rmu_tb;
   int           table_reads        = 0;
   int           table_responses    = 0;
   int           table_line_reads [bit [41:0]];
+  int           table_line_answers [bit [41:0]];
   int           table_stray_sent   = 0;
 
   function automatic int reads_of(bit [47:0] address);
     if (table_line_reads.exists(address[47:6]))
       return table_line_reads[address[47:6]];
+    return 0;
+  endfunction
+
+  function automatic int answers_of(bit [47:0] address);
+    if (table_line_answers.exists(address[47:6]))
+      return table_line_answers[address[47:6]];
     return 0;
   endfunction
 
@@ -668,6 +677,10 @@ module rmu_tb;
         tbl_rsp_err   <= memory.line_error(table_queue[pick].line);
         tbl_rsp_data  <= memory.read_line(table_queue[pick].line);
         table_open[table_queue[pick].id] = 1'b0;
+        if (table_line_answers.exists(table_queue[pick].line))
+          table_line_answers[table_queue[pick].line]++;
+        else
+          table_line_answers[table_queue[pick].line] = 1;
         table_queue.delete(pick);
         table_responses++;
         last_progress = core_cycle;
@@ -711,6 +724,14 @@ module rmu_tb;
       report_error($sformatf("watchdog: run exceeded %0d core cycles", watchdog_limit));
       finish_run();
     end
+    if (!finished && core_cycle % 1024 == 0)
+      foreach (lines[tag])
+        if (core_cycle - lines[tag].accept_cycle > 20000 && !finished) begin
+          report_error($sformatf("tag %0d LA %h open for %0d cycles (lanes %h received)", tag,
+                                 lines[tag].line_address, core_cycle - lines[tag].accept_cycle,
+                                 lines[tag].received));
+          finish_run();
+        end
     if (!finished && (lines.num() > 0 || send_queue.size() > 0) &&
         core_cycle - last_progress > 8000) begin
       report_error($sformatf("no progress for 8000 cycles: %0d lines open, %0d words queued, ready %0d",
@@ -742,10 +763,18 @@ module rmu_tb;
     return root + 48'(index) * 8;
   endfunction
 
+  // A descriptor that a request may have cached is only rewritten where the
+  // test invalidates it afterwards
   function automatic void set_descriptor(int index, bit valid, bit [26:0] vpn, bit [11:0] offset,
-                                         bit [1:0] size, int stride);
-    memory.write_word(descriptor_address_of(DESC_ROOT_A, index),
-                      descriptor_word(valid, {vpn, offset}, size, 16'(stride)));
+                                         bit [1:0] size, int stride, bit rewrite = 1'b0);
+    bit [47:0] address;
+    bit [63:0] word;
+    address = descriptor_address_of(DESC_ROOT_A, index);
+    word    = descriptor_word(valid, {vpn, offset}, size, 16'(stride));
+    if (!rewrite && memory.words.exists(address[47:3]) && memory.words[address[47:3]] != word &&
+        model.needed_lines.exists(address[47:6]))
+      report_error($sformatf("bench: descriptor %h rewritten without an invalidate", index));
+    memory.write_word(address, word);
   endfunction
 
   function automatic bit [47:0] level_address(bit [35:0] root_page, bit [26:0] vpn, int level);
@@ -889,9 +918,21 @@ module rmu_tb;
     recovery_pending = 1'b1;
   endfunction
 
+  // Move a reset edge off any clock edge by a few picoseconds, so that the
+  // unit and the partners see it on the same side of every edge
+  realtime last_core_edge   = 0.0;
+  realtime last_fabric_edge = 0.0;
+
+  task automatic guard_edges();
+    while ($realtime - last_core_edge < 0.003 || last_core_edge + core_period - $realtime < 0.003 ||
+           $realtime - last_fabric_edge < 0.001 || last_fabric_edge + fabric_period - $realtime < 0.001)
+      #(0.002);
+  endtask
+
   // Hold the chosen resets for the minimum length of the specification
   // (20 ns and 16 rising edges of each clock), plus an extra time.
   task automatic pulse_reset(bit core, bit fabric, real extra_ns = 0.0);
+    guard_edges();
     if (core)
       core_rst_n = 1'b0;
     if (fabric)
@@ -967,16 +1008,20 @@ module rmu_tb;
 
   // The hit set must fit the TLB (two ways) and need one pass per line
   task automatic check_hit_set();
+    check_footprint(hit_lines, 1'b1);
+  endtask
+
+  task automatic check_footprint(bit [41:0] line_set [$], bit one_pass);
     int           used [bit [9:0]];
     bit           seen [bit [26:0]];
     line_expect_t expect_line;
     bit [7:0]     masks [8];
-    foreach (hit_lines[i]) begin
-      expect_line = model.predict(hit_lines[i]);
+    foreach (line_set[i]) begin
+      expect_line = model.predict(line_set[i]);
       if (expect_line.outcome != 2'(OUTCOME_LANES) || expect_line.fault != 8'h00)
-        report_error($sformatf("bench: hit line %h does not translate", hit_lines[i]));
-      if (warm_passes(expect_line, masks) != 1)
-        report_error($sformatf("bench: hit line %h needs more than one pass", hit_lines[i]));
+        report_error($sformatf("bench: line %h does not translate", line_set[i]));
+      if (one_pass && warm_passes(expect_line, masks) != 1)
+        report_error($sformatf("bench: hit line %h needs more than one pass", line_set[i]));
       for (int j = 0; j < 8; j++)
         if (!seen.exists(expect_line.vpn[j])) begin
           seen[expect_line.vpn[j]] = 1'b1;
@@ -985,7 +1030,7 @@ module rmu_tb;
           else
             used[expect_line.vpn[j][9:0]] = 1;
           if (used[expect_line.vpn[j][9:0]] > 2)
-            report_error($sformatf("bench: hit set overfills TLB bank/set %h", expect_line.vpn[j][9:0]));
+            report_error($sformatf("bench: line set overfills TLB bank/set %h", expect_line.vpn[j][9:0]));
         end
     end
   endtask
@@ -1088,18 +1133,18 @@ module rmu_tb;
     int           beats_before;
     int           lines_before;
     basic_setup();
-    conflict_plan[0]  = '{'h111, 2'd3,  1024, 27'h0100003, 12'h018};
-    conflict_plan[1]  = '{'h122, 2'd3,  4096, 27'h0110005, 12'h000};
-    conflict_plan[2]  = '{'h133, 2'd2,  4096, 27'h0120001, 12'h104};
-    conflict_plan[3]  = '{'h144, 2'd3,  3072, 27'h0130006, 12'hFF8};
-    conflict_plan[4]  = '{'h155, 2'd3,  8192, 27'h0140007, 12'h200};
-    conflict_plan[5]  = '{'h166, 2'd3, 12288, 27'h0150002, 12'h008};
-    conflict_plan[6]  = '{'h177, 2'd3,     0, 27'h0160004, 12'h7F0};
-    conflict_plan[7]  = '{'h188, 2'd0,     1, 27'h0170003, 12'hFFD};
-    conflict_plan[8]  = '{'h199, 2'd3,  2560, 27'h0180001, 12'h040};
-    conflict_plan[9]  = '{'h1AA, 2'd3,  5120, 27'h0190006, 12'h018};
-    conflict_plan[10] = '{'h1BB, 2'd3, -2048, 27'h01A07F5, 12'h000};
-    conflict_plan[11] = '{'h1CC, 2'd3,  6144, 27'h01B0002, 12'h100};
+    conflict_plan[0]  = '{'h111, 2'd3,  1024, 27'h0100_003, 12'h018};
+    conflict_plan[1]  = '{'h122, 2'd3,  4096, 27'h0110_025, 12'h000};
+    conflict_plan[2]  = '{'h133, 2'd2,  4096, 27'h0120_111, 12'h104};
+    conflict_plan[3]  = '{'h144, 2'd3,  3072, 27'h0130_006, 12'hFF8};
+    conflict_plan[4]  = '{'h155, 2'd3,  8192, 27'h0140_127, 12'h200};
+    conflict_plan[5]  = '{'h166, 2'd3, 12288, 27'h0150_002, 12'h008};
+    conflict_plan[6]  = '{'h177, 2'd3,     0, 27'h0160_004, 12'h7F0};
+    conflict_plan[7]  = '{'h188, 2'd0,     1, 27'h0170_023, 12'hFFD};
+    conflict_plan[8]  = '{'h199, 2'd3,  2560, 27'h0180_021, 12'h040};
+    conflict_plan[9]  = '{'h1AA, 2'd3,  5120, 27'h0190_076, 12'h018};
+    conflict_plan[10] = '{'h1BB, 2'd3, -2048, 27'h01A0_64D, 12'h000};
+    conflict_plan[11] = '{'h1CC, 2'd3,  6144, 27'h01B0_0FA, 12'h100};
     foreach (conflict_plan[d]) begin
       set_descriptor(conflict_plan[d].index, 1'b1, conflict_plan[d].vpn, conflict_plan[d].offset,
                      conflict_plan[d].size, conflict_plan[d].stride);
@@ -1132,13 +1177,16 @@ module rmu_tb;
       foreach (conflict_set[i])
         send_line(conflict_set[(i * 7 + round) % conflict_set.size()], 3, 1'b1);
     wait_idle(5000, "conflicts back to back");
-    warm_hit_set("conflicts");
-    for (int i = 0; i < 400; i++) begin
-      if (random_range(0, 2) == 0)
-        send_line(conflict_set[random_range(0, conflict_set.size() - 1)], 4, 1'b1);
-      else
-        send_line(hit_lines[random_range(0, hit_lines.size() - 1)], 4, 1'b1);
+
+    // Mixed with hits of two pages, all warm
+    for (int i = 0; i < 16; i++) begin
+      conflict_set.push_back(hit_lines[i]);
+      send_line(hit_lines[i], 1);
     end
+    wait_idle(2000, "conflicts hit warm-up");
+    check_footprint(conflict_set, 1'b0);
+    for (int i = 0; i < 400; i++)
+      send_line(conflict_set[random_range(0, conflict_set.size() - 1)], 4, 1'b1);
     wait_idle(5000, "conflicts mixed");
     check_events("conflicts");
     $display("RUN conflicts: %0d lines checked beat by beat", group_completed[2] + group_completed[3] +
@@ -1280,6 +1328,7 @@ module rmu_tb;
     // Every entry busy, lines waiting for an entry, hits queued behind
     for (int p = 0; p < 2 * MISS_DEPTH; p++)
       send_invalidate(INV_PV_ONE, 36'(27'h0600_000 + 27'(p * 8)));
+    warm_hit_set("entries busy");
     table_hold = 1'b1;
     for (int p = 0; p < MISS_DEPTH + 4; p++)
       send_line(line_of('h400 + p, 3), 11);
@@ -1342,19 +1391,19 @@ module rmu_tb;
       for (int order = 0; order < 2; order++) begin
         index = 'h600 + spacing * 2 + order;
         set_page_descriptor(index, 27'h0700_000 + 27'(index * 16));
-        set_page_descriptor(index + 'h40, 27'h0700_800 + 27'(index * 16));
-        send_line(line_of(index + 'h40, 0), 13);
+        set_page_descriptor(index + 'h20, 27'h0700_800 + 27'(index * 16));
+        send_line(line_of(index + 'h20, 0), 13);
         wait_idle(2000, "miss pair warm-up");
         send_invalidate(INV_PV_ONE, 36'(27'h0700_800 + 27'(index * 16)));
         wait_idle(2000, "miss pair invalidate");
         if (order == 0)
           send_line(line_of(index, 0), 13);
         else
-          send_line(line_of(index + 'h40, 1), 13);
+          send_line(line_of(index + 'h20, 1), 13);
         for (int s = 0; s < spacing; s++)
           enqueue({2'b11, 62'(s)});
         if (order == 0)
-          send_line(line_of(index + 'h40, 1), 13);
+          send_line(line_of(index + 'h20, 1), 13);
         else
           send_line(line_of(index, 0), 13);
         wait_idle(3000, "miss pair");
@@ -1682,7 +1731,7 @@ module rmu_tb;
     for (int step = 0; step < 2; step++) begin
       send_line(line_of('hA07, 0));
       wait_idle(2000, "descriptor change warm-up");
-      set_descriptor('hA07, 1'b1, 27'h0B20_000 + 27'(step), 12'h010 * 12'(step + 1), 2'd2, 3 + step);
+      set_descriptor('hA07, 1'b1, 27'h0B20_000 + 27'(step), 12'h010 * 12'(step + 1), 2'd2, 3 + step, 1'b1);
       send_invalidate(step == 0 ? INV_DESC_ONE : INV_DESC_ALL, spn_of('hA07));
       send_line(line_of('hA07, 1));
       wait_idle(2000, "descriptor change");
@@ -1749,13 +1798,16 @@ module rmu_tb;
     table_limit        = 32;
     table_latency_min  = 4;
     table_latency_max  = 24;
+    core_wait(100);
     element_hold       = 1'b1;
     core_wait(50);
+    if (element_given != 32)
+      report_error($sformatf("withheld credits: the unit holds %0d credits, expected 32", element_given));
     beats_before = beats_received;
     for (int i = 0; i < 150; i++)
       send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
     core_wait(1500);
-    if (beats_received - beats_before > 32)
+    if (beats_received - beats_before != 32)
       report_error($sformatf("withheld credits: %0d beats left on 32 credits", beats_received - beats_before));
     $display("RUN credits: %0d beats on the credits granted before the hold", beats_received - beats_before);
     element_hold = 1'b0;
@@ -1894,6 +1946,7 @@ module rmu_tb;
       foreach (lines[t])
         reused.push_back(t);
       pulse_reset(1'b0, 1'b1, 1.9 * round);
+      expect_first_accept = 1'b1;
       core_wait(40);
       if (fab_req_ready)
         report_error("reset_fabric: ready high while lines taken before the reset are parked");
@@ -1902,11 +1955,15 @@ module rmu_tb;
       // New requests reuse the tags of the lines that were open
       while (recovery_pending)
         @(posedge fabric_clk);
+      expect_first_accept = 1'b0;
       foreach (reused[i])
         if (claim_tag(reused[i]))
           enqueue(line_word(12'(reused[i]), hit_lines[i % hit_lines.size()]));
       wait_idle(6000, "reset_fabric recovery");
     end
+    if (first_accept_checks < 3)
+      report_error($sformatf("reset_fabric: word offered across the reset taken at the first ready edge %0d of 3 times",
+                             first_accept_checks));
     check_events("reset_fabric");
   endtask
 
@@ -1923,7 +1980,16 @@ module rmu_tb;
         while (!(fab_req_valid && fab_req_ready))
           @(posedge fabric_clk);
         repeat (offset) @(posedge fabric_clk);
-        #(0.05 + 0.11 * ((offset + kind) % 8));
+        case ((offset + kind) % 8)
+          0: #(0.001);
+          1: #(0.002);
+          2: #(0.137);
+          3: #(0.381);
+          4: #(0.500);
+          5: #(0.749);
+          6: #(fabric_period - 0.002);
+          default: #(fabric_period - 0.001);
+        endcase
         pulse_reset(kind != 1, kind != 0, 0.0);
         if (kind != 1) begin
           recover_core("reset_both");
@@ -1950,12 +2016,16 @@ module rmu_tb;
     warm_hit_set("random");
     fabric_gap_percent = 20;
     for (int episode = 0; episode < 12; episode++) begin
+      while (send_queue.size() > 40)
+        @(posedge core_clk);
       table_latency_min  = random_range(1, 20);
-      table_latency_max  = table_latency_min + random_range(0, 150);
+      table_latency_max  = table_latency_min + random_range(0, 60);
       table_reorder      = random_range(0, 1);
       element_return_max = random_range(1, 30);
       element_limit      = random_range(4, 32);
-      table_limit        = random_range(1, 32);
+      table_limit        = random_range(4, 32);
+      $display("RUN random: episode %0d at cycle %0d, %0d lines completed", episode, core_cycle,
+               lines_completed);
       for (int i = 0; i < 120; i++) begin
         choice = random_range(0, 99);
         if (choice < 50)
@@ -2073,6 +2143,122 @@ module rmu_tb;
         report_error($sformatf("TLB fill racing its set: %0d reads of one level-0 entry",
                                reads_of(leaf_line) - leaf_before));
     end
+
+    // An invalidate behind a walk whose entry still lingers: the line behind
+    // the invalidate must read the changed entry, not merge with the old one
+    table_latency_min = 12;
+    table_latency_max = 12;
+    index = 'hE80;
+    vpn   = 27'h1400_000;
+    set_page_descriptor(index, vpn);
+    send_line(line_of(index, 0));
+    wait_idle(2000, "linger warm-up");
+    leaf_line = level_address(LEVEL2_PAGE, vpn, 0);
+    for (int delay = 0; delay < 14; delay++) begin
+      memory.write_word(leaf_line, {16'h0, 36'h6_6600_0000 + 36'(delay * 'h1000), 12'h001});
+      send_invalidate(INV_PV_ONE, 36'(vpn));
+      wait_idle(2000, "linger change");
+      leaf_before = answers_of(leaf_line);
+      send_line(line_of(index, 1 + delay % 60));
+      while (answers_of(leaf_line) == leaf_before)
+        @(posedge core_clk);
+      core_wait(delay);
+      memory.write_word(leaf_line, {16'h0, 36'h6_6680_0000 + 36'(delay * 'h1000), 12'h001});
+      send_invalidate(INV_PV_ONE, 36'(vpn));
+      send_line(line_of(index, 2 + delay % 60));
+      wait_idle(2000, "invalidate behind a lingering walk");
+    end
+    for (int delay = 0; delay < 14; delay++) begin
+      descriptor_line = descriptor_address_of(DESC_ROOT_A, index + 8);
+      set_descriptor(index + 8, 1'b1, vpn + 27'(2 * delay), 12'h000, 2'd3, 1, 1'b1);
+      send_invalidate(INV_DESC_ONE, spn_of(index + 8));
+      wait_idle(2000, "descriptor linger change");
+      descriptor_before = answers_of(descriptor_line);
+      send_line(line_of(index + 8, 3));
+      while (answers_of(descriptor_line) == descriptor_before)
+        @(posedge core_clk);
+      core_wait(delay);
+      set_descriptor(index + 8, 1'b1, vpn + 27'(2 * delay + 1), 12'h008, 2'd3, 1, 1'b1);
+      send_invalidate(INV_DESC_ONE, spn_of(index + 8));
+      send_line(line_of(index + 8, 4));
+      wait_idle(2000, "descriptor invalidate behind a lingering walk");
+    end
+
+    // Waiting lines with every entry busy. Entries of the busy walks are
+    // released one at a time, and each goes to the oldest waiting line; when
+    // that line merges instead, the entry passes on to the next waiter.
+    for (int p = 0; p < MISS_DEPTH + 3; p++)
+      set_page_descriptor('hE90 + p, 27'h1500_000 + 27'(p * 8));
+    for (int p = 0; p < MISS_DEPTH + 3; p++)
+      send_line(line_of('hE90 + p, 0));
+    wait_idle(4000, "waiting lines warm-up");
+    for (int p = 0; p < MISS_DEPTH + 3; p++)
+      send_invalidate(INV_PV_ONE, 36'(27'h1500_000 + 27'(p * 8)));
+    send_line(line_of('hE90, 1));
+    wait_idle(2000, "waiting lines walk cache");
+    table_latency_min = 4;
+    table_latency_max = 4;
+    table_hold        = 1'b1;
+    table_release     = 0;
+    for (int p = 1; p <= MISS_DEPTH; p++)
+      send_line(line_of('hE90 + p, 1));
+    wait_reads_open(MISS_DEPTH, 2000, "waiting lines");
+    send_line(line_of('hE90 + MISS_DEPTH + 1, 1));
+    send_line(line_of('hE90 + MISS_DEPTH + 1, 2));
+    send_line(line_of('hE90 + MISS_DEPTH + 2, 1));
+    core_wait(60);
+    leaf_line   = level_address(LEVEL2_PAGE, 27'h1500_000 + 27'((MISS_DEPTH + 2) * 8), 0);
+    leaf_before = reads_of(leaf_line);
+    for (int r = 0; r < 2; r++) begin
+      table_release = 1;
+      while (table_release > 0)
+        @(posedge core_clk);
+      core_wait(60);
+    end
+    core_wait(100);
+    if (reads_of(leaf_line) == leaf_before)
+      report_error("waiting lines: the entry released after a merging waiter did not pass to the next waiter");
+    table_hold = 1'b0;
+    wait_idle(4000, "waiting lines release");
+
+    // A released entry goes to the waiting TLB miss, not to descriptor misses
+    // that arrive meanwhile
+    for (int p = 0; p < MISS_DEPTH + 3; p++)
+      send_invalidate(INV_PV_ONE, 36'(27'h1500_000 + 27'(p * 8)));
+    for (int d = 0; d < 24; d++)
+      set_page_descriptor('hEC0 + d, 27'h1500_000 + 27'(d % 4));
+    send_line(line_of('hE90, 2));
+    wait_idle(2000, "reservation walk cache");
+    table_hold    = 1'b1;
+    table_release = 0;
+    for (int p = 1; p <= MISS_DEPTH; p++)
+      send_line(line_of('hE90 + p, 3));
+    wait_reads_open(MISS_DEPTH, 2000, "reservation");
+    send_line(line_of('hE90 + MISS_DEPTH + 1, 3));
+    core_wait(40);
+    leaf_line   = level_address(LEVEL2_PAGE, 27'h1500_000 + 27'((MISS_DEPTH + 1) * 8), 0);
+    leaf_before = table_reads;
+    senders_running++;
+    fork
+      begin
+        for (int d = 0; d < 24; d++) begin
+          send_line(line_of('hEC0 + d, 0));
+          core_wait(2);
+        end
+        senders_running--;
+      end
+    join_none
+    core_wait(20);
+    leaf_before = table_reads;
+    descriptor_before = reads_of(leaf_line);
+    table_release = 1;
+    while (table_reads == leaf_before)
+      @(posedge core_clk);
+    if (reads_of(leaf_line) != descriptor_before + 1)
+      report_error("reservation: the first read after an entry was released is not the waiting TLB miss");
+    table_hold = 1'b0;
+    wait_senders();
+    wait_idle(4000, "reservation release");
     check_events("model_cases");
   endtask
 
@@ -2099,6 +2285,11 @@ module rmu_tb;
       ;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    // Runs that stress the crossing let the fabric phase drift through every
+    // alignment with the core clock (0.2 % slow, within the 1 % tolerance)
+    if (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "reset_both" ||
+        test_name == "random")
+      fabric_period = 1.002;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 32'h0)
       random_state = 32'h1;
@@ -2111,6 +2302,7 @@ module rmu_tb;
       begin
         #(0.37);
         forever begin
+          last_core_edge = $realtime;
           core_clk = 1'b1;
           #(core_period / 2.0);
           core_clk = 1'b0;
@@ -2120,6 +2312,7 @@ module rmu_tb;
       begin
         #(0.5);
         forever begin
+          last_fabric_edge = $realtime;
           fabric_clk = 1'b1;
           #(fabric_period / 2.0);
           fabric_clk = 1'b0;

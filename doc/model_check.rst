@@ -1,0 +1,407 @@
+============================================
+Jararaca-RMU Model Checking of Miss Handling
+============================================
+
+1 Models
+========
+
+The miss, merge, fill, linger and replay rules of the unit, with serializing
+configuration packets, are checked in two Murphi models with the Rumur checker
+(Debian package ``rumur``). The message model treats the line slots, the miss
+table, the walker and the two caches as agents that exchange messages in any
+order. The pipeline model runs the same rules cycle by cycle, with the stage
+registers, the miss table, the line slots, the wait queue and both caches.
+Both are run by ``make model`` outside CI, and their sources are in
+``murphi/``.
+
+The sizes are the smallest at which requests collide. They are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Message model
+     - Pipeline model
+   * - Miss-table entries
+     - 2
+     - 2
+   * - Line slots
+     - 3
+     - 3
+   * - Pages (each with a descriptor and a translation key)
+     - 2
+     - 2
+   * - Descriptor cache
+     - 1 set x 2 ways
+     - 1 set x 2 ways
+   * - TLB
+     - 1 bank x 2 ways
+     - 1 bank x 2 ways
+   * - Lanes per line
+     - 1
+     - 1
+   * - Request FIFO
+     - 1 word
+     - 2 words
+   * - Pipeline stages
+     - none (untimed)
+     - 4, linger 5
+   * - Walk latency
+     - any
+     - 1 or 2 cycles
+   * - Table updates with invalidate
+     - translations
+     - descriptors and translations
+
+Three slots and two entries let two walks be open while a third line waits in
+the queue, and two pages give four keys for two entries. A descriptor maps its
+shadow page to the PV page of the same number, so a line needs the descriptor
+and the translation of one page number.
+
+2 Message model
+===============
+
+A line is issued from the FIFO into a free slot and looks up its descriptor,
+then its translation. A lookup reads the cache and either resolves the key or
+sends a search to the miss table. The miss table answers each search with one
+message, and the walker and the caches answer the miss table. Every receiver
+checks its own state against the message, and a message that its state does
+not expect stops the check with an error.
+
+The messages are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Message
+     - From, to
+     - Expected state of the receiver
+   * - Search, Pass
+     - slot, miss table
+     - any (Pass only ends a reservation)
+   * - Merged
+     - miss table, slot
+     - slot searching
+   * - Forward
+     - miss table, slot
+     - slot searching, entry filling or lingering
+   * - Full
+     - miss table, slot
+     - slot searching
+   * - Wake
+     - miss table, slot
+     - slot parked on the same entry
+   * - Retry
+     - miss table, slot
+     - slot queued
+   * - WalkStart
+     - miss table, walker
+     - walker idle for that entry
+   * - TableRead, table response
+     - walker, table, walker
+     - walker reading for that entry
+   * - WalkDone
+     - walker, miss table
+     - entry walking
+   * - Fill, FillDone
+     - miss table, cache, miss table
+     - entry filling
+
+A slot inbox is ordered and two deep. An entry lingers after its fill until
+every line that missed before the fill has searched, which is the untimed form
+of the linger time. A serializing packet takes effect when no slot is busy and
+every entry is free. Software rewrites the table word when it sends the
+invalidate, so every copy of the old word is marked stale at that moment.
+
+3 Pipeline model
+================
+
+The pipeline model is one rule per core cycle, with the cycle's inputs (an
+arrival on the FIFO and one walk response) as rule parameters. Issue takes,
+in order, the second descriptor fill bubble, a fill bubble for the lowest
+entry with a result, the lowest ready slot (a forwarded value or a wake-up
+from the queue), and the FIFO head. A serializing packet at the head takes
+effect at issue when the unit is idle.
+
+The eight stages are scaled down to four. The hazards keep their order, as
+the following table shows (cycle 0 is issue, f is the fill bubble's issue
+cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Event
+     - Full pipeline
+     - Model
+   * - Descriptor read at the macro
+     - end of cycle 0
+     - end of cycle 0
+   * - TLB read at the macro
+     - end of cycle 5
+     - end of cycle 1
+   * - Miss-table search at RX
+     - cycle 7
+     - cycle 3
+   * - Slot free for issue
+     - cycle 9
+     - cycle 4
+   * - Descriptor fill written (second bubble)
+     - end of f + 1
+     - end of f + 1
+   * - TLB fill written
+     - end of f + 5
+     - end of f + 1
+   * - Last lookup that reads before the fill
+     - issued in f - 1
+     - issued in f - 1
+   * - Its search at RX
+     - f + 6
+     - f + 2
+   * - Least linger that covers it
+     - 7
+     - 3
+   * - Linger used
+     - 10
+     - 5
+
+Lanes, bank conflicts, the crossbar, credits and the walk cache are left out,
+so a pass resolves the descriptor and the one translation of its line.
+
+4 Properties
+============
+
+The checks of both models are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 10 10
+
+   * - Class
+     - Check
+     - Messages
+     - Pipeline
+   * - Ownership
+     - one entry per key, a walk message only on a walking entry, an entry
+       owned by one walk, a slot waiting on at most one entry, a parked slot
+       naming its entry
+     - yes
+     - yes
+   * - Data
+     - every value used by a line has the line's kind and page, and it is
+       current unless the line entered before the invalidate of that page
+     - yes
+     - yes
+   * - Caches
+     - no page in two ways, no stale word without a pending invalidate, and
+       in the pipeline model no walk allocated for a page already cached
+     - yes
+     - yes
+   * - Order
+     - a line issues only after every serializing packet ahead of it has
+       taken effect, and a packet takes effect only with no line open
+     - yes
+     - yes
+   * - Queue
+     - while lines wait every free entry is reserved, no allocation by another
+       line while a line waits, a reservation is held only by a waiter that
+       is replaying, a woken waiter is not queued again before it resolves a
+       key
+     - yes
+     - yes
+   * - Progress
+     - no stuck state (message model), and in the pipeline model no cycle
+       that changes nothing, at most 5 passes per line and at most 12
+       consecutive cycles with lines open, no pass in the pipeline and no
+       walk response
+     - yes
+     - yes
+
+Rumur's liveness check was tried on the message model and did not finish
+within the time limit, so progress rests on the deadlock check, the queue
+checks, the pass bound and the stall bound. In the message model the transaction layer may stop at any time,
+so a deadlock of the unit reaches a state with a full FIFO and no enabled rule.
+
+5 Results
+=========
+
+The models were run with 2 threads, compiled with ``-O2 -mcx16``. The results
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - Message model
+     - 7,288,672
+     - 33,614,208
+     - 199 s
+   * - Pipeline model
+     - 2,751,652
+     - 7,319,956
+     - 42 s
+   * - Pipeline, linger 3
+     - 2,707,132
+     - 7,194,156
+     - 39 s
+   * - Pipeline, linger 2 (``murphi_no_linger``)
+     - 15,537 (stops)
+     - 28,931
+     - below 1 s
+   * - Messages, no pass-on (``murphi_no_pass_on``)
+     - 896,888 (stops)
+     - 3,723,200
+     - 22 s
+
+``make model`` took 291 s in all. The message model is near the five-minute
+limit, and a slower machine can time it out. It was cut to one FIFO word and
+to translation updates only, because two words and both kinds did not finish
+in five minutes (more than 11 million states).
+
+6 Rules decided
+===============
+
+The models fixed the following rules, which the plan leaves open. Each is
+stated in the words that the specification uses.
+
+1. A reservation ends when its line next reaches RX, whether the line
+   allocates, merges, receives a forwarded result or completes without a
+   miss. When the line does not take the reserved entry, the entry is
+   reserved at once for the next line in the wait queue, which is replayed.
+   A free entry is never left unreserved while the wait queue is not empty.
+2. The wait queue is ordered by the cycle in which each line searched at RX.
+   A line woken from the queue replays with a full lookup.
+3. An entry starts to linger in the cycle in which its fill bubble issues
+   (the first bubble for a descriptor). It matches searches in that cycle and
+   the next 9, and it is free for allocation from the 11th. The least linger
+   that covers the last lookup that reads before the fill is 7 cycles.
+4. The waiters of an entry are woken with the result in the cycle in which
+   its fill bubble issues. A search that matches an entry whose walk has
+   returned, but whose fill has not issued, receives the result at once.
+5. Fill bubbles are claimed for entries in order of entry index, and ready
+   replays in order of slot index. A descriptor fill blocks issue for its two
+   cycles, and no other fill or replay is placed between them.
+6. A fill takes the first invalid way, else the replacement victim, and it
+   does not look for the page in the other ways. The linger rule is what
+   keeps a page out of two ways.
+7. Software writes the table word before it sends the invalidate. A line
+   ahead of the invalidate in the FIFO may see the old or the new word, and
+   every line behind it sees the new word.
+
+The serialization rule also waits for lingering entries. The pipeline model
+passes without that wait, because the last waiter of an entry leaves its slot
+after the linger has ended. The wait is kept, because it costs at most the
+linger time and does not depend on that ratio.
+
+7 Counterexamples
+=================
+
+7.1 Reservation left with a completed line
+------------------------------------------
+
+With the reservation held "until that line has searched again", the message
+model stops on "reservation held by a replaying waiter" after 37 steps:
+
+.. code-block:: text
+
+   both entries walking, line X misses translation Q and joins the queue
+   entry 0 lingers out, is reserved for X, and X is woken
+   entry 1 lingers out with the queue empty, so it is free
+   line Y misses translation Q at RX and allocates entry 1
+   Y's walk returns and fills Q into the TLB
+   X replays, hits Q in the TLB and completes without a search
+   entry 0 stays reserved for a line that no longer exists
+
+The rule was changed to rule 1 of section 6 (``PASS_ON``), and the model
+passes. The variant ``tests/cases/murphi_no_pass_on.m`` keeps the failing rule.
+
+Bench scenario: hold every walk open with a slow table partner. Send line X
+to a TLB page Q that misses, so that it waits in the queue. Answer two walks
+in consecutive cycles, and send line Y to page Q so that it reaches RX after
+X is woken and before X's replay reaches the TLB, with Y's table read
+answered at once. X must complete, and then ``MISS_DEPTH`` lines to distinct
+missing pages must have ``MISS_DEPTH`` table reads outstanding at once.
+
+7.2 Linger shorter than the stale-lookup window
+-----------------------------------------------
+
+With a linger of 2 cycles in the pipeline model, the check stops on "second
+walk for a cached page":
+
+.. code-block:: text
+
+   cycle c-1  line B (page 0) issues and reads the descriptor set
+   cycle c    first descriptor fill bubble for page 0, entry 1 lingers
+   cycle c+1  second bubble writes page 0 into way 1, entry 1 goes free
+   cycle c+2  B reaches RX with its descriptor miss, finds no entry
+              and allocates a second walk for page 0
+
+Without the check, the second fill puts page 0 into the other way. A linger
+of 3 passes and a linger of 5 is used, which matches rule 3 of section 6 for
+the full pipeline. The variant ``tests/cases/murphi_no_linger.m`` sets the
+linger to 2.
+
+Bench scenario: send line A to a shadow page S whose descriptor misses. Send
+line B to page S so that it issues in each cycle from 10 cycles before to 10
+cycles after A's first fill bubble, one run per offset. Every run must make
+exactly one table read at S's descriptor address. Repeat with a TLB page,
+counting the reads of the level-0 entry.
+
+7.3 Allocation that overtakes a waiting line
+--------------------------------------------
+
+With no reservation on a released entry, the message model stops on
+"allocation overtook a waiting line" after 221,147 states: a released entry
+wakes the head of the queue without holding the entry for it, and a line
+that searched later allocates a free entry while another line still waits
+in the queue. The reservation of rule 1
+removes it. The pipeline model at 3 slots and 2 entries passes without the
+reservation, because the last waiter of a released entry always searches
+before the release.
+
+Bench scenario: hold every walk open. Send line W to a missing page Q so that
+it waits. Answer one walk, and send line V to a different missing page R so
+that it reaches RX before W's replay does. The table read for Q must be
+issued before the table read for R.
+
+7.4 No linger
+-------------
+
+With an entry freed at its fill, the message model stops on "no page in two
+ways" after 6,715 states. This is the case of section 7.2 without timing, and
+it is covered by the same bench scenario.
+
+8 Left out
+==========
+
+The models leave out the following, and the testbench covers these parts:
+
+* lanes, bank conflicts, the crossbar and partial beats (one lane per line)
+* element and table credits (always available)
+* multi-level walks, the walk cache and invalidate kind 3 (one table read
+  per walk)
+* faults, SEC-DED and parity errors, and configuration writes other than
+  invalidates (a configuration write serializes in the same way)
+* resets and the request FIFO's clock crossing
+* the slot count kept for issue and the hit throughput
+* descriptor invalidates in the message model, and a FIFO deeper than one
+  word there
+* more than 3 slots and 2 entries, at which the queue order could matter in
+  the pipeline model as well
+
+9 Running
+=========
+
+``make model`` generates, compiles and runs both models into
+``build/model/``. It fails when ``rumur`` is missing, when a model reports an
+error, or when it does not finish within ``MODEL_TIMEOUT`` (300 s). It then
+builds the two failing variants under ``tests/cases/`` and fails unless each
+of them reports a counterexample. The message model is checked for stuck
+states, and the pipeline model for cycles that change nothing.

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# flow.mk : flow stages from synthesis to the placed database
+# ----------------------------------------------------------------------
+
+BUILD_DIR   ?= build/rmu
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR FLOW_HOME PLATFORM_DIR
+
+OPENROAD    := openroad -no_init -exit
+YOSYS       := yosys -q -c
+STAGE       := flow/stage.sh
+
+COMMON      := flow/settings.tcl flow/load.tcl
+SDC         := sdc/rmu_func.sdc sdc/rmu_shift.sdc
+RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
+
+.PHONY: synth floorplan pdn place scan placed ci-flow check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+synth:
+	@$(STAGE) 1_synth $(BUILD_DIR)/1_synth.v flow/synth.tcl flow/settings.tcl $(RTL) -- $(YOSYS) flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) 2_floorplan $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(COMMON) -- $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) 3_pdn $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(COMMON) -- $(OPENROAD) flow/pdn.tcl
+
+place: pdn
+	@$(STAGE) 4_place $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/3_pdn.odb flow/place.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/place.tcl
+
+scan: place
+	@$(STAGE) 5_scan $(BUILD_DIR)/5_scan.odb $(BUILD_DIR)/4_place.odb flow/scan.tcl $(COMMON) -- $(OPENROAD) flow/scan.tcl
+
+placed: scan
+	@$(STAGE) 6_placed $(BUILD_DIR)/6_placed.odb $(BUILD_DIR)/5_scan.odb flow/placed.tcl flow/report.tcl \
+	  scripts/layout_picture.py $(COMMON) $(SDC) -- $(OPENROAD) flow/placed.tcl
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Through global placement: every endpoint constrained, every query
+# matched, macros legal and every supply pin connected, in both modes
+ci-flow: place
+	MODE=func  THREADS=1 $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(BUILD_DIR)/ci_func.log | grep '^ci: '; \
+	  grep -q '^ci: func passed' $(BUILD_DIR)/ci_func.log
+	MODE=shift THREADS=1 $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(BUILD_DIR)/ci_shift.log | grep '^ci: '; \
+	  grep -q '^ci: shift passed' $(BUILD_DIR)/ci_shift.log
+
+check-floorplan: placed
+	THREADS=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log | grep '^check: '; \
+	  grep -q '^check: PASS' $(BUILD_DIR)/check_floorplan.log
+
+# The bad case moves the fabric link to the east edge in the settings,
+# so the check must fail on the pin sides.
+check-floorplan-bad:
+	THREADS=1 FLOW_SETTINGS=tests/cases/wrong_pin_side.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/check_floorplan_bad.log | grep '^check: '; \
+	  grep -q '^check: FAIL.*pin' $(BUILD_DIR)/check_floorplan_bad.log

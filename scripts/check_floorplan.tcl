@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ----------------------------------------------------------------------
+
+source flow/load.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
+read_db $build_dir/6_placed.odb
+
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set die      [$block getDieArea]
+set core     [$block getCoreArea]
+set failures 0
+
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    puts "check: ok   $message"
+  } else {
+    puts "check: FAIL $message"
+    incr failures
+  }
+}
+
+proc um {value} { global dbu; expr {double($value) / $dbu} }
+
+# ----------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------
+
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+check [expr {abs($utilization - 100 * $utilization_target) <= 3.0}] [format "utilization %.1f%% (target %.0f +/- 3)" $utilization [expr {100 * $utilization_target}]]
+check [expr {abs($aspect / $aspect_ratio - 1.0) <= 0.10}] [format "aspect %.2f (target %.1f +/- 10%%)" $aspect $aspect_ratio]
+
+# ----------------------------------------------------------------------
+# Macros: orientation, keep-outs, pins facing their logic
+# ----------------------------------------------------------------------
+
+set halo [expr {round($macro_halo * $dbu)}]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+check [expr {[llength $macros] == 21}] "[llength $macros] macros"
+
+foreach macro $macros {
+  set name [$macro getName]
+  set box  [$macro getBBox]
+  check [expr {[$macro getOrient] in {R0 MY}}] "$name orientation [$macro getOrient]"
+
+  # The kit's macro pins sit on its west edge, or on its east edge when
+  # mirrored, so the cells on its signal nets must lie on that side.
+  set sum 0.0
+  set count 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro || [[$inst getMaster] isBlock]} continue
+      set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+      incr count
+    }
+  }
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set side [expr {$count == 0 ? "none" : ($sum / $count < $centre ? "west" : "east")}]
+  set pins [expr {[$macro getOrient] eq "MY" ? "east" : "west"}]
+  check [expr {$side eq $pins}] "$name pins face $pins, logic lies $side"
+}
+
+# No standard cell may overlap a macro or its halo.
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+      break
+    }
+  }
+}
+check [expr {$intruders == 0}] "$intruders standard cells inside macro halos"
+
+# ----------------------------------------------------------------------
+# Pins by prefix
+# ----------------------------------------------------------------------
+
+set wrong {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  lassign [lrange [pin_rule $name] 1 end] expected from to
+  set layers [expr {$side in {west east} ? $pin_layers_h : $pin_layers_v}]
+  set centre [expr {double([$box xMin] + [$box xMax]) / 2 / [$die dx]}]
+  if {$side ne $expected || $layer ni $layers || ($from ne "" && ($centre < $from || $centre > $to))} {
+    lappend wrong "$name ($side, $layer)"
+  }
+}
+check [expr {[llength $wrong] == 0}] "pin sides and layers: [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+set domain [clock_domains $block]
+set chains [dict create]
+set handle [open $build_dir/scan_chains.txt]
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  lassign $line chain clock position name
+  dict lappend chains $chain [list $clock $name]
+}
+close $handle
+check [expr {[dict size $chains] == $chain_count}] "[dict size $chains] scan chains"
+
+dict for {chain members} $chains {
+  set expected [expr {$chain == $fabric_chain ? "fabric_clk" : "core_clk"}]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set bad 0
+  foreach member $members {
+    lassign $member clock name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} { incr bad; continue }
+    if {$clock ne $expected || [dict get $domain $name] ne $expected} { incr bad }
+    if {[[$inst findITerm SI] getNet] ne $previous} { incr bad }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  check [expr {$bad == 0}] "chain $chain: [llength $members] flops on $expected, $bad faults"
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+check [expr {$signal_layers eq {M1 M7}}] "signal layers [join $signal_layers -]"
+check [expr {[lindex $clock_layers end] eq "M7"}] "clock layers [join $clock_layers -]"
+
+if {$failures} {
+  puts "check: FAIL, $failures failures"
+  exit 1
+}
+puts "check: PASS"
