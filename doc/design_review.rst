@@ -5,12 +5,14 @@ Jararaca-RMU Design Review
 1 Result
 ========
 
-Each fault of the plan was shown by a concrete failing case, worked through
-step by step, and the plan was fixed for it before design work. Rows 1 to 12
-come from the first review of the plan, and rows 13 to 17 from a second review
-of the fixed plan. The results are given in the following table. The
-column "Covered by" names the bench run or flow run that must show the fault
-fixed. It states no result, and the results are given in the run records.
+Each fault was shown by a concrete failing case, worked through step by step,
+and fixed. Rows 1 to 12 come from the first review of the plan and rows 13 to
+17 from a second review of the fixed plan, and the plan was fixed for them
+before design work. Row 18 is the counterexample that the model check of the
+miss handling found, and its rule was changed in the design. The results are
+given in the following table. The column "Covered by" names the bench run,
+flow run or model run that must show the fault fixed. It states no result, and
+the results are given in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +126,10 @@ fixed. It states no result, and the results are given in the run records.
      - After a fabric reset alone, old lines leave under tags that the
        transaction layer reuses.
      - serious
-     - Ready stays low until every line taken before the reset has left. The
-       channel side finishes or discards those tags before reuse.
+     - Ready stays low until every line taken before the reset has left,
+       because the FIFO's read side reopens only once no line slot is
+       occupied. The channel side finishes or discards those tags before
+       reuse.
      - ``+test=reset_fabric``
    * - 15
      - Gating ready asynchronously can corrupt the FIFO write pointer when a
@@ -139,9 +143,9 @@ fixed. It states no result, and the results are given in the run records.
      - A TLB miss waiting for a free entry is starved by descriptor misses
        that take every released entry.
      - serious
-     - Waiting lines form a queue, and a released entry is reserved for the
-       oldest waiter until it has searched again.
-     - ``+test=misses``
+     - Waiting lines form a queue, and a free entry is reserved for the
+       oldest waiter until that line's next pass reaches RX (row 18).
+     - ``+test=misses``, ``+test=model_cases``
    * - 17
      - Two lines can search and allocate in one cycle, a descriptor miss at
        DE and a TLB miss at RX.
@@ -149,6 +153,16 @@ fixed. It states no result, and the results are given in the run records.
      - Descriptor misses are carried to RX and search there, one search per
        cycle.
      - ``+test=misses``
+   * - 18
+     - With an entry reserved for waiting line X until X has searched again,
+       line Y fills X's translation while X is woken. X's replay hits and
+       completes without a search, and the entry stays reserved for a line
+       that no longer waits.
+     - serious
+     - The reservation ends when the line's next pass reaches RX, whatever
+       the outcome, and the entry is reserved at once for the next waiter.
+     - ``+test=model_cases``, ``make model`` (the variant with the old rule
+       must fail)
 
 The run ``+test=model_cases`` repeats the counterexamples of the model check,
 which are given in the model-check chapter.

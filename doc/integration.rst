@@ -63,7 +63,7 @@ The block holds no credits after a core reset. ``el_link_up`` and
 partner sends its first credit only after it sees its link-up high, and may
 send it in the next cycle. A partner may grant up to 32 credits, one for each
 cycle in which ``el_credit`` or ``tbl_req_credit`` is high. Credits sent
-before link-up are lost. To sustain one line per cycle on hits, the element
+before link-up may be lost. To sustain one line per cycle on hits, the element
 partner needs at least 10 credits plus one for each cycle of its own credit
 return latency.
 

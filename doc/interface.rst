@@ -194,14 +194,14 @@ asynchronous reset levels (section 12). Widths of vectors are in bits.
        are stitched
 
 The top module has no parameters. The miss-table depth ``MISS_DEPTH`` is a
-local parameter of the package ``rmu_pkg`` (16 as planned, 12 to 24 allowed),
-and the testbench takes it from the package. The testbench holds ``scan_en``,
-``test_mode`` and ``scan_in`` at 0.
+local parameter of the package ``rmu_pkg``. It is 12, from an accepted range
+of 12 to 24, and the testbench takes it from the package. The testbench holds
+``scan_en``, ``test_mode`` and ``scan_in`` at 0.
 
-The element fields ``el_req_mask`` to ``el_req_addr`` are defined only while
-``el_req_valid`` is high, and ``tbl_req_data`` only while ``tbl_req_valid`` is
-high. The inputs ``tbl_rsp_id``, ``tbl_rsp_err`` and ``tbl_rsp_data`` are read
-only while ``tbl_rsp_valid`` is high.
+The element fields ``el_req_mask`` to ``el_req_addr`` are all 0 while
+``el_req_valid`` is low. ``tbl_req_data`` is defined only while
+``tbl_req_valid`` is high. The inputs ``tbl_rsp_id``, ``tbl_rsp_err`` and
+``tbl_rsp_data`` are read only while ``tbl_rsp_valid`` is high.
 
 3 Fabric link and request words
 ===============================
@@ -450,7 +450,9 @@ of the first line of its table.
 A walk reads its levels in order, each read after the response to the one
 before. The walk cache holds 16 valid level-2 entries (key VPN[26:18]) and
 level-1 entries (key VPN[26:9]), and a walk starts below the deepest level
-that it finds there, so a walk takes one, two or three reads.
+that it finds there, so a walk takes one, two or three reads. The walk cache
+is looked up only when a walk starts, so walks that are open together under
+one level-2 or level-1 entry each read that level.
 
 7 Outcomes of a line request
 ============================
@@ -499,13 +501,14 @@ following table, and each is reported on an event output (section 11).
      - The way is invalidated and the lookup is a miss, so the descriptor is
        read again from the table.
    * - Parity error in a descriptor-cache tag
-     - The way is invalidated. If it held the page looked up, the lookup is a
-       miss.
+     - The way is invalidated. The lookup is a hit only if another way with
+       clean parity matches, and otherwise a miss.
    * - Parity error in a TLB word
      - As for a tag parity error
 
-Parity is checked on every valid way that a lookup reads. SEC-DED is checked
-on the way whose tag matches. Fills check neither.
+Parity is checked on every valid way that a lookup reads, and every way that
+fails is invalidated. SEC-DED is checked on the way whose tag matches. Fills
+check neither.
 
 8 Beats, passes and conflicts
 =============================
@@ -516,8 +519,9 @@ on the way whose tag matches. Fills check neither.
 A line leaves as one to eight beats. Every lane of the line is carried by
 exactly one beat, so the masks of a line's beats are disjoint and their union
 is 8'hFF. Every beat carries at least one lane, and ``el_req_fault`` is a
-subset of ``el_req_mask``. Beats of one line and of different lines may leave
-in any order, and the consumer gathers them by tag and mask.
+subset of ``el_req_mask``. The address of every lane that is not in
+``el_req_mask`` is 0. Beats of one line and of different lines may leave in
+any order, and the consumer gathers them by tag and mask.
 
 8.2 Passes
 ----------
@@ -582,8 +586,8 @@ The number of beats sent never exceeds the number of credits granted.
 
 A line request is taken from the FIFO only when a line slot and an element
 credit are free and no serializing word is at the FIFO head. The unit has
-2 x ``MISS_DEPTH`` + 10 line slots, and a line holds its slot until its last
-lane has left.
+2 x ``MISS_DEPTH`` + 10 line slots (34), and a line holds its slot until its
+last lane has left.
 
 10 Table port
 =============
@@ -608,12 +612,14 @@ given in the following table.
 
 A table read takes one table credit. The credit rules of section 9.1 apply to
 ``tbl_req_credit`` and ``tbl_link_up`` in the same way, with at most 32 table
-credits outstanding. At most one read is outstanding for each identifier, so
-responses need no flow control and are always accepted. The partner answers
-each read once, after one cycle or more, in any order, with at most one
-response in a cycle. A response carries the identifier of its read and the
-whole 64-byte line. ``tbl_rsp_err`` marks a failed read, whose data is
-ignored. A response whose identifier has no outstanding read is dropped.
+credits outstanding, except that ``tbl_req_credit`` is registered, so a table
+credit can be used two cycles after its pulse. At most one read is outstanding
+for each identifier, so responses need no flow control and are always
+accepted. The partner answers each read once, after one cycle or more, in any
+order, with at most one response in a cycle. A response carries the identifier
+of its read and the whole 64-byte line. ``tbl_rsp_err`` marks a failed read,
+whose data is ignored. A response whose identifier has no outstanding read is
+dropped.
 
 The table reads that a line causes follow from section 6, with two rules on
 their number. A line whose descriptor and translations are all cached causes
@@ -800,9 +806,10 @@ following table. Where the order is free, the testbench accepts every order.
        result, a fault included.
    * - A fill and a lookup to one set
      - A fill takes its own issue bubble and never meets a lookup in the SRAM.
-       For 10 cycles after its fill an entry lingers and still matches, so a
-       lookup that read the set before the fill merges and does not start a
-       second walk. No page is held in two ways.
+       An entry lingers for 10 cycles from the cycle in which its fill bubble
+       issues and still matches, so a lookup that read the set before the
+       fill merges and does not start a second walk. No page is held in two
+       ways.
    * - Two or three misses to one set in flight
      - Each descriptor fill reads the set's tag word again and writes it back
        with only its own way changed, so every page of the set keeps its own
@@ -815,9 +822,10 @@ following table. Where the order is free, the testbench accepts every order.
        passes.
    * - Every miss-table entry busy
      - A line that finds no free entry and no match joins a wait queue. A
-       released entry is kept for the oldest waiting line until that line
-       has searched again, and other searches may only merge. Hits and lines
-       that merge go on meanwhile, and no waiting line is starved.
+       free entry is kept for the oldest waiting line until that line's next
+       pass reaches cycle 7, whatever its outcome, and then at once for the
+       next waiting line. Other searches may only merge meanwhile. Hits and
+       lines that merge go on, and no waiting line is starved.
    * - More than 2 x ``MISS_DEPTH`` lines parked
      - Lines are taken from the FIFO only while a line slot is free. Up to
        2 x ``MISS_DEPTH`` parked lines leave the hit rate of section 13.2

@@ -222,8 +222,9 @@ The checks of both models are listed in the following table.
 
 Rumur's liveness check was tried on the message model and did not finish
 within the time limit, so progress rests on the deadlock check, the queue
-checks, the pass bound and the stall bound. In the message model the transaction layer may stop at any time,
-so a deadlock of the unit reaches a state with a full FIFO and no enabled rule.
+checks, the pass bound and the stall bound. In the message model the
+transaction layer may stop at any time, so a deadlock of the unit reaches a
+state with a full FIFO and no enabled rule.
 
 5 Results
 =========
@@ -290,7 +291,9 @@ stated in the words that the specification uses.
    cycles, and no other fill or replay is placed between them.
 6. A fill takes the first invalid way, else the replacement victim, and it
    does not look for the page in the other ways. The linger rule is what
-   keeps a page out of two ways.
+   keeps a page out of two ways. For the same reason a lookup that finds a
+   parity error on one way, which the models leave out, is still a hit when
+   another way with clean parity matches.
 7. Software writes the table word before it sends the invalidate. A line
    ahead of the invalidate in the FIFO may see the old or the new word, and
    every line behind it sees the new word.
@@ -390,6 +393,9 @@ The models leave out the following, and the testbench covers these parts:
 * faults, SEC-DED and parity errors, and configuration writes other than
   invalidates (a configuration write serializes in the same way)
 * resets and the request FIFO's clock crossing
+* the cycles that the unit adds before a serializing packet takes effect (it
+  waits a full cycle at the FIFO head and registers its decision), which
+  only delay the packet while the unit is quiet
 * the slot count kept for issue and the hit throughput
 * descriptor invalidates in the message model, and a FIFO deeper than one
   word there

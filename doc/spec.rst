@@ -14,10 +14,12 @@ eight lanes maps to one PV address. Each PV address is translated by a banked
 TLB, and the line leaves as eight 48-bit element requests. Misses in either
 cache go to one table walker, which reads 64-byte table lines from memory.
 
-The unit is one flat block in ASAP7 with 21 SRAM macros and about 52,000
-placed cells, clocked at 800 MHz. On hits without bank conflicts it sustains
-one line (eight translations, 51.2 GB/s) per core cycle, which matches the
-channel, with a hit latency of 8 core cycles against a limit of 9. The top
+The unit is one flat block in ASAP7 with 21 SRAM macros, clocked at
+800 MHz. Its first synthesis holds 97,955 cells, about twice the planned
+52,000 placed cells, which is an open item (section 11.6). On hits without
+bank conflicts it sustains one line (eight translations, 51.2 GB/s) per core
+cycle, which matches the channel, with a hit latency of 8 core cycles against
+a limit of 9. The top
 module and the sign-off level are both named ``rmu``. Everything seen at the
 ports and registers is specified in the interface specification, which this
 document refers to by section.
@@ -44,9 +46,9 @@ The main sizes are given in the following table.
    * - TLB
      - 8 banks of 128 sets and 2 ways, LRU
    * - Miss table, ``MISS_DEPTH``
-     - 16 entries, accepted from 12 to 24
+     - 12 entries, accepted from 12 to 24
    * - Line slots
-     - 2 x ``MISS_DEPTH`` + 10
+     - 2 x ``MISS_DEPTH`` + 10, so 34
    * - Walk cache
      - 16 entries in flops, round-robin
    * - Request FIFO
@@ -55,8 +57,8 @@ The main sizes are given in the following table.
      - 32
 
 ``MISS_DEPTH`` sets how many walks are outstanding, not the hit rate. It is
-the sizing parameter of the design and is fixed at the first synthesis
-(section 11.6).
+the sizing parameter of the design and was set to 12, the lowest accepted
+value, at the first synthesis (section 11.6).
 
 3 Ports and address mapping
 ===========================
@@ -159,9 +161,11 @@ placed timing calls for it. The SRAM-to-compare paths of DL and TL must each
 fit one cycle, because the channel scheduler's ordering window allows no
 further stage.
 
-Issue takes, in this order of priority, a fill bubble for the walker, a ready
-line slot (a replay), and the FIFO head. A line from the FIFO issues only when
-a line slot and an element credit are free.
+Issue takes, in this order of priority, the second bubble of a descriptor
+fill, a fill bubble for the walker, a ready line slot (a replay), and the FIFO
+head. Among ready slots the lowest-numbered one wins. A line from the FIFO
+issues only when a line slot and an element credit are free and no replay is
+ready, so no parked line starves.
 
 5 Misses, replay and fills
 ==========================
@@ -173,9 +177,11 @@ A line slot holds a line that is in flight or parked: its request, descriptor,
 pending lane mask, one forwarded translation and the miss-table entry that it
 waits on. A line owns its slot from issue until its last lane has left. Lanes
 that lose a bank conflict leave the pipeline through their slot and replay
-with the descriptor attached. Merged lines share one miss-table entry, and the
-slots allow two parked lines for each entry, so the slots do not bound the
-open walks before ``MISS_DEPTH`` does.
+with the descriptor attached. A line with only such lanes left is ready at
+once. A line with missing lanes waits for its walk, and its conflicting lanes
+replay with the pass that the walk wakes. Merged lines share one miss-table
+entry, and the slots allow two parked lines for each entry, so the slots do
+not bound the open walks before ``MISS_DEPTH`` does.
 
 5.2 Miss table and wait queue
 -----------------------------
@@ -188,11 +194,14 @@ entry is allocated. Search and allocate form one single-cycle loop, so that
 back-to-back misses to one page merge.
 
 A line that finds neither a match nor a free entry joins a wait queue, oldest
-first, and does not replay until an entry is released. The released entry is
-reserved for the line at the queue head until that line has searched again.
-Other searches can merge into other entries but cannot allocate the reserved
-one, so descriptor misses cannot starve a waiting TLB miss, and waiting lines
-never crowd the FIFO out of issue.
+first, and does not replay until an entry is released. While the queue is not
+empty, a free entry is reserved for the line at its head, which is then
+replayed. The reservation ends when that line's next pass reaches RX, whatever
+the outcome (an allocation, a merge, a forwarded result or no miss at all),
+and the entry is reserved at once for the next waiter. A free entry is never
+left unreserved while lines wait. Other searches can merge into other entries
+but cannot allocate the reserved one, so descriptor misses cannot starve a
+waiting TLB miss, and waiting lines never crowd the FIFO out of issue.
 
 5.3 Walks and fills
 -------------------
@@ -200,39 +209,74 @@ never crowd the FIFO out of issue.
 The walker issues table reads as credits allow, at most one for each entry,
 with the entry index as the read's identifier. It selects the 64-bit entry
 from the 512-bit response next to the table port, so only 64 bits travel on.
-The walk cache holds level-2 and level-1 entries, so a walk takes one to three
-reads.
+The walk cache holds level-2 and level-1 entries and is looked up only when
+a walk starts, so a PV walk takes one to three reads. A descriptor walk is one
+read.
+
+The walker's timing is given in the following table. The use of table
+credits is given in the interface specification, section 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Walk start to the first table read
+     - 3
+   * - Response to the read of the next level
+     - 4
+   * - Last response to the walk result
+     - 3
 
 A result is written into the cache through a fill bubble, which is claimed at
 issue and reaches the SRAM in its own stage, so a fill never meets a lookup.
-The tag macro has no write mask, so a descriptor fill claims two consecutive
-bubbles. The first reads the set's tag word, and the second writes the merged
-word with the new way's tag and data. A TLB fill needs one bubble, because
-each TLB way is a macro of its own. The result is then broadcast to the
-waiting slots, which capture it as their forwarded translation and become
-ready. A replay uses that translation without a lookup, so every replay that
-a walk wakes resolves the descriptor or at least one lane, and no line can
-livelock.
+Fill bubbles are claimed in order of entry index. A fill takes the first
+invalid way of the set, else the replacement victim. The tag macro has no
+write mask, so a descriptor fill claims two consecutive bubbles. The first
+reads the set's tag word, and the second writes the merged word with the new
+way's tag and data. A TLB fill needs one bubble, because each TLB way is a
+macro of its own. The result is broadcast to the waiting slots in the cycle in
+which the fill bubble issues (the first bubble for a descriptor), and they
+capture it as their forwarded translation and become ready. A search that
+matches an entry whose walk has returned but whose fill has not yet issued
+receives the result at once. A replay uses that translation without a lookup,
+so every replay that a walk wakes resolves the descriptor or at least one
+lane, and no line can livelock.
 
 5.4 Linger and errors
 ---------------------
 
-After its fill an entry lingers for 10 cycles, the depth of the pipeline, and
-still matches searches and forwards its result. A lookup that read the set
-before the fill therefore merges instead of starting a second walk, and no
-page is ever held in two ways. A descriptor with a two-bit error is dropped
-and read again. A parity error on a tag or TLB word invalidates that way and
-counts as a miss. Faults are never cached.
+An entry starts to linger in the cycle in which its fill bubble issues (the
+first bubble for a descriptor). It matches searches and forwards its result in
+that cycle and the next 9, and it is free from the 11th. A lookup that read
+the set before the fill therefore merges instead of starting a second walk,
+and no page is ever held in two ways. The last such lookup searches at RX in
+the sixth cycle after the fill bubble issues, so 7 cycles of linger is the
+least that the model check shows safe, and 10 leaves a margin. A faulted walk
+result is never filled, and its entry starts to linger at once.
+
+The invalidations and replacement updates of a lookup apply at the end of
+cycle 2 in the descriptor cache and of cycle 6 in the TLB, and a fill's valid
+bit wins over an invalidation of the same way in the same cycle. A descriptor
+with a two-bit error is dropped and read again. Every valid way with a parity
+error on its tag or TLB word raises the event and is invalidated. The lookup
+is still a hit if another way with clean parity matches, because a miss there
+would fetch the page again into the freed way and hold it in two ways. Faults
+are never cached.
 
 6 Serialization
 ===============
 
 Configuration writes and invalidates serialize. When one reaches the FIFO
-head, only issue from the FIFO stops. Fills and replays go on until nothing is
-in flight, parked, walking or lingering, and then the word takes effect. No
-walk can therefore race an invalidate or a root change, and parked lines and
-open walks cannot deadlock behind the word. The rules are given in the
-interface specification, section 5.
+head, only issue from the FIFO stops. Fills and replays go on until the unit
+is quiet, which means no line slot occupied, no miss-table entry in use
+(lingering included), the walker idle, and the word at the FIFO head for a
+full cycle. The quiet decision is registered. In the next cycle the
+invalidate pins and register writes are driven from flops, and the word is
+removed from the FIFO. No walk can therefore race an invalidate or a root
+change, and parked lines and open walks cannot deadlock behind the word. The
+rules are given in the interface specification, section 5.
 
 7 Memories
 ==========
@@ -331,12 +375,20 @@ synchronized into ``fabric_clk``, never from that asynchronous gating, so a
 reset edge close to a clock edge cannot corrupt the write pointer.
 
 A reset of one domain alone never resets a Gray pointer or its synchronizer.
-It empties the FIFO instead. The read pointer follows the synchronized write
-pointer while the fabric side holds ready low. The pointers return to zero
-only while both resets are asserted. After a fabric reset alone, ready stays
-low until every line taken before the reset has left, so old tags are out of
-the unit before the transaction layer can reuse them. The effects, minimum
-length and first cycle after each reset are given in the interface
+It empties the FIFO instead. The fabric reset reaches the FIFO's read side
+through a reset synchronizer on ``core_clk``, which asserts at once, so reads
+stop before any word written during the reset can appear. While either reset
+is seen, the read side is closed and its pointer follows the synchronized
+write pointer. It opens again (``read_open``) two cycles after the read
+pointer last moved, and only once no line slot is occupied. ``read_open`` is
+synchronized back into ``fabric_clk``, and ready stays low until the write
+side has seen the read side close and open again. The pointers return to zero
+only while both resets are asserted. After a fabric reset alone, ready
+therefore stays low until every line taken before the reset has left, so old
+tags are out of the unit before the transaction layer can reuse them. The
+FIFO synchronizes the raw fabric reset itself, and the top has no other
+fabric reset synchronizer. The effects, minimum length and first cycle after
+each reset are given in the interface
 specification, section 12, and the minimum length is derived in section 11.8.
 
 8.3 Test
@@ -621,8 +673,8 @@ that time, and the port registers' clocks arrive near the mean of the tree.
 11.5 Cells and outline
 ----------------------
 
-The cell estimate and the outline that follows from it are given in the
-following table.
+The cell estimate made before the RTL and the outline that follows from it
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -642,39 +694,79 @@ following table.
      - about 35,800 um2, 268 x 134 um at 2:1
 
 The placed count is the sign-off command's ``placed_cells``, which includes
-clock and repair buffers and leaves out taps, fill and decap. The counts at
-the first synthesis and at placement are given in the run table.
+clock and repair buffers and leaves out taps, fill and decap. The first
+synthesis already exceeds this estimate (section 11.6), so the outline is set
+from the measured area, as section 9.1 states. The counts at placement are
+given in the run table.
 
 11.6 Miss-table depth
 ---------------------
 
-Each step of ``MISS_DEPTH`` adds one entry and two line slots, about 1,000
-cells. The accepted range of 12 to 24 therefore moves the count from about
-4,000 below to 8,000 above the planned depth of 16. The depth is set at the
-first synthesis, with the buffers and clock tree of placement and CTS
-estimated, to bring the placed count nearest 52,000.
+Each step of ``MISS_DEPTH`` adds one entry and two line slots. The estimate
+of section 11.5 allowed about 1,000 cells for each step at a planned depth of
+16, and the depth was to be set at the first synthesis to bring the placed
+count nearest 52,000. The first synthesis (``yosys`` with ``flow/synth.tcl``)
+gave the counts in the following table, where the area includes 9,640 um2 of
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 22 20 22
+
+   * - ``MISS_DEPTH``
+     - Line slots
+     - Cells
+     - Flops
+     - Area (um2)
+   * - 16
+     - 42
+     - 107,995
+     - 22,731
+     - 25,810
+   * - 12
+     - 34
+     - 97,955
+     - 20,455
+     - 24,256
+
+A step therefore costs about 2,500 cells, not 1,000. Both counts are far
+above the estimate, so ``MISS_DEPTH`` is set to 12, the lowest accepted value
+and the one nearest it.
+
+The synthesized count at 12 is still about twice the estimate of 52,000
+placed cells, before any clock or repair buffer, and this remains open. The
+main cause is the line slots. Each keeps a 193-bit record (request,
+descriptor, lane mask, forwarded translation and entry), and each record has
+its own read and update multiplexers. Keeping the forwarded translation in
+the miss-table entry until its last waiter has replayed would narrow the
+slot, and it has not been done.
 
 11.7 Line slots and credits
 ---------------------------
 
 A line holds its slot for 10 cycles, from issue in cycle 0 until its release,
 registered after RX, reaches the issue count in cycle 9. Ten slots therefore
-sustain one line per cycle. The other 2 x ``MISS_DEPTH`` slots hold up to two
-parked lines for each entry, so parked lines do not lower the hit rate. In the
-same way an element credit is held from issue until the partner returns it,
-so the hit rate needs about 10 credits plus the partner's return latency, and
-32 credits cover a return latency of up to about 20 cycles.
+sustain one line per cycle. The other 2 x ``MISS_DEPTH`` slots (24 at a depth
+of 12) hold up to two parked lines for each entry, so parked lines do not
+lower the hit rate. In the same way an element credit is held from issue until
+the partner returns it, so the hit rate needs about 10 credits plus the
+partner's return latency, and 32 credits cover a return latency of up to about
+20 cycles.
 
 11.8 Reset length
 -----------------
 
-A reset must clear the synchronizers, the FIFO flush and a gated edge of every
-array. A reset level reaches the other domain through a two-flop synchronizer
-in up to three edges, the pointers need one more edge with both levels seen,
-a gated array needs one enabled edge, and the flush needs the write pointer
-synchronized in three edges and one edge for the read pointer to follow. That
-is about eight edges of the slower clock, and the minimum of 16 edges of each
-clock doubles it. At 800 MHz, 16 core edges take 20 ns.
+A reset must reach the FIFO's write side and give every gated array one
+enabled edge. The write side learns of either reset through a two-flop level
+synchronizer behind the reset synchronizer, so a reset must span three
+``fabric_clk`` edges. After a shorter pulse the read side can flush words that
+the write side accepted after it. The read side sees both resets at
+assertion and sets no further bound. A gated array needs two ``core_clk``
+edges, because the reset asserts at any time and the clock gate's enable
+latch can miss the first edge after it. The derived minimum is therefore 3
+fabric edges and 2 core edges. The specification keeps 20 ns and at least 16
+edges of each clock, which covers it about five times over. At 800 MHz, 16
+core edges take 20 ns.
 
 11.9 IR drop
 ------------

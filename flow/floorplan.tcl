@@ -66,9 +66,8 @@ set core_y0 $die_margin
 # Descriptor cache, three columns on the south edge
 # ----------------------------------------------------------------------
 
-# The tag column faces east and the first data column faces west, so the
-# tag compares and way select sit in the channel between them. The second
-# data column stands back to back with the first and faces the generators.
+# Every column faces east, the way the data flows, with a channel of its
+# own for the tag compares, the way select and the check bits.
 set tag_ram   [macros_of fakeram_256x128]
 set data_rams [macros_of fakeram_256x64]
 set dc_width  16.72
@@ -78,12 +77,12 @@ proc snap {value step} { expr {$step * round($value / $step)} }
 
 set x_tag   [snap [expr {$core_x0 + $dc_west * $core_width}] $site_width]
 set x_data0 [snap [expr {$x_tag + $dc_width + $dc_channel}] $site_width]
-set x_data1 [snap [expr {$x_data0 + $dc_width + 2 * $macro_halo}] $site_width]
+set x_data1 [snap [expr {$x_data0 + $dc_width + $dc_channel}] $site_width]
 
 place_macro -macro_name [lindex $tag_ram 0] -location [list $x_tag $core_y0] -orientation MY
-foreach {index x orient} [list 0 $x_data0 R0 1 $x_data0 R0 2 $x_data1 MY 3 $x_data1 MY] {
+foreach {index x} [list 0 $x_data0 1 $x_data0 2 $x_data1 3 $x_data1] {
   set y [expr {$core_y0 + ($index % 2) * $dc_data_h}]
-  place_macro -macro_name [lindex $data_rams $index] -location [list $x $y] -orientation $orient
+  place_macro -macro_name [lindex $data_rams $index] -location [list $x $y] -orientation MY
 }
 
 # ----------------------------------------------------------------------

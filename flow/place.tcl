@@ -15,4 +15,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+global_connect
 write_db $build_dir/4_place.odb

@@ -33,6 +33,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+global_connect
 write_db $build_dir/6_placed.odb
 
 # ----------------------------------------------------------------------

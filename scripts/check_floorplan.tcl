@@ -35,9 +35,9 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
+set measured [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-check [expr {abs($utilization - 100 * $utilization_target) <= 3.0}] [format "utilization %.1f%% (target %.0f +/- 3)" $utilization [expr {100 * $utilization_target}]]
+check [expr {abs($measured - 100 * $utilization) <= 3.0}] [format "utilization %.1f%% (target %.0f +/- 3)" $measured [expr {100 * $utilization}]]
 check [expr {abs($aspect / $aspect_ratio - 1.0) <= 0.10}] [format "aspect %.2f (target %.1f +/- 10%%)" $aspect $aspect_ratio]
 
 # ----------------------------------------------------------------------
@@ -126,7 +126,7 @@ set chains [dict create]
 set handle [open $build_dir/scan_chains.txt]
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string match #* $line]} continue
-  lassign $line chain clock position name
+  lassign [split $line] chain clock position name
   dict lappend chains $chain [list $clock $name]
 }
 close $handle

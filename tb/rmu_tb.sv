@@ -210,10 +210,6 @@ module rmu_tb;
     return 1'b1;
   endfunction
 
-  function automatic string lane_text(line_record_t record, int lane);
-    return $sformatf("tag %0d LA %h lane %0d", 0, record.line_address, lane);
-  endfunction
-
   function automatic void complete_line(int tag, line_record_t record);
     bit [7:0] expected [8];
     bit [7:0] seen [8];
@@ -370,7 +366,6 @@ module rmu_tb;
   // Fabric driver
   // ----------------------------------------------------------------------
 
-  bit           fabric_pause        = 1'b0;
   int           fabric_gap_percent  = 0;
   bit           recovery_pending    = 1'b0;
   bit           fabric_only_pending = 1'b0;
@@ -439,7 +434,7 @@ module rmu_tb;
     end
 
     // Next word
-    if (send_queue.size() > 0 && !fabric_pause &&
+    if (send_queue.size() > 0 &&
         (fabric_gap_percent == 0 || random_range(0, 99) >= fabric_gap_percent)) begin
       fab_req_valid <= 1'b1;
       fab_req_data  <= send_queue[0].word;
@@ -1091,13 +1086,13 @@ module rmu_tb;
     senders_running++;
     fork
       begin
-        stream_hits(2800, 3);
+        stream_hits(4000, 3);
         senders_running--;
       end
     join_none
     while (group_completed[3] < 400)
       @(posedge core_clk);
-    window_cycles = 2000;
+    window_cycles = 3000;
     window_lines  = 0;
     window_open   = 1'b1;
     window_start  = core_cycle;
