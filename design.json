@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "sdc/rmu_func.sdc",
-      "sdc/rmu_shift.sdc"
+      "sdc/rmu_func.sdc"
     ]
   },
   "goal": {

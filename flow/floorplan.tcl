@@ -66,8 +66,9 @@ set core_y0 $die_margin
 # Descriptor cache, three columns on the south edge
 # ----------------------------------------------------------------------
 
-# Every column faces east, the way the data flows, with a channel of its
-# own for the tag compares, the way select and the check bits.
+# The tag and first data columns face east. The second data column faces
+# west, so both data columns share the channel between them, where the
+# way select and the check bits sit.
 set tag_ram   [macros_of fakeram_256x128]
 set data_rams [macros_of fakeram_256x64]
 set dc_width  16.72
@@ -80,9 +81,9 @@ set x_data0 [snap [expr {$x_tag + $dc_width + $dc_channel}] $site_width]
 set x_data1 [snap [expr {$x_data0 + $dc_width + $dc_channel}] $site_width]
 
 place_macro -macro_name [lindex $tag_ram 0] -location [list $x_tag $core_y0] -orientation MY
-foreach {index x} [list 0 $x_data0 1 $x_data0 2 $x_data1 3 $x_data1] {
+foreach {index x orient} [list 0 $x_data0 MY 1 $x_data0 MY 2 $x_data1 R0 3 $x_data1 R0] {
   set y [expr {$core_y0 + ($index % 2) * $dc_data_h}]
-  place_macro -macro_name [lindex $data_rams $index] -location [list $x $y] -orientation MY
+  place_macro -macro_name [lindex $data_rams $index] -location [list $x $y] -orientation $orient
 }
 
 # ----------------------------------------------------------------------
@@ -98,6 +99,10 @@ set pair_width [expr {2 * $tlb_width + $tlb_channel}]
 set stack      [expr {4 * $tlb_height + 3 * 2 * $macro_halo}]
 set x_centre   [expr {$core_x0 + $tlb_centre * $core_width}]
 set y_base     [snap [expr {$core_y0 + ($core_height - $stack) / 2}] $row_height]
+
+# Rows under the stacks would be too short for taps, so the stacks then
+# move flush with the south edge.
+if {$y_base - $core_y0 < $edge_row_min} { set y_base $core_y0 }
 
 set bank 0
 foreach {way0 way1} $tlb_rams {

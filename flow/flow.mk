@@ -15,7 +15,7 @@ COMMON      := flow/settings.tcl flow/load.tcl
 SDC         := sdc/rmu_func.sdc sdc/rmu_shift.sdc
 RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 
-.PHONY: synth floorplan pdn place scan placed ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan placed ci-flow check-floorplan check-floorplan-ci check-floorplan-bad
 
 # ----------------------------------------------------------------------
 # Stages
@@ -55,6 +55,11 @@ ci-flow: place
 check-floorplan: placed
 	THREADS=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log | grep '^check: '; \
 	  grep -q '^check: PASS' $(BUILD_DIR)/check_floorplan.log
+
+# In CI the check reads the database after scan stitching, ahead of repair
+check-floorplan-ci: scan
+	THREADS=1 CHECKPOINT=5_scan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan_ci.log | grep '^check: '; \
+	  grep -q '^check: PASS' $(BUILD_DIR)/check_floorplan_ci.log
 
 # The bad case moves the fabric link to the east edge in the settings,
 # so the check must fail on the pin sides.

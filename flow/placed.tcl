@@ -12,8 +12,12 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------
 
+# Both modes hold scan_en and test_mode by case analysis, and the resizer
+# skips constant nets, so they are released for the electrical repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 

@@ -36,7 +36,7 @@ puts [format "report: cell_area_um2    %.1f" $cell_area]
 puts [format "report: macro_area_um2   %.1f" $macro_area]
 puts [format "report: core_um          %.2f x %.2f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts [format "report: utilisation_pct  %.2f" [expr {100.0 * $used_area / $core_area}]]
-puts [format "report: slvt_pct         %.2f" [expr {100.0 * $slvt_cells / $placed_cells}]]
+puts [format "report: slvt_pct         %.2f (limit %.0f)" [expr {100.0 * $slvt_cells / $placed_cells}] [expr {100 * $max_slvt_share}]]
 
 # ----------------------------------------------------------------------
 # Timing at the slow corner
@@ -50,7 +50,7 @@ puts "report: hold wns ff  [sta::format_time [sta::worst_slack_scene $fast min] 
 
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
   set names [lreverse [lmap pin [[$path_end path] pins] { sta::get_full_name $pin }]]
-  set launch [lsearch -inline -regexp $names {/(CLK|clk)$}]
+  set launch [lindex [lsearch -all -inline -regexp $names {/(CLK|clk)$}] end]
   set start [expr {$launch eq "" ? [lindex $names 0] : $launch}]
   set stages [llength [lsearch -all -regexp [lsort -unique $names] {/(Y|QN|GCLK|rd_out\[\d+\])$}]]
   puts [format "report: path %-56s -> %-44s slack %7.1f ps stages %d" \

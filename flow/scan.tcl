@@ -217,6 +217,15 @@ proc buffer_loads {net master bin prefix} {
     lassign [[$iterm getInst] getLocation] x y
     dict lappend groups "[expr {$x / $bin}] [expr {$y / $bin}]" $iterm
   }
+
+  # Dense bins are split further, so no buffer drives more than 24 pins.
+  set split [dict create]
+  dict for {key iterms} $groups {
+    for {set first 0} {$first < [llength $iterms]} {incr first 24} {
+      dict set split "$key $first" [lrange $iterms $first [expr {$first + 23}]]
+    }
+  }
+  set groups $split
   set count 0
   dict for {key iterms} $groups {
     set sum_x 0

@@ -4,7 +4,8 @@
 
 source flow/load.tcl
 if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
-read_db $build_dir/6_placed.odb
+set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "6_placed.odb"}]
+read_db $build_dir/$checkpoint
 
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
@@ -132,17 +133,33 @@ foreach line [split [read $handle] \n] {
 close $handle
 check [expr {[dict size $chains] == $chain_count}] "[dict size $chains] scan chains"
 
+# The flop or port behind a net, looking back through repair buffers
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  return ""
+}
+
 dict for {chain members} $chains {
   set expected [expr {$chain == $fabric_chain ? "fabric_clk" : "core_clk"}]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous "scan_in\[$chain\]"
   set bad 0
   foreach member $members {
     lassign $member clock name
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} { incr bad; continue }
     if {$clock ne $expected || [dict get $domain $name] ne $expected} { incr bad }
-    if {[[$inst findITerm SI] getNet] ne $previous} { incr bad }
-    set previous [[$inst findITerm QN] getNet]
+    if {[scan_source [[$inst findITerm SI] getNet]] ne $previous} { incr bad }
+    set previous $name
   }
   check [expr {$bad == 0}] "chain $chain: [llength $members] flops on $expected, $bad faults"
 }

@@ -20,7 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------
 
+# Functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
+
+# Functional mode holds test mode low, so the reset synchronizers are in use
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------
@@ -119,9 +122,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $read_s
 set_false_path -hold -from [get_clocks core_clk] -to $read_sync
 
 # A FIFO word is read only after its write pointer has passed the
-# synchronizer, so it has been stable for two core cycles. One fabric
-# period bounds it.
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+# synchronizer, so it has been stable for two core cycles. One core period
+# bounds it, as for any path that the core clock captures.
+set_max_delay 1250 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------

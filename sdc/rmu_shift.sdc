@@ -20,7 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------
 
+# Scan shift holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
+
+# Scan shift holds test mode high, which bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------
@@ -91,5 +94,5 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to $read_s
 set_false_path -hold -from [get_clocks scan_clk] -to $read_sync
 
 # FIFO words, bounded as in functional mode
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks scan_clk]
+set_max_delay 1250 -ignore_clock_latency -from $fifo_words -to [get_clocks scan_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks scan_clk]

@@ -20,7 +20,6 @@ package rmu_model_pkg;
   localparam int INV_DESC_ALL = 2;
   localparam int INV_PV_ALL   = 3;
 
-  localparam bit [63:0] MASK_48 = 64'h0000_FFFF_FFFF_FFFF;
   localparam bit [63:0] MASK_39 = 64'h0000_007F_FFFF_FFFF;
 
   function automatic bit [63:0] line_word(bit [11:0] tag, bit [41:0] line_address);

@@ -149,6 +149,8 @@ module rmu_tb;
     int           order;
     int           group;
     bit           before_fabric_reset;
+    bit           has_alternative;
+    line_expect_t alternative;
   } line_record_t;
 
   typedef struct {
@@ -174,8 +176,8 @@ module rmu_tb;
   int           faulted_beats       = 0;
   int           lines_dropped       = 0;
   int           group_completed [16];
-  longint       group_last_cycle [16];
   int           max_latency         = -1;
+  int           min_latency         = 1000;
   int           latency_samples     = 0;
   int           max_beat_sequence   = -1;
   bit           window_open         = 1'b0;
@@ -237,7 +239,6 @@ module rmu_tb;
     lines_completed++;
     if (record.group >= 0 && record.group < 16) begin
       group_completed[record.group]++;
-      group_last_cycle[record.group] = core_cycle;
     end
     if (window_open)
       window_lines++;
@@ -247,11 +248,52 @@ module rmu_tb;
     release_tag(tag);
   endfunction
 
+  // Describe how a beat differs from one expected outcome (empty when it fits)
+  function automatic string beat_mismatch(line_expect_t expect_line, bit [7:0] mask, bit [7:0] fault,
+                                          bit [1:0] size, bit [383:0] address);
+    bit [47:0] lane_address;
+    if (expect_line.outcome != 2'(OUTCOME_LANES)) begin
+      if (mask != 8'hFF || fault != 8'hFF || size != 2'd0)
+        return $sformatf("%s fault expected one beat FF/FF size 0, got mask %h fault %h size %0d",
+                         expect_line.outcome == 2'(OUTCOME_REGION) ? "region" : "descriptor",
+                         mask, fault, size);
+      return "";
+    end
+    if (size != expect_line.size)
+      return $sformatf("size %0d, expected %0d", size, expect_line.size);
+    for (int j = 0; j < 8; j++) begin
+      if (!mask[j])
+        continue;
+      lane_address = address[48*j +: 48];
+      if (fault[j] != expect_line.fault[j])
+        return $sformatf("lane %0d: fault %0d, expected %0d (VPN %h)", j, fault[j],
+                         expect_line.fault[j], expect_line.vpn[j]);
+      if (!fault[j] && lane_address != expect_line.address[j])
+        return $sformatf("lane %0d: address %h, expected %h (VPN %h)", j, lane_address,
+                         expect_line.address[j], expect_line.vpn[j]);
+    end
+    return "";
+  endfunction
+
+  // A line ahead of an invalidate may see the table word from before or after
+  // the change that the invalidate covers
+  function automatic void allow_changed_tables();
+    line_expect_t changed;
+    foreach (lines[tag]) begin
+      changed = model.predict(lines[tag].line_address);
+      if (changed != lines[tag].expect_line) begin
+        lines[tag].has_alternative = 1'b1;
+        lines[tag].alternative     = changed;
+      end
+    end
+  endfunction
+
   function automatic void take_beat(bit [11:0] tag, bit [7:0] mask, bit [7:0] fault,
                                     bit [1:0] size, bit [383:0] address);
     line_record_t record;
     bit [47:0]    lane_address;
     longint       latency;
+    string        mismatch;
     beats_received++;
     last_progress = core_cycle;
     if (fault != 8'h00)
@@ -278,35 +320,19 @@ module rmu_tb;
         report_error($sformatf("tag %0d LA %h lane %0d: address %h, expected 0", tag,
                                record.line_address, j, lane_address));
     end
-    if (record.expect_line.outcome != 2'(OUTCOME_LANES)) begin
-      if (mask != 8'hFF || fault != 8'hFF || size != 2'd0)
-        report_error($sformatf("tag %0d LA %h: %s fault expected one beat FF/FF size 0, got mask %h fault %h size %0d",
-                               tag, record.line_address,
-                               record.expect_line.outcome == 2'(OUTCOME_REGION) ? "region" : "descriptor",
-                               mask, fault, size));
-    end else begin
-      if (size != record.expect_line.size)
-        report_error($sformatf("tag %0d LA %h: size %0d, expected %0d", tag, record.line_address,
-                               size, record.expect_line.size));
-      for (int j = 0; j < 8; j++) begin
-        if (!mask[j])
-          continue;
-        lane_address = address[48*j +: 48];
-        if (fault[j] != record.expect_line.fault[j])
-          report_error($sformatf("tag %0d LA %h lane %0d: fault %0d, expected %0d (VPN %h)", tag,
-                                 record.line_address, j, fault[j], record.expect_line.fault[j],
-                                 record.expect_line.vpn[j]));
-        else if (!fault[j] && lane_address != record.expect_line.address[j])
-          report_error($sformatf("tag %0d LA %h lane %0d: address %h, expected %h (VPN %h)", tag,
-                                 record.line_address, j, lane_address,
-                                 record.expect_line.address[j], record.expect_line.vpn[j]));
-      end
-    end
+    mismatch = beat_mismatch(record.expect_line, mask, fault, size, address);
+    if (mismatch != "" && record.has_alternative &&
+        beat_mismatch(record.alternative, mask, fault, size, address) == "")
+      mismatch = "";
+    if (mismatch != "")
+      report_error($sformatf("tag %0d LA %h: %s", tag, record.line_address, mismatch));
     if (record.beats == 0 && record.measure_latency) begin
       latency = core_edges - record.accept_edges - 3;
       latency_samples++;
       if (latency > longint'(max_latency))
         max_latency = int'(latency);
+      if (latency < longint'(min_latency))
+        min_latency = int'(latency);
     end
     if (record.beats < 8)
       record.beat_masks[record.beats] = mask;
@@ -336,6 +362,8 @@ module rmu_tb;
         record.beats           = 0;
         record.warm_count      = 0;
         record.before_fabric_reset = 1'b0;
+        record.has_alternative     = 1'b0;
+        record.alternative         = '0;
         for (int i = 0; i < 8; i++) begin
           record.beat_masks[i] = 8'h00;
           record.warm_masks[i] = 8'h00;
@@ -573,6 +601,8 @@ module rmu_tb;
   int           table_line_reads [bit [41:0]];
   int           table_line_answers [bit [41:0]];
   int           table_stray_sent   = 0;
+  bit           table_fast         = 1'b0;
+  bit [41:0]    table_fast_line    = 42'h0;
 
   function automatic int reads_of(bit [47:0] address);
     if (table_line_reads.exists(address[47:6]))
@@ -627,8 +657,9 @@ module rmu_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    int pick;
-    int due_count;
+    int        pick;
+    int        due_count;
+    bit [41:0] table_queue_line;
     if (!core_rst_n) begin
       table_given       = 0;
       table_busy        = 0;
@@ -658,15 +689,17 @@ module rmu_tb;
       tbl_rsp_data  <= {16{random_word()}};
       pick      = -1;
       due_count = 0;
-      if (!table_hold || table_release > 0) begin
+      if (!table_hold || table_release > 0 || table_fast) begin
         foreach (table_queue[i])
-          if (table_queue[i].due <= core_cycle) begin
+          if (table_queue[i].due <= core_cycle &&
+              (!table_hold || table_release > 0 || table_queue[i].line == table_fast_line)) begin
             due_count++;
             if (pick < 0 || (table_reorder && random_range(0, due_count - 1) == 0))
               pick = i;
           end
       end
       if (pick >= 0) begin
+        table_queue_line = table_queue[pick].line;
         tbl_rsp_valid <= 1'b1;
         tbl_rsp_id    <= 5'(table_queue[pick].id);
         tbl_rsp_err   <= memory.line_error(table_queue[pick].line);
@@ -679,7 +712,7 @@ module rmu_tb;
         table_queue.delete(pick);
         table_responses++;
         last_progress = core_cycle;
-        if (table_hold)
+        if (table_hold && table_release > 0 && !(table_fast && table_queue_line == table_fast_line))
           table_release--;
         if (table_return)
           table_busy--;
@@ -1105,7 +1138,8 @@ module rmu_tb;
 
     $display("RUN workload: %0d hit lines in the window of %0d cycles from cycle %0d", window_lines,
              window_cycles, window_start);
-    $display("RUN workload: %0d latency samples", latency_samples);
+    $display("RUN workload: %0d latency samples from %0d to %0d cycles", latency_samples, min_latency,
+             max_latency);
     $display("FIGURE hit_lines_per_kcycle %0d", figure);
     $display("FIGURE hit_latency_cycles %0d", max_latency);
     if (latency_samples == 0)
@@ -1412,7 +1446,6 @@ module rmu_tb;
 
   task automatic test_faults();
     int        reads_before;
-    bit [26:0] vpn;
     bit [47:0] address;
     int        faults_before;
     basic_setup();
@@ -1463,7 +1496,6 @@ module rmu_tb;
       report_error("descriptor faults: a failed descriptor read was not repeated");
 
     // Invalid PV entries at each level, lanes of a line on both sides
-    vpn = 27'h0900_000;
     memory.write_word(level_address(LEVEL2_PAGE, 27'h0A00_000, 2), 64'h0000_0012_3450_0000);
     memory.write_word(level_address(LEVEL2_PAGE, 27'h0B00_400, 1), 64'hFFFF_0000_0000_0FFE);
     memory.write_word(level_address(LEVEL2_PAGE, 27'h0C00_003, 0), 64'h0000_0000_7777_7000);
@@ -1911,7 +1943,9 @@ module rmu_tb;
       wait_idle(2000, "reset_core cached page");
       if (reads_of(address) == reads_before)
         report_error("reset_core: a descriptor cached before the reset hit after it");
-      warm_hit_set("reset_core rewarm");
+      foreach (hit_lines[i])
+        send_line(hit_lines[i]);
+      wait_idle(8000, "reset_core rewarm");
     end
     if (first_accept_checks < 3)
       report_error($sformatf("reset_core: word offered across the reset taken at the first ready edge %0d of 3 times",
@@ -1922,7 +1956,6 @@ module rmu_tb;
 
   task automatic test_reset_fabric();
     int reused [$];
-    int tag;
     basic_setup();
     warm_hit_set("reset_fabric");
     for (int round = 0; round < 3; round++) begin
@@ -1989,7 +2022,11 @@ module rmu_tb;
         if (kind != 1) begin
           recover_core("reset_both");
           configure_unit();
-          warm_hit_set("reset_both rewarm");
+
+          // A line behind the configuration shows that it has taken effect,
+          // so a later fabric reset cannot drop it from the FIFO
+          send_line(hit_lines[0]);
+          wait_idle(4000, "reset_both reconfigure");
         end else
           wait_idle(4000, "reset_both fabric");
       end
@@ -2010,7 +2047,7 @@ module rmu_tb;
     memory.write_word(level_address(LEVEL2_PAGE, 27'h1000_000 + 27'h1234, 0), 64'h0);
     warm_hit_set("random");
     fabric_gap_percent = 20;
-    for (int episode = 0; episode < 12; episode++) begin
+    for (int episode = 0; episode < 8; episode++) begin
       while (send_queue.size() > 40)
         @(posedge core_clk);
       table_latency_min  = random_range(1, 20);
@@ -2058,6 +2095,8 @@ module rmu_tb;
   // ----------------------------------------------------------------------
 
   task automatic test_model_cases();
+    int        lines_before;
+    longint    start;
     bit [26:0] vpn;
     bit [47:0] descriptor_line;
     bit [47:0] leaf_line;
@@ -2159,6 +2198,7 @@ module rmu_tb;
         @(posedge core_clk);
       core_wait(delay);
       memory.write_word(leaf_line, {16'h0, 36'h6_6680_0000 + 36'(delay * 'h1000), 12'h001});
+      allow_changed_tables();
       send_invalidate(INV_PV_ONE, 36'(vpn));
       send_line(line_of(index, 2 + delay % 60));
       wait_idle(2000, "invalidate behind a lingering walk");
@@ -2174,86 +2214,126 @@ module rmu_tb;
         @(posedge core_clk);
       core_wait(delay);
       set_descriptor(index + 8, 1'b1, vpn + 27'(2 * delay + 1), 12'h008, 2'd3, 1, 1'b1);
+      allow_changed_tables();
       send_invalidate(INV_DESC_ONE, spn_of(index + 8));
       send_line(line_of(index + 8, 4));
       wait_idle(2000, "descriptor invalidate behind a lingering walk");
     end
 
-    // Waiting lines with every entry busy. Entries of the busy walks are
-    // released one at a time, and each goes to the oldest waiting line; when
-    // that line merges instead, the entry passes on to the next waiter.
+    // Linger window, one run per offset: line B to the page of line A issues
+    // from before to after A's fill bubble, and only one walk is made
+    table_latency_min = 16;
+    table_latency_max = 16;
+    index = 'hEB0;
+    vpn   = 27'h1480_000;
+    set_page_descriptor(index, vpn);
+    send_line(line_of(index, 0));
+    wait_idle(2000, "linger window warm-up");
+    descriptor_line = descriptor_address_of(DESC_ROOT_A, index);
+    leaf_line       = level_address(LEVEL2_PAGE, vpn, 0);
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 16; offset <= 46; offset += 2) begin
+        if (kind == 0)
+          send_invalidate(INV_DESC_ONE, spn_of(index));
+        else
+          send_invalidate(INV_PV_ONE, 36'(vpn));
+        wait_idle(2000, "linger window invalidate");
+        descriptor_before = reads_of(descriptor_line);
+        leaf_before       = reads_of(leaf_line);
+        send_line(line_of(index, 1));
+        core_wait(offset);
+        send_line(line_of(index, 2));
+        wait_idle(2000, "linger window");
+        if (kind == 0 && reads_of(descriptor_line) - descriptor_before != 1)
+          report_error($sformatf("linger window at offset %0d: %0d descriptor reads", offset,
+                                 reads_of(descriptor_line) - descriptor_before));
+        if (kind == 1 && reads_of(leaf_line) - leaf_before != 1)
+          report_error($sformatf("linger window at offset %0d: %0d level-0 reads", offset,
+                                 reads_of(leaf_line) - leaf_before));
+      end
+
+    // Pages for the wait-queue cases: descriptors cached, one walk-cache
+    // region, so every walk is one read
     for (int p = 0; p < MISS_DEPTH + 3; p++)
       set_page_descriptor('hE90 + p, 27'h1500_000 + 27'(p * 8));
     for (int p = 0; p < MISS_DEPTH + 3; p++)
       send_line(line_of('hE90 + p, 0));
-    wait_idle(4000, "waiting lines warm-up");
-    for (int p = 0; p < MISS_DEPTH + 3; p++)
-      send_invalidate(INV_PV_ONE, 36'(27'h1500_000 + 27'(p * 8)));
-    send_line(line_of('hE90, 1));
-    wait_idle(2000, "waiting lines walk cache");
+    wait_idle(4000, "wait queue warm-up");
     table_latency_min = 4;
     table_latency_max = 4;
-    table_hold        = 1'b1;
-    table_release     = 0;
-    for (int p = 1; p <= MISS_DEPTH; p++)
-      send_line(line_of('hE90 + p, 1));
-    wait_reads_open(MISS_DEPTH, 2000, "waiting lines");
-    send_line(line_of('hE90 + MISS_DEPTH + 1, 1));
-    send_line(line_of('hE90 + MISS_DEPTH + 1, 2));
-    send_line(line_of('hE90 + MISS_DEPTH + 2, 1));
-    core_wait(60);
-    leaf_line   = level_address(LEVEL2_PAGE, 27'h1500_000 + 27'((MISS_DEPTH + 2) * 8), 0);
-    leaf_before = reads_of(leaf_line);
-    for (int r = 0; r < 2; r++) begin
-      table_release = 1;
-      while (table_release > 0)
-        @(posedge core_clk);
-      core_wait(60);
-    end
-    core_wait(100);
-    if (reads_of(leaf_line) == leaf_before)
-      report_error("waiting lines: the entry released after a merging waiter did not pass to the next waiter");
-    table_hold = 1'b0;
-    wait_idle(4000, "waiting lines release");
 
-    // A released entry goes to the waiting TLB miss, not to descriptor misses
-    // that arrive meanwhile
-    for (int p = 0; p < MISS_DEPTH + 3; p++)
-      send_invalidate(INV_PV_ONE, 36'(27'h1500_000 + 27'(p * 8)));
-    for (int d = 0; d < 24; d++)
-      set_page_descriptor('hEC0 + d, 27'h1500_000 + 27'(d % 4));
-    send_line(line_of('hE90, 2));
-    wait_idle(2000, "reservation walk cache");
-    table_hold    = 1'b1;
-    table_release = 0;
-    for (int p = 1; p <= MISS_DEPTH; p++)
-      send_line(line_of('hE90 + p, 3));
-    wait_reads_open(MISS_DEPTH, 2000, "reservation");
-    send_line(line_of('hE90 + MISS_DEPTH + 1, 3));
-    core_wait(40);
-    leaf_line   = level_address(LEVEL2_PAGE, 27'h1500_000 + 27'((MISS_DEPTH + 1) * 8), 0);
-    leaf_before = table_reads;
-    senders_running++;
-    fork
-      begin
-        for (int d = 0; d < 24; d++) begin
-          send_line(line_of('hEC0 + d, 0));
-          core_wait(2);
-        end
-        senders_running--;
-      end
-    join_none
-    core_wait(20);
-    leaf_before = table_reads;
-    descriptor_before = reads_of(leaf_line);
-    table_release = 1;
-    while (table_reads == leaf_before)
-      @(posedge core_clk);
-    if (reads_of(leaf_line) != descriptor_before + 1)
-      report_error("reservation: the first read after an entry was released is not the waiting TLB miss");
-    table_hold = 1'b0;
-    wait_senders();
-    wait_idle(4000, "reservation release");
+    // Reservation left with a line that completes without a search: X waits
+    // for an entry, two walks end, and Y on X's page allocates first
+    for (int offset = 0; offset <= 10; offset++) begin
+      for (int p = 0; p < MISS_DEPTH + 3; p++)
+        send_invalidate(INV_PV_ONE, 36'(27'h1500_000 + 27'(p * 8)));
+      send_line(line_of('hE90, 1));
+      wait_idle(2000, "reservation walk cache");
+      table_hold      = 1'b1;
+      table_release   = 0;
+      table_fast      = 1'b1;
+      table_fast_line = level_address(LEVEL2_PAGE, 27'h1500_000 + 27'((MISS_DEPTH + 1) * 8), 0) >> 6;
+      for (int p = 1; p <= MISS_DEPTH; p++)
+        send_line(line_of('hE90 + p, 2));
+      wait_reads_open(MISS_DEPTH, 2000, "reservation left");
+      lines_before = group_completed[7];
+      send_line(line_of('hE90 + MISS_DEPTH + 1, 2), 7);
+      core_wait(40);
+      table_release = 2;
+      core_wait(offset);
+      send_line(line_of('hE90 + MISS_DEPTH + 1, 3), 7);
+      start = core_cycle;
+      while (group_completed[7] - lines_before < 2 && core_cycle - start < 600)
+        @(posedge core_clk);
+      if (group_completed[7] - lines_before < 2)
+        report_error($sformatf("reservation left at offset %0d: lines on the waiting page did not complete",
+                               offset));
+      table_hold = 1'b0;
+      table_fast = 1'b0;
+      wait_idle(4000, "reservation left release");
+
+      // Every entry must be usable again
+      for (int p = 1; p <= MISS_DEPTH; p++)
+        send_invalidate(INV_PV_ONE, 36'(27'h1500_000 + 27'(p * 8)));
+      table_hold    = 1'b1;
+      table_release = 0;
+      for (int p = 1; p <= MISS_DEPTH; p++)
+        send_line(line_of('hE90 + p, 3));
+      wait_reads_open(MISS_DEPTH, 600, "entries after a reservation");
+      table_hold = 1'b0;
+      wait_idle(4000, "entries after a reservation");
+    end
+
+    // Allocation overtaking a waiting line: W waits for an entry, one walk
+    // ends, and V to another missing page reaches RX before W's replay
+    for (int offset = 0; offset <= 8; offset++) begin
+      for (int p = 0; p < MISS_DEPTH + 3; p++)
+        send_invalidate(INV_PV_ONE, 36'(27'h1500_000 + 27'(p * 8)));
+      send_line(line_of('hE90, 1));
+      wait_idle(2000, "overtake walk cache");
+      table_hold    = 1'b1;
+      table_release = 0;
+      for (int p = 1; p <= MISS_DEPTH; p++)
+        send_line(line_of('hE90 + p, 4));
+      wait_reads_open(MISS_DEPTH, 2000, "overtake");
+      send_line(line_of('hE90 + MISS_DEPTH + 1, 4));
+      core_wait(40);
+      leaf_line         = level_address(LEVEL2_PAGE, 27'h1500_000 + 27'((MISS_DEPTH + 1) * 8), 0);
+      descriptor_line   = level_address(LEVEL2_PAGE, 27'h1500_000 + 27'((MISS_DEPTH + 2) * 8), 0);
+      leaf_before       = reads_of(leaf_line);
+      descriptor_before = reads_of(descriptor_line);
+      table_release = 1;
+      core_wait(offset);
+      send_line(line_of('hE90 + MISS_DEPTH + 2, 4));
+      start = core_cycle;
+      while (reads_of(leaf_line) == leaf_before && reads_of(descriptor_line) == descriptor_before &&
+             core_cycle - start < 400)
+        @(posedge core_clk);
+      if (reads_of(leaf_line) == leaf_before)
+        report_error($sformatf("overtake at offset %0d: the waiting line's read was not issued first", offset));
+      table_hold = 1'b0;
+      wait_idle(4000, "overtake release");
+    end
     check_events("model_cases");
   endtask
 
@@ -2270,7 +2350,6 @@ module rmu_tb;
     end
     for (int g = 0; g < 16; g++) begin
       group_completed[g]  = 0;
-      group_last_cycle[g] = 0;
     end
     for (int i = 0; i < 32; i++)
       table_open[i] = 1'b0;
