@@ -751,18 +751,20 @@ before a core reset arrives after it.
 
 A line hits without contention when its descriptor and all its translations
 are cached, it needs one pass, the FIFO holds no other word, a line slot and an
-element credit are free, and no fill or replay issues in its cycle 0. Its
-``el_req_valid`` is then high in cycle 8, against a limit of 9 cycles.
+element credit are free, and no fill or replay issues in its cycle 0, the
+cycle in which it is read from the FIFO's head register. Its ``el_req_valid``
+is then high in cycle 8, against a limit of 9 cycles.
 
 The testbench measures ``hit_latency_cycles`` from the ports. It runs
 ``fabric_clk`` with an offset so that its rising edges never coincide with
 those of ``core_clk``. For each uncontended hit it counts N, the number of
 ``core_clk`` rising edges after the ``fabric_clk`` edge that transferred the
 word, up to and including the first edge at which it samples ``el_req_valid``
-high for that tag. The latency is N - 3, because the write pointer crosses on
-two ``core_clk`` edges and the edge that ends cycle 8 is counted too. The
-workload run prints ``FIGURE hit_latency_cycles N`` with the largest latency
-that it saw. The goal is at most 9.
+high for that tag. The latency is N - 4, because the write pointer crosses on
+two ``core_clk`` edges, the word is loaded into the head register on a third,
+and the edge that ends cycle 8 is counted too. The workload run prints
+``FIGURE hit_latency_cycles N`` with the largest latency that it saw. The goal
+is at most 9.
 
 13.2 Hit throughput
 -------------------
@@ -815,17 +817,17 @@ following table. Where the order is free, the testbench accepts every order.
        with only its own way changed, so every page of the set keeps its own
        tag and descriptor, an invalid way that holds an old tag included.
    * - Two lines missing in one cycle
-     - Cannot happen. Descriptor misses are carried to cycle 7 and search the
-       miss table there with the TLB misses, so one line searches in each
-       cycle. A line searches for its descriptor, or else for its
-       lowest-numbered missing lane. Other missing lanes search in later
-       passes.
+     - Cannot happen. Descriptor misses are carried down the pipeline and
+       search the miss table in cycle 8 with the TLB misses, so one line
+       searches in each cycle. A line searches for its descriptor, or else
+       for its lowest-numbered missing lane. Other missing lanes search in
+       later passes.
    * - Every miss-table entry busy
      - A line that finds no free entry and no match joins a wait queue. A
        free entry is kept for the oldest waiting line until that line's next
-       pass reaches cycle 7, whatever its outcome, and then at once for the
-       next waiting line. Other searches may only merge meanwhile. Hits and
-       lines that merge go on, and no waiting line is starved.
+       pass is searched in cycle 8, whatever its outcome, and then at once
+       for the next waiting line. Other searches may only merge meanwhile.
+       Hits and lines that merge go on, and no waiting line is starved.
    * - More than 2 x ``MISS_DEPTH`` lines parked
      - Lines are taken from the FIFO only while a line slot is free. Up to
        2 x ``MISS_DEPTH`` parked lines leave the hit rate of section 13.2

@@ -109,7 +109,7 @@ the interface specification, sections 6 to 8.
 The pipeline never stalls after issue. Every stall and back-pressure decision
 is taken at issue from registered counts, so no stall signal crosses the die
 in one cycle. The stages are given in the following table, with the cycle in
-which each works (cycle 0 is the FIFO read).
+which each works (cycle 0 is the read of the FIFO's head register).
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ which each works (cycle 0 is the FIFO read).
      - Place
    * - 0
      - IS
-     - FIFO read, decode, region check, issue choice, descriptor cache address
+     - Head register read, issue choice, descriptor cache address
      - west
    * - 1
      - DL
@@ -150,16 +150,25 @@ which each works (cycle 0 is the FIFO read).
      - each bank
    * - 7
      - RX
-     - Return crossbar, physical address, miss-table search, output register
+     - Return crossbar, physical address, output register, search request
+       register
      - east
 
 The SRAMs register address, data and enables at the clock edge, so IS and XB
 end at the macro pins, and the tag and lane map are captured in flops on the
-same edge. ``el_req_valid`` rises in cycle 8. The spare cycle is kept for the
-forward crossbar, which can be split into a choice stage and a wire stage if
-placed timing calls for it. The SRAM-to-compare paths of DL and TL must each
-fit one cycle, because the channel scheduler's ordering window allows no
-further stage.
+same edge. ``el_req_valid`` rises in cycle 8, and the miss table is searched
+in the same cycle (section 5.2). The spare cycle is kept for the forward
+crossbar, which can be split into a choice stage and a wire stage if placed
+timing calls for it. The SRAM-to-compare paths of DL and TL must each fit one
+cycle, because the channel scheduler's ordering window allows no further
+stage.
+
+The request FIFO has a head register on the core side. A word is loaded into
+it from the FIFO storage when the register is empty or is being emptied, and
+it is decoded and region checked on the way, so the issue stage starts from
+flops. A register write changes the region check, so no word is loaded in the
+cycle of the write. The head register adds one core cycle to the crossing,
+not to the pipeline.
 
 Issue takes, in this order of priority, the second bubble of a descriptor
 fill, a fill bubble for the walker, a ready line slot (a replay), and the FIFO
@@ -186,17 +195,20 @@ not bound the open walks before ``MISS_DEPTH`` does.
 5.2 Miss table and wait queue
 -----------------------------
 
-Descriptor misses found at DE are carried down the pipeline and search the
-miss table at RX, together with TLB misses, so there is one search in each
-cycle. A line searches for its descriptor, or else for its lowest missing
-lane, with the key {type, page number}. A match merges, and otherwise a free
-entry is allocated. Search and allocate form one single-cycle loop, so that
-back-to-back misses to one page merge.
+Descriptor misses found at DE are carried down the pipeline together with the
+TLB misses. A line searches for its descriptor, or else for its lowest missing
+lane, with the key {type, page number}. The key, the type and the line slot
+are registered at the end of RX, and the search takes place in cycle 8, so
+there is one search in each cycle. A match merges, and otherwise a free entry
+is allocated. Search and allocate form one single-cycle loop, so that
+back-to-back misses to one page merge. The outcome is written into the line
+slot in the same cycle, together with the slot's lane state from RX, so a
+released slot still reaches the issue count in cycle 9.
 
 A line that finds neither a match nor a free entry joins a wait queue, oldest
 first, and does not replay until an entry is released. While the queue is not
 empty, a free entry is reserved for the line at its head, which is then
-replayed. The reservation ends when that line's next pass reaches RX, whatever
+replayed. The reservation ends when that line's next pass is searched, whatever
 the outcome (an allocation, a merge, a forwarded result or no miss at all),
 and the entry is reserved at once for the next waiter. A free entry is never
 left unreserved while lines wait. Other searches can merge into other entries
@@ -231,7 +243,9 @@ credits is given in the interface specification, section 10.
 
 A result is written into the cache through a fill bubble, which is claimed at
 issue and reaches the SRAM in its own stage, so a fill never meets a lookup.
-Fill bubbles are claimed in order of entry index. A fill takes the first
+The next entry to fill is chosen a cycle ahead, the lowest-numbered entry with
+a result first, and is held with its page, data and type in a fill register
+until its bubble issues, so issue reads only flops. A fill takes the first
 invalid way of the set, else the replacement victim. The tag macro has no
 write mask, so a descriptor fill claims two consecutive bubbles. The first
 reads the set's tag word, and the second writes the merged word with the new
@@ -251,9 +265,9 @@ An entry starts to linger in the cycle in which its fill bubble issues (the
 first bubble for a descriptor). It matches searches and forwards its result in
 that cycle and the next 9, and it is free from the 11th. A lookup that read
 the set before the fill therefore merges instead of starting a second walk,
-and no page is ever held in two ways. The last such lookup searches at RX in
-the sixth cycle after the fill bubble issues, so 7 cycles of linger is the
-least that the model check shows safe, and 10 leaves a margin. A faulted walk
+and no page is ever held in two ways. The last such lookup searches in the
+seventh cycle after the fill bubble issues, so 8 cycles of linger is the
+least that covers it, and 10 leaves a margin. A faulted walk
 result is never filled, and its entry starts to linger at once.
 
 The invalidations and replacement updates of a lookup apply at the end of
@@ -378,18 +392,18 @@ A reset of one domain alone never resets a Gray pointer or its synchronizer.
 It empties the FIFO instead. The fabric reset reaches the FIFO's read side
 through a reset synchronizer on ``core_clk``, which asserts at once, so reads
 stop before any word written during the reset can appear. While either reset
-is seen, the read side is closed and its pointer follows the synchronized
-write pointer. It opens again (``read_open``) two cycles after the read
-pointer last moved, and only once no line slot is occupied. ``read_open`` is
-synchronized back into ``fabric_clk``, and ready stays low until the write
-side has seen the read side close and open again. The pointers return to zero
-only while both resets are asserted. After a fabric reset alone, ready
-therefore stays low until every line taken before the reset has left, so old
-tags are out of the unit before the transaction layer can reuse them. The
-FIFO synchronizes the raw fabric reset itself, and the top has no other
-fabric reset synchronizer. The effects, minimum length and first cycle after
-each reset are given in the interface
-specification, section 12, and the minimum length is derived in section 11.8.
+is seen, the read side is closed, its pointer follows the synchronized write
+pointer and the head register is emptied. It opens again (``read_open``) two
+cycles after the read pointer last moved, and only once no line slot is
+occupied. ``read_open`` is synchronized back into ``fabric_clk``, and ready
+stays low until the write side has seen the read side close and open again.
+The pointers return to zero only while both resets are asserted. After a
+fabric reset alone, ready therefore stays low until every line taken before
+the reset has left, so old tags are out of the unit before the transaction
+layer can reuse them. The FIFO synchronizes the raw fabric reset itself, and
+the top has no other fabric reset synchronizer. The effects, minimum length
+and first cycle after each reset are given in the interface specification,
+section 12, and the minimum length is derived in section 11.8.
 
 8.3 Test
 --------

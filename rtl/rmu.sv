@@ -73,6 +73,7 @@ module rmu
   logic                 read_valid;
   logic [63:0]          read_data;
   logic                 read_pop;
+  logic                 read_flush;
   logic                 slots_idle;
 
   logic                 head_line_valid;
@@ -111,6 +112,7 @@ module rmu
     .read_valid      (read_valid),
     .read_data       (read_data),
     .read_pop        (read_pop),
+    .read_flush      (read_flush),
     .core_idle       (slots_idle),
     .test_mode       (test_mode),
     .scan_en         (scan_en)
@@ -122,6 +124,7 @@ module rmu
     .read_valid        (read_valid),
     .read_data         (read_data),
     .read_pop          (read_pop),
+    .read_flush        (read_flush),
     .head_line_valid   (head_line_valid),
     .head_tag          (head_tag),
     .head_line         (head_line),
@@ -418,8 +421,6 @@ module rmu
   // Return crossbar and output
   // ----------------------------------------------------------------------
 
-  logic                  line_valid;
-  logic [SLOT_BITS-1:0]  line_slot;
   logic                  search_valid;
   logic                  search_kind;
   logic [SPN_BITS-1:0]   search_page;
@@ -437,8 +438,6 @@ module rmu
     .rx_lanes          (rx_lanes),
     .rx_hit            (rx_hit),
     .rx_ppn            (rx_ppn),
-    .line_valid        (line_valid),
-    .line_slot         (line_slot),
     .search_valid      (search_valid),
     .search_kind       (search_kind),
     .search_page       (search_page),
@@ -488,8 +487,8 @@ module rmu
     .clk           (core_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .rx_valid      (line_valid),
-    .rx_slot       (line_slot),
+    .line_valid    (update_valid),
+    .line_slot     (update_slot),
     .search_valid  (search_valid),
     .search_kind   (search_kind),
     .search_page   (search_page),

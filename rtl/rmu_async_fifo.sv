@@ -15,6 +15,7 @@ module rmu_async_fifo (
   output logic        read_valid,
   output logic [63:0] read_data,
   input  logic        read_pop,
+  output logic        read_flush,
   input  logic        core_idle,
 
   input  logic        test_mode,
@@ -220,6 +221,7 @@ module rmu_async_fifo (
   );
 
   assign read_closed     = !core_rst_sync_n || !fabric_rst_read_n;
+  assign read_flush      = read_closed;
   assign read_both_reset = !core_rst_sync_n && !fabric_rst_read_n;
   assign pointers_match  = read_ptr_gray == write_ptr_synced;
   assign read_valid      = read_open && !pointers_match;

@@ -28,6 +28,7 @@ module rmu_elem_gen
   localparam int STEP_BITS   = 19;
   localparam int OFFSET_BITS = 22;
   localparam int PAIRS       = LANES * (LANES - 1) / 2;
+  localparam int SEGMENT     = 13;
 
   localparam int G1_BITS = 2 * PV_BITS + STEP_BITS + 3 * OFFSET_BITS;
   localparam int G2_BITS = LANES * PV_BITS + PAIRS;
@@ -50,30 +51,28 @@ module rmu_elem_gen
     return {carry, sum};
   endfunction
 
-  // Sum of two operands, modulo 2^39, with a Kogge-Stone carry network.
-  // The carry tree is written out so that the adder keeps six prefix
-  // levels whatever adder mapping synthesis would otherwise choose.
-  function automatic logic [PV_BITS-1:0] fast_sum(
+  // Sum of two operands, modulo 2^39, as a carry-select adder of three
+  // 13-bit segments, because ABC maps a written-out prefix network back
+  // into one long ripple. Each upper segment is formed for both carries,
+  // with the carry-in written as a low bit of both operands so that it is
+  // not built as an incrementer behind the other sum.
+  function automatic logic [PV_BITS-1:0] split_sum(
     input logic [PV_BITS-1:0] a,
     input logic [PV_BITS-1:0] b
   );
-    logic [PV_BITS-1:0] generate_bits;
-    logic [PV_BITS-1:0] propagate_bits;
-    logic [PV_BITS-1:0] next_generate;
-    logic [PV_BITS-1:0] next_propagate;
-    generate_bits  = a & b;
-    propagate_bits = a ^ b;
-    for (int span = 1; span < PV_BITS; span = span * 2) begin
-      next_generate  = generate_bits;
-      next_propagate = propagate_bits;
-      for (int i = span; i < PV_BITS; i++) begin
-        next_generate[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        next_propagate[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-      generate_bits  = next_generate;
-      propagate_bits = next_propagate;
+    logic [SEGMENT:0]   low;
+    logic [SEGMENT:0]   sum_zero;
+    logic [SEGMENT+1:0] sum_one;
+    logic               carry;
+    low                    = {1'b0, a[SEGMENT-1:0]} + {1'b0, b[SEGMENT-1:0]};
+    split_sum[SEGMENT-1:0] = low[SEGMENT-1:0];
+    carry                  = low[SEGMENT];
+    for (int base = SEGMENT; base < PV_BITS; base = base + SEGMENT) begin
+      sum_zero = {1'b0, a[base +: SEGMENT]} + {1'b0, b[base +: SEGMENT]};
+      sum_one  = {1'b0, a[base +: SEGMENT], 1'b1} + {1'b0, b[base +: SEGMENT], 1'b1};
+      split_sum[base +: SEGMENT] = carry ? sum_one[SEGMENT:1] : sum_zero[SEGMENT-1:0];
+      carry                      = carry ? sum_one[SEGMENT+1] : sum_zero[SEGMENT];
     end
-    return (a ^ b) ^ {generate_bits[PV_BITS-2:0], 1'b0};
   endfunction
 
   // ----------------------------------------------------------------------
@@ -185,7 +184,7 @@ module rmu_elem_gen
     assign offset_wide = {{(PV_BITS-OFFSET_BITS){lane_offset[lane][OFFSET_BITS-1]}}, lane_offset[lane]};
 
     assign {lane_carry[lane], lane_sum[lane]} = carry_save(g1_sum, g1_carry, offset_wide);
-    assign lane_pv[lane] = fast_sum(lane_sum[lane], lane_carry[lane]);
+    assign lane_pv[lane] = split_sum(lane_sum[lane], lane_carry[lane]);
   end
 
   // ----------------------------------------------------------------------

@@ -8,10 +8,11 @@ module rmu_front_end
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // FIFO head
+  // FIFO read
   input  logic                  read_valid,
   input  logic [63:0]           read_data,
   output logic                  read_pop,
+  input  logic                  read_flush,
 
   // Line request towards issue
   output logic                  head_line_valid,
@@ -48,32 +49,94 @@ module rmu_front_end
   output logic                  walk_cache_inv
 );
 
-  // ----------------------------------------------------------------------
-  // Head decode
-  // ----------------------------------------------------------------------
+  // Unsigned a < b with a log-depth tree of less and equal terms
+  function automatic logic less_than(
+    input logic [SPN_BITS-1:0] a,
+    input logic [SPN_BITS-1:0] b
+  );
+    logic [SPN_BITS-1:0] less;
+    logic [SPN_BITS-1:0] equal;
+    less  = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < SPN_BITS; span = span * 2) begin
+      for (int i = 0; i + span < SPN_BITS; i = i + 2 * span) begin
+        less[i]  = less[i+span] | (equal[i+span] & less[i]);
+        equal[i] = equal[i+span] & equal[i];
+      end
+    end
+    return less[0];
+  endfunction
 
-  logic [1:0]          head_op;
-  logic                head_serial;
-  logic                head_reserved;
-  logic [SPN_BITS-1:0] head_spn;
-  logic                below_base;
-  logic                above_limit;
+  // ----------------------------------------------------------------------
+  // Word decode
+  // ----------------------------------------------------------------------
 
   logic                enable;
   logic [SPN_BITS-1:0] region_limit;
+  logic                write_config;
 
-  assign head_op       = read_data[63:62];
-  assign head_serial   = read_valid & ((head_op == OP_CONFIG) | (head_op == OP_INVALIDATE));
-  assign head_reserved = read_valid & (head_op == 2'b11);
+  logic [1:0]          read_op;
+  logic [SPN_BITS-1:0] read_spn;
+  logic                read_region_fault;
 
-  assign head_line_valid = read_valid & (head_op == OP_LINE);
-  assign head_tag        = read_data[53:42];
-  assign head_line       = read_data[41:0];
-  assign head_spn        = read_data[41:6];
+  assign read_op           = read_data[63:62];
+  assign read_spn          = read_data[41:6];
+  assign read_region_fault = ~enable | less_than(read_spn, region_base) | less_than(region_limit, read_spn);
 
-  assign below_base        = head_spn < region_base;
-  assign above_limit       = head_spn > region_limit;
-  assign head_region_fault = ~enable | below_base | above_limit;
+  // ----------------------------------------------------------------------
+  // Head register
+  // ----------------------------------------------------------------------
+
+  // The issue stage reads the FIFO head from these flops, with the word
+  // already decoded and region checked. A register write changes that
+  // check, so no word is taken in the cycle of the write.
+  logic        head_serial;
+  logic        head_reserved;
+  logic        head_valid;
+  logic        head_pop;
+  logic        head_load;
+  logic [1:0]  head_op;
+  logic [2:0]  head_register;
+  logic [53:0] head_field;
+  logic        apply;
+
+  assign head_valid = head_line_valid | head_serial | head_reserved;
+  assign head_pop   = line_pop | head_reserved | apply;
+  assign head_load  = read_valid & (~head_valid | head_pop) & ~write_config;
+  assign read_pop   = head_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || read_flush) begin
+      head_line_valid <= 1'b0;
+      head_serial     <= 1'b0;
+      head_reserved   <= 1'b0;
+    end else if (head_load) begin
+      head_line_valid <= read_op == OP_LINE;
+      head_serial     <= (read_op == OP_CONFIG) | (read_op == OP_INVALIDATE);
+      head_reserved   <= read_op == 2'b11;
+    end else if (head_pop) begin
+      head_line_valid <= 1'b0;
+      head_serial     <= 1'b0;
+      head_reserved   <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_op           <= 2'b00;
+      head_register     <= 3'd0;
+      head_field        <= '0;
+      head_region_fault <= 1'b0;
+    end else if (head_load) begin
+      head_op           <= read_op;
+      head_register     <= read_data[58:56];
+      head_field        <= read_data[53:0];
+      head_region_fault <= read_region_fault;
+    end
+  end
+
+  assign head_tag  = head_field[53:42];
+  assign head_line = head_field[41:0];
 
   // ----------------------------------------------------------------------
   // Serialization
@@ -84,7 +147,6 @@ module rmu_front_end
   // must have been at the head for a full cycle before this test counts,
   // because a line popped in the cycle before holds no slot yet.
   logic       serial_seen;
-  logic       apply;
   logic       apply_next;
   logic [1:0] apply_op;
   logic [2:0]  apply_register;
@@ -104,19 +166,16 @@ module rmu_front_end
       apply       <= apply_next;
       if (apply_next) begin
         apply_op       <= head_op;
-        apply_register <= read_data[58:56];
-        apply_value    <= read_data[47:0];
+        apply_register <= head_register;
+        apply_value    <= head_field[47:0];
       end
     end
   end
-
-  assign read_pop = line_pop | head_reserved | apply;
 
   // ----------------------------------------------------------------------
   // Configuration registers
   // ----------------------------------------------------------------------
 
-  logic       write_config;
   logic [3:0] error_inject;
 
   assign write_config = apply & (apply_op == OP_CONFIG);

@@ -18,7 +18,7 @@ module rmu_line_slots
   input  logic [SLOT_COUNT-1:0] replay_select,
   output pass_t                 replay_pass,
 
-  // Update after RX
+  // Update in the search cycle
   input  logic                  update_valid,
   input  logic [SLOT_BITS-1:0]  update_slot,
   input  logic                  update_release,
@@ -87,20 +87,17 @@ module rmu_line_slots
     logic                  hit_replay;
     logic                  hit_update;
     logic                  hit_bcast;
-    logic                  update_bypass;
     logic                  hit_wake;
-    logic                  capture;
     logic                  gated_clk;
 
-    // A result broadcast in the cycle that the slot records its wait would
-    // otherwise be lost, so the update takes the result directly.
-    assign hit_alloc     = alloc_valid & alloc_select[s];
-    assign hit_replay    = replay_valid & replay_select[s];
-    assign hit_update    = update_valid & (update_slot == SLOT_BITS'(s));
-    assign hit_bcast     = bcast_valid & waiting & (wait_entry == bcast_entry);
-    assign update_bypass = bcast_valid & update_wait & (update_entry == bcast_entry);
-    assign hit_wake      = wake_valid & (wake_slot == SLOT_BITS'(s));
-    assign capture       = hit_bcast | (hit_update & update_bypass);
+    // The search and the slot update share a cycle, and an entry broadcast
+    // in that cycle already has its result, so the search finds it ready.
+    // A slot that records a wait therefore never misses a broadcast.
+    assign hit_alloc  = alloc_valid & alloc_select[s];
+    assign hit_replay = replay_valid & replay_select[s];
+    assign hit_update = update_valid & (update_slot == SLOT_BITS'(s));
+    assign hit_bcast  = bcast_valid & waiting & (wait_entry == bcast_entry);
+    assign hit_wake   = wake_valid & (wake_slot == SLOT_BITS'(s));
 
     rmu_clock_gate u_gate (
       .clk       (clk),
@@ -160,7 +157,7 @@ module rmu_line_slots
         end
 
         // Walk result for the entry this slot waits on
-        if (capture) begin
+        if (hit_bcast) begin
           ready   <= 1'b1;
           waiting <= 1'b0;
           if (bcast_result.kind == KIND_DESC) begin

@@ -9,9 +9,9 @@ module rmu_miss_table
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  // Search at RX
-  input  logic                  rx_valid,
-  input  logic [SLOT_BITS-1:0]  rx_slot,
+  // Search in the cycle after RX
+  input  logic                  line_valid,
+  input  logic [SLOT_BITS-1:0]  line_slot,
   input  logic                  search_valid,
   input  logic                  search_kind,
   input  logic [SPN_BITS-1:0]   search_page,
@@ -51,10 +51,37 @@ module rmu_miss_table
   output logic                  miss_idle
 );
 
+  localparam int         ADDR_BITS    = PA_BITS - 3;
+  localparam int         SEGMENT      = 15;
+
   localparam logic [1:0] STATE_FREE   = 2'd0;
   localparam logic [1:0] STATE_WALK   = 2'd1;
   localparam logic [1:0] STATE_RESULT = 2'd2;
   localparam logic [1:0] STATE_LINGER = 2'd3;
+
+  // Sum modulo 2^45 as a carry-select adder of three 15-bit segments.
+  // Each upper segment is formed for both carries. A carry-in is written
+  // as a low bit of both operands, so that it is not built as an
+  // incrementer behind the other sum.
+  function automatic logic [ADDR_BITS-1:0] select_sum(
+    input logic [ADDR_BITS-1:0] a,
+    input logic [ADDR_BITS-1:0] b,
+    input logic                 carry_in
+  );
+    logic [SEGMENT+1:0] low;
+    logic [SEGMENT:0]   sum_zero;
+    logic [SEGMENT+1:0] sum_one;
+    logic               carry;
+    low                     = {1'b0, a[SEGMENT-1:0], carry_in} + {1'b0, b[SEGMENT-1:0], carry_in};
+    select_sum[SEGMENT-1:0] = low[SEGMENT:1];
+    carry                   = low[SEGMENT+1];
+    for (int base = SEGMENT; base < ADDR_BITS; base = base + SEGMENT) begin
+      sum_zero = {1'b0, a[base +: SEGMENT]} + {1'b0, b[base +: SEGMENT]};
+      sum_one  = {1'b0, a[base +: SEGMENT], 1'b1} + {1'b0, b[base +: SEGMENT], 1'b1};
+      select_sum[base +: SEGMENT] = carry ? sum_one[SEGMENT:1] : sum_zero[SEGMENT-1:0];
+      carry                       = carry ? sum_one[SEGMENT+1] : sum_zero[SEGMENT];
+    end
+  endfunction
 
   // ----------------------------------------------------------------------
   // Entry views
@@ -88,13 +115,12 @@ module rmu_miss_table
   logic [MISS_DEPTH-1:0] alloc_onehot;
   logic [ENTRY_BITS-1:0] alloc_entry;
   logic                  found;
-  logic [MISS_DEPTH-1:0] match_onehot;
   logic [ENTRY_BITS-1:0] match_entry;
   logic                  allocate;
   logic [MISS_DEPTH-1:0] alloc_hit;
   logic                  search_queue;
 
-  assign holder    = reserve_active & (rx_slot == reserve_slot);
+  assign holder    = reserve_active & (line_slot == reserve_slot);
   assign blocked   = holder ? '0 : (reserve_active ? reserve_onehot : (grant_now ? grant_onehot : '0));
   assign available = entry_free & ~blocked;
 
@@ -108,21 +134,23 @@ module rmu_miss_table
     .index   (alloc_entry)
   );
 
-  // At most one entry holds a key, so the match vector is one-hot
-  rmu_first_one #(
-    .WIDTH      (MISS_DEPTH),
-    .INDEX_BITS (ENTRY_BITS)
-  ) u_match_encode (
-    .request (entry_match),
-    .any     (found),
-    .onehot  (match_onehot),
-    .index   (match_entry)
-  );
+  // At most one entry holds a key, so the match vector is one-hot and is
+  // encoded without a priority chain
+  always_comb begin
+    match_entry = '0;
+    for (int e = 0; e < MISS_DEPTH; e++) begin
+      if (entry_match[e]) begin
+        match_entry = match_entry | ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  assign found = |entry_match;
 
   assign allocate     = search_valid & ~found & any_available;
   assign alloc_hit    = allocate ? alloc_onehot : '0;
   assign search_queue = search_valid & ~found & ~any_available;
-  assign search_ready = search_valid & |(match_onehot & entry_has_result);
+  assign search_ready = search_valid & |(entry_match & entry_has_result);
   assign search_wait  = search_valid & ~search_ready & ~search_queue;
   assign search_entry = found ? match_entry : alloc_entry;
 
@@ -131,7 +159,7 @@ module rmu_miss_table
     search_result.kind = search_kind;
     search_result.vpn  = search_page[VPN_BITS-1:0];
     for (int e = 0; e < MISS_DEPTH; e++) begin
-      if (match_onehot[e]) begin
+      if (entry_match[e]) begin
         search_result.fault = search_result.fault | entry_fault[e];
         search_result.data  = search_result.data  | entry_data[e];
       end
@@ -154,36 +182,67 @@ module rmu_miss_table
   assign desc_invalid = ~done_data[63] | misaligned;
 
   // ----------------------------------------------------------------------
-  // Fill selection
+  // Fill head
   // ----------------------------------------------------------------------
 
-  logic [MISS_DEPTH-1:0] fill_onehot;
+  // The next fill is chosen a cycle ahead and held in flops, so the issue
+  // stage and the cache pins see no priority logic. The held entry stays
+  // in the result state until its bubble is granted.
+  logic                  fill_head_valid;
+  logic [MISS_DEPTH-1:0] fill_head_onehot;
+  logic                  fill_load;
+  logic [MISS_DEPTH-1:0] fill_candidates;
+  logic                  fill_next_valid;
+  logic [MISS_DEPTH-1:0] fill_next_onehot;
   logic [MISS_DEPTH-1:0] fill_hit;
+  logic                  fill_next_kind;
+  logic [SPN_BITS-1:0]   fill_next_page;
+  logic [DESC_BITS-1:0]  fill_next_data;
+
+  assign fill_load       = ~fill_head_valid | fill_grant;
+  assign fill_candidates = entry_fill & ~fill_head_onehot;
 
   rmu_first_one #(
     .WIDTH      (MISS_DEPTH),
     .INDEX_BITS (ENTRY_BITS)
   ) u_fill_pick (
-    .request (entry_fill),
-    .any     (fill_request),
-    .onehot  (fill_onehot),
+    .request (fill_candidates),
+    .any     (fill_next_valid),
+    .onehot  (fill_next_onehot),
     .index   ()
   );
 
-  assign fill_hit = fill_grant ? fill_onehot : '0;
-
   always_comb begin
-    fill_page   = '0;
-    fill_result = '0;
+    fill_next_kind = 1'b0;
+    fill_next_page = '0;
+    fill_next_data = '0;
     for (int e = 0; e < MISS_DEPTH; e++) begin
-      if (fill_onehot[e]) begin
-        fill_page        = fill_page        | entry_page[e];
-        fill_result.kind = fill_result.kind | entry_kind[e];
-        fill_result.vpn  = fill_result.vpn  | entry_page[e][VPN_BITS-1:0];
-        fill_result.data = fill_result.data | entry_data[e];
+      if (fill_next_onehot[e]) begin
+        fill_next_kind = fill_next_kind | entry_kind[e];
+        fill_next_page = fill_next_page | entry_page[e];
+        fill_next_data = fill_next_data | entry_data[e];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_head_valid  <= 1'b0;
+      fill_head_onehot <= '0;
+      fill_page        <= '0;
+      fill_result      <= '0;
+    end else if (fill_load) begin
+      fill_head_valid  <= fill_next_valid;
+      fill_head_onehot <= fill_next_onehot;
+      fill_page        <= fill_next_page;
+      fill_result.kind <= fill_next_kind;
+      fill_result.vpn  <= fill_next_page[VPN_BITS-1:0];
+      fill_result.data <= fill_next_data;
+    end
+  end
+
+  assign fill_request = fill_head_valid;
+  assign fill_hit     = fill_grant ? fill_head_onehot : '0;
 
   // ----------------------------------------------------------------------
   // Entries
@@ -299,9 +358,11 @@ module rmu_miss_table
   // Walk start
   // ----------------------------------------------------------------------
 
-  logic [SPN_BITS-1:0] start_page;
-  logic [SPN_BITS-1:0] desc_index;
+  logic [SPN_BITS-1:0]  start_page;
+  logic [ADDR_BITS-1:0] desc_base;
 
+  // The request is captured on every search, so only start_valid waits for
+  // the allocate at the end of the search loop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_valid <= 1'b0;
@@ -310,7 +371,7 @@ module rmu_miss_table
       start_page  <= '0;
     end else begin
       start_valid <= allocate;
-      if (allocate) begin
+      if (search_valid) begin
         start_entry <= ID_BITS'(alloc_entry);
         start_kind  <= search_kind;
         start_page  <= search_page;
@@ -318,10 +379,18 @@ module rmu_miss_table
     end
   end
 
-  // Descriptor word address, formed after the allocate to keep the adders
-  // out of the search loop
-  assign desc_index = start_page - region_base;
-  assign start_addr = {desc_root + (PA_BITS-3)'(desc_index), 3'b000};
+  // The descriptor table base less the region base changes only with a
+  // register write, which waits for an idle unit, and no walk starts within
+  // nine cycles of it. The address is then one add after the allocate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_base <= '0;
+    end else begin
+      desc_base <= select_sum(desc_root, ~ADDR_BITS'(region_base), 1'b1);
+    end
+  end
+
+  assign start_addr = {select_sum(desc_base, ADDR_BITS'(start_page), 1'b0), 3'b000};
   assign start_vpn  = start_page[VPN_BITS-1:0];
 
   // ----------------------------------------------------------------------
@@ -374,7 +443,7 @@ module rmu_miss_table
         reserve_active <= 1'b1;
         reserve_onehot <= grant_onehot;
         reserve_slot   <= head_slot;
-      end else if (holder && rx_valid) begin
+      end else if (holder && line_valid) begin
         reserve_active <= 1'b0;
       end
     end
@@ -385,7 +454,7 @@ module rmu_miss_table
       if (!rst_n) begin
         queue[q] <= '0;
       end else if (search_queue && queue_tail == SLOT_BITS'(q)) begin
-        queue[q] <= rx_slot;
+        queue[q] <= line_slot;
       end
     end
   end

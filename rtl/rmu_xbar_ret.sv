@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// rmu_xbar_ret.sv : return crossbar, miss search and beat output (RX)
+// rmu_xbar_ret.sv : return crossbar, beat output and search request
 // ----------------------------------------------------------------------
 
 module rmu_xbar_ret
@@ -16,8 +16,6 @@ module rmu_xbar_ret
   input  logic [LANES-1:0][PPN_BITS-1:0] rx_ppn,
 
   // Miss table search
-  output logic                           line_valid,
-  output logic [SLOT_BITS-1:0]           line_slot,
   output logic                           search_valid,
   output logic                           search_kind,
   output logic [SPN_BITS-1:0]            search_page,
@@ -57,12 +55,12 @@ module rmu_xbar_ret
   // Return crossbar
   // ----------------------------------------------------------------------
 
+  logic                           line_valid;
   logic [LANES-1:0]               lane_hit;
   logic [LANES-1:0]               lane_miss;
   logic [LANES-1:0][PPN_BITS-1:0] lane_ppn;
 
   assign line_valid = rx_valid & ~rx_pass.fill;
-  assign line_slot  = rx_pass.slot;
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
@@ -107,7 +105,7 @@ module rmu_xbar_ret
   end
 
   // ----------------------------------------------------------------------
-  // Miss search
+  // Miss search request
   // ----------------------------------------------------------------------
 
   // Only the first missing lane searches, because the table takes one search
@@ -135,10 +133,6 @@ module rmu_xbar_ret
     end
   end
 
-  assign search_valid = line_valid & (rx_pass.desc_miss | any_miss);
-  assign search_kind  = rx_pass.desc_miss ? KIND_DESC : KIND_PV;
-  assign search_page  = rx_pass.desc_miss ? rx_pass.line[LINE_BITS-1:6] : SPN_BITS'(miss_vpn);
-
   // ----------------------------------------------------------------------
   // Output register
   // ----------------------------------------------------------------------
@@ -164,14 +158,14 @@ module rmu_xbar_ret
   end
 
   // ----------------------------------------------------------------------
-  // Slot update register
+  // Search and slot update register
   // ----------------------------------------------------------------------
 
-  logic desc_forward;
-  logic fwd_forward;
-
-  assign desc_forward = rx_pass.desc_miss & search_ready;
-  assign fwd_forward  = ~rx_pass.desc_miss & search_ready;
+  // The search request is registered here, and the miss table searches in
+  // the next cycle. That cycle also writes the slot, so the search outcome
+  // reaches the slot on the same edge as the registered lane state.
+  logic                 request_desc_miss;
+  logic [DESC_BITS-1:0] request_desc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,34 +173,45 @@ module rmu_xbar_ret
       update_slot       <= '0;
       update_release    <= 1'b0;
       update_pending    <= '0;
-      update_desc_known <= 1'b0;
-      update_desc_fault <= 1'b0;
-      update_desc       <= '0;
-      update_fwd_valid  <= 1'b0;
-      update_fwd_fault  <= 1'b0;
-      update_fwd_vpn    <= '0;
-      update_fwd_ppn    <= '0;
-      update_ready      <= 1'b0;
-      update_wait       <= 1'b0;
-      update_entry      <= '0;
+      request_desc_miss <= 1'b0;
+      request_desc      <= '0;
+      search_valid      <= 1'b0;
+      search_kind       <= 1'b0;
+      search_page       <= '0;
     end else begin
       update_valid <= line_valid;
+      search_valid <= line_valid & (rx_pass.desc_miss | any_miss);
       if (line_valid) begin
         update_slot       <= rx_pass.slot;
         update_release    <= ~rx_pass.desc_miss & (remaining == '0);
         update_pending    <= remaining;
-        update_desc_known <= ~rx_pass.desc_miss | desc_forward;
-        update_desc_fault <= desc_forward & search_result.fault;
-        update_desc       <= desc_forward ? search_result.data : rx_pass.desc;
-        update_fwd_valid  <= fwd_forward;
-        update_fwd_fault  <= search_result.fault;
-        update_fwd_vpn    <= search_result.vpn;
-        update_fwd_ppn    <= search_result.data[PPN_BITS-1:0];
-        update_ready      <= search_ready | ~search_valid;
-        update_wait       <= search_wait;
-        update_entry      <= search_entry;
+        request_desc_miss <= rx_pass.desc_miss;
+        request_desc      <= rx_pass.desc;
+        search_kind       <= rx_pass.desc_miss ? KIND_DESC : KIND_PV;
+        search_page       <= rx_pass.desc_miss ? rx_pass.line[LINE_BITS-1:6] : SPN_BITS'(miss_vpn);
       end
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Slot update from the search
+  // ----------------------------------------------------------------------
+
+  logic desc_forward;
+  logic fwd_forward;
+
+  assign desc_forward = request_desc_miss & search_ready;
+  assign fwd_forward  = ~request_desc_miss & search_ready;
+
+  assign update_desc_known = ~request_desc_miss | desc_forward;
+  assign update_desc_fault = desc_forward & search_result.fault;
+  assign update_desc       = request_desc_miss ? search_result.data : request_desc;
+  assign update_fwd_valid  = fwd_forward;
+  assign update_fwd_fault  = search_result.fault;
+  assign update_fwd_vpn    = search_result.vpn;
+  assign update_fwd_ppn    = search_result.data[PPN_BITS-1:0];
+  assign update_ready      = search_ready | ~search_valid;
+  assign update_wait       = search_wait;
+  assign update_entry      = search_entry;
 
 endmodule

@@ -71,7 +71,15 @@ foreach macro $macros {
   set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set side [expr {$count == 0 ? "none" : ($sum / $count < $centre ? "west" : "east")}]
   set pins [expr {[$macro getOrient] eq "MY" ? "east" : "west"}]
-  check [expr {$side eq $pins}] "$name pins face $pins, logic lies $side"
+
+  # Before detailed placement the cells are not legal and repair has not
+  # moved them, so CI prints the figure and leaves the verdict to the
+  # check on the placed database.
+  if {$checkpoint eq "6_placed.odb"} {
+    check [expr {$side eq $pins}] "$name pins face $pins, logic lies $side"
+  } else {
+    puts "check: not judged on $checkpoint: $name pins face $pins, logic lies $side"
+  }
 }
 
 # No standard cell may overlap a macro or its halo.

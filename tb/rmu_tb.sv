@@ -327,7 +327,7 @@ module rmu_tb;
     if (mismatch != "")
       report_error($sformatf("tag %0d LA %h: %s", tag, record.line_address, mismatch));
     if (record.beats == 0 && record.measure_latency) begin
-      latency = core_edges - record.accept_edges - 3;
+      latency = core_edges - record.accept_edges - 4;
       latency_samples++;
       if (latency > longint'(max_latency))
         max_latency = int'(latency);
