@@ -26,8 +26,8 @@ measurement, with the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | signoff bench, commit 54e232e |
-| Hit latency, FIFO read to element request (`bench_hit_latency_cycles`) | at most 9 | 9 as printed; 8 from the FIFO read, see below | signoff bench, commit 54e232e |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | signoff bench, commit f4f82c3 |
+| Hit latency, FIFO read to element request (`bench_hit_latency_cycles`) | at most 9 | 8 | signoff bench, commit f4f82c3 |
 | Placed cells | about 52,000 | 115,125 | run 01 (commit 838d018) |
 | Synthesized cells (`MISS_DEPTH` 12) | size check, 1.5 x `cells` | 97,955 | run 01 |
 | Setup at SS, func, placed | WNS 0 (issue bar: no worse than -62 ps at placement) | -287.3 ps | run 01 |
@@ -43,9 +43,8 @@ measurement, with the run that made it.
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
-(doc/interface.rst, section 13.1). Commit 54e232e changed that subtraction
-from three to four, because the head register added one edge to the
-crossing and none to the pipeline, so the next bench run prints 8.
+(doc/interface.rst, section 13.1). The head register added one edge to the
+crossing and none to the pipeline.
 
 ## Closed and open
 
