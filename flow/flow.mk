@@ -15,7 +15,7 @@ COMMON      := flow/settings.tcl flow/load.tcl
 SDC         := sdc/rmu_func.sdc sdc/rmu_shift.sdc
 RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 
-.PHONY: synth floorplan pdn place scan placed ci-flow check-floorplan check-floorplan-ci check-floorplan-bad
+.PHONY: synth floorplan pdn place scan placed ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate
 
 # ----------------------------------------------------------------------
 # Stages
@@ -67,3 +67,8 @@ check-floorplan-bad:
 	THREADS=1 FLOW_SETTINGS=tests/cases/wrong_pin_side.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(BUILD_DIR)/check_floorplan_bad.log | grep '^check: '; \
 	  grep -q '^check: FAIL.*pin' $(BUILD_DIR)/check_floorplan_bad.log
+
+# Congestion of the placed database, without detailed routing
+route-estimate: placed
+	$(OPENROAD) flow/route_estimate.tcl > $(BUILD_DIR)/6_placed_grt.log 2>&1; \
+	  sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD_DIR)/6_placed_grt.log

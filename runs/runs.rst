@@ -1,0 +1,22 @@
+=====
+Runs
+=====
+
+Each row is one run of the flow on the full design. Figures are at the
+slow corner in ``func`` unless a column says otherwise. A record of each
+run that decided something stands beside this table.
+
+The table lists every run, failed ones too.
+
+=====  =========  ===========  ==========  ========  =========  ========  =====  ==========  ==========================
+Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)  Record
+=====  =========  ===========  ==========  ========  =========  ========  =====  ==========  ==========================
+01     838d018    placed       -287.3      -601.8    -0.3 [#]_  0         n/a    17,897      run01_first_placement.rst
+02     54e232e    placed       +23.4       0.0       +1.8 [#]_  0         n/a    17,498      run02_retimed_rtl.rst
+=====  =========  ===========  ==========  ========  =========  ========  =====  ==========  ==========================
+
+.. [#] FF corner with ideal clocks, before any hold repair.
+.. [#] As in run 01.
+
+Area is the standard-cell area without taps, fill and macros. DRC is
+``n/a`` until a run is routed in detail.

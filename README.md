@@ -11,13 +11,13 @@ Misses in either cache go to one table walker with a merging miss table and
 a walk cache. The unit is one flat ASAP7 block with 21 SRAM macros, clocked
 at 800 MHz, and sustains one line per core cycle on hits.
 
-![Placed layout, run 01](runs/img/run01_placed.png)
+![Placed layout, run 02](runs/img/run02_placed.png)
 
 The block is **not signed off**. The RTL, bench, constraints and the flow
-through detailed placement and repair exist at full size, but placed setup
-timing is not met, and no clock tree, routing, GDS or whole sign-off run
-exists yet. The figures below come from commit 54e232e and earlier, as the
-table names.
+through detailed placement and repair exist at full size, and placed setup
+timing at the slow corner is met with ideal clocks. No clock tree, routing,
+GDS or whole sign-off run exists yet. The figures below come from the
+commits that the table names.
 
 ## Targets and measured results
 
@@ -28,13 +28,13 @@ measurement, with the run that made it.
 |---|---|---|---|
 | Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | signoff bench, commit f4f82c3 |
 | Hit latency, FIFO read to element request (`bench_hit_latency_cycles`) | at most 9 | 8 | signoff bench, commit f4f82c3 |
-| Placed cells | about 52,000 | 115,125 | run 01 (commit 838d018) |
-| Synthesized cells (`MISS_DEPTH` 12) | size check, 1.5 x `cells` | 97,955 | run 01 |
-| Setup at SS, func, placed | WNS 0 (issue bar: no worse than -62 ps at placement) | -287.3 ps | run 01 |
-| Utilization | 56% | 56.78% | run 01 |
-| Outline | about 2:1 east-west | 314.66 x 157.41 um core | run 01 |
-| SLVT share | at most 25% | 0.88% | run 01 |
-| Global-route overflow | 0 | 0 | run 01 |
+| Placed cells | about 52,000 | 113,290 | run 02 (commit 54e232e) |
+| Synthesized cells (`MISS_DEPTH` 12) | size check, 1.5 x `cells` | 98,328 | run 02 |
+| Setup at SS, func, placed, ideal clocks | WNS 0 | +23.4 ps, TNS 0 | run 02 |
+| Utilization | 56% | 56.34% | run 02 |
+| Outline | about 2:1 east-west | 313.69 x 156.87 um core | run 02 |
+| SLVT share | at most 25% | 0.02% | run 02 |
+| Global-route overflow | 0 | 0 | run 02 |
 | Coverage, lines and branches | 90% | pass | signoff coverage, commit 838d018 |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 after the retiming (open) | signoff mutants, commit 54e232e |
 | Clock transition | 60 ps | not measured (no clock tree) | |
@@ -57,8 +57,6 @@ with 16 scan chains.
 
 Open, each with its figure in signoff/pending or in runs/:
 
-- Placed setup timing (-287.3 ps in run 01). The RTL was retimed after run
-  01; run 02 measures it.
 - The cell count is about twice the plan's estimate. The main cause is the
   193-bit line-slot record with its read and update muxes.
 - The mutant bar after the retiming (25 of 30).
