@@ -1147,12 +1147,202 @@ module rmu_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Exact table-read counts per step
+  // ----------------------------------------------------------------------
+
+  // Reads each table line must see in one step. Upper-level lines are
+  // listed apart, because which reads the walk cache saves is not stated.
+  int step_expect [bit [41:0]];
+  int step_start  [bit [41:0]];
+  bit step_upper  [bit [41:0]];
+  int step_walks  = 0;
+
+  function automatic void step_begin();
+    step_expect.delete();
+    step_upper.delete();
+    step_start = table_line_reads;
+    step_walks = 0;
+  endfunction
+
+  function automatic void expect_read(bit [47:0] address);
+    if (step_expect.exists(address[47:6]))
+      step_expect[address[47:6]]++;
+    else
+      step_expect[address[47:6]] = 1;
+  endfunction
+
+  function automatic void expect_walk(bit [26:0] vpn);
+    bit [47:0] address;
+    expect_read(level_address(LEVEL2_PAGE, vpn, 0));
+    for (int level = 1; level <= 2; level++) begin
+      address = level_address(LEVEL2_PAGE, vpn, level);
+      step_upper[address[47:6]] = 1'b1;
+    end
+    step_walks++;
+  endfunction
+
+  function automatic int reads_in_step(bit [41:0] line);
+    int present;
+    int earlier;
+    present = table_line_reads.exists(line) ? table_line_reads[line] : 0;
+    earlier = step_start.exists(line) ? step_start[line] : 0;
+    return present - earlier;
+  endfunction
+
+  task automatic step_check(string step);
+    int wrong;
+    int upper;
+    wrong = 0;
+    upper = 0;
+    foreach (step_expect[line])
+      if (reads_in_step(line) != step_expect[line]) begin
+        wrong++;
+        if (wrong <= 3)
+          report_error($sformatf("%s: %0d reads of table line %h, expected %0d", step,
+                                 reads_in_step(line), {line, 6'h0}, step_expect[line]));
+      end
+    foreach (table_line_reads[line])
+      if (!step_expect.exists(line) && reads_in_step(line) != 0) begin
+        if (step_upper.exists(line))
+          upper += reads_in_step(line);
+        else begin
+          wrong++;
+          if (wrong <= 3)
+            report_error($sformatf("%s: %0d reads of table line %h, expected none", step,
+                                   reads_in_step(line), {line, 6'h0}));
+        end
+      end
+    if (upper > 2 * step_walks)
+      report_error($sformatf("%s: %0d upper-level reads for %0d walks", step, upper, step_walks));
+    if (wrong > 3)
+      report_error($sformatf("%s: %0d table lines with a wrong read count", step, wrong));
+  endtask
+
+  // ----------------------------------------------------------------------
   // Test: conflicts
   // ----------------------------------------------------------------------
 
   descriptor_plan_t conflict_plan [12];
   int               conflict_lines [4] = '{0, 1, 7, 30};
   int               conflict_stated [12] = '{2, 8, 4, 2, 8, 8, 1, 1, 1, 2, 4, 4};
+
+  // Sweep of every TLB bank and set and every descriptor set. Group g of
+  // 256 descriptors maps position p (0 to 1023) to VPN SWEEP_VPN[g] + p,
+  // which is bank p[2:0] and set p[9:3] under the group's own tag, so one
+  // line per position visits each bank and set once. Group 3 is a second
+  // set of descriptors for the pages of group 0.
+  localparam bit [26:0] SWEEP_VPN [3] = '{27'h0740_0000, 27'h0740_0400, 27'h0740_0800};
+  localparam int        SWEEP_INDEX   = 'hC00;
+
+  function automatic int sweep_index(int group, int position);
+    if (group == 4)
+      return 'h800 + position / 4;
+    return SWEEP_INDEX + 256 * group + position / 4;
+  endfunction
+
+  function automatic bit [26:0] sweep_vpn(int group, int position);
+    return SWEEP_VPN[group == 3 ? 0 : group == 4 ? 1 : group] + 27'(position);
+  endfunction
+
+  // Which page of a set is kept across the eviction. The last set of each
+  // bank keeps the other way, so a set whose replacement state follows the
+  // lookups of another set evicts the wrong page. The next round swaps ways.
+  function automatic int sweep_kept(int position, int round);
+    return ((position / 8 == 127) ? 1 : 0) ^ (round % 2);
+  endfunction
+
+  task automatic sweep_send(int group, int position);
+    send_line(line_of(sweep_index(group, position), 16 * (position % 4)), 5);
+  endtask
+
+  // Lines of one group to every bank and set; each position walks once when
+  // miss is set, and each descriptor is read once when its set misses
+  task automatic sweep_step(string step, int group, bit miss, bit descriptor_miss, int round,
+                            int choose = -1);
+    int page_group;
+    step_begin();
+    for (int p = 0; p < 1024; p++) begin
+      page_group = choose < 0 ? group : (sweep_kept(p, round) == choose ? 0 : 1);
+      if (miss)
+        expect_walk(sweep_vpn(page_group, p));
+      if (descriptor_miss && p % 4 == 0)
+        expect_read(descriptor_address_of(DESC_ROOT_A, sweep_index(page_group, p)));
+      sweep_send(page_group, p);
+    end
+    wait_idle(30000, step);
+    step_check(step);
+  endtask
+
+  // One line of each descriptor of a group, at position 4k + offset
+  task automatic sweep_touch(string step, int group, int offset, bit descriptor_miss, bit miss);
+    step_begin();
+    for (int k = 0; k < 256; k++) begin
+      if (descriptor_miss)
+        expect_read(descriptor_address_of(DESC_ROOT_A, sweep_index(group, 4 * k)));
+      if (miss)
+        expect_walk(sweep_vpn(group, 4 * k + offset));
+      send_line(line_of(sweep_index(group, 4 * k), 16 * offset), 5);
+    end
+    wait_idle(20000, step);
+    step_check(step);
+  endtask
+
+  task automatic sweep_sets();
+    table_latency_min = 1;
+    table_latency_max = 6;
+    for (int g = 0; g < 5; g++)
+      for (int k = 0; k < 256; k++)
+        set_descriptor(sweep_index(g, 4 * k), 1'b1, sweep_vpn(g, 4 * k), 12'h000, 2'd3, 4);
+    send_invalidate(INV_DESC_ALL, 36'h0);
+    for (int round = 0; round < 2; round++) begin
+      send_invalidate(INV_PV_ALL, 36'h0);
+      wait_idle(2000, "sweep invalidate");
+
+      // Pages 0 and 1 fill both ways, the kept page is used, page 2 evicts
+      // the other, the kept page still hits and the other misses
+      sweep_step("sweep first ways", 0, 1'b1, round == 0, round);
+      sweep_step("sweep second ways", 1, 1'b1, round == 0, round);
+      sweep_step("sweep kept hits", 0, 1'b0, 1'b0, round, 0);
+      sweep_step("sweep third pages", 2, 1'b1, round == 0, round);
+      sweep_step("sweep kept after eviction", 0, 1'b0, 1'b0, round, 0);
+      sweep_step("sweep evicted pages", 0, 1'b1, 1'b0, round, 1);
+      if (round == 0) begin
+        // Fourth descriptor way of every set, then all four ways hit
+        sweep_step("sweep fourth descriptors", 3, 1'b0, 1'b1, round);
+        step_begin();
+        for (int p = 0; p < 1024; p++)
+          if (p % 4 == 0) begin
+            sweep_send(0, p);
+            sweep_send(1, p);
+            sweep_send(3, p);
+          end
+        wait_idle(20000, "sweep descriptor ways");
+        step_check("sweep descriptor ways");
+      end else begin
+        step_begin();
+        for (int p = 0; p < 1024; p++) begin
+          sweep_send(0, p);
+          sweep_send(1, p);
+        end
+        wait_idle(20000, "sweep both pages");
+        step_check("sweep both pages");
+
+        // Descriptor ways used in the order 0, 1, 2, 3 of their groups, so
+        // a fifth descriptor of the set replaces the one of group 0
+        sweep_touch("sweep descriptor use 0", 0, 0, 1'b0, 1'b0);
+        sweep_touch("sweep descriptor use 1", 1, 0, 1'b0, 1'b0);
+        sweep_touch("sweep descriptor use 2", 2, 0, 1'b0, 1'b1);
+        sweep_touch("sweep descriptor use 3", 3, 1, 1'b0, 1'b0);
+        sweep_touch("sweep fifth descriptors", 4, 1, 1'b1, 1'b0);
+        sweep_touch("sweep descriptors kept 1", 1, 1, 1'b0, 1'b0);
+        sweep_touch("sweep descriptors kept 2", 2, 0, 1'b0, 1'b0);
+        sweep_touch("sweep descriptors kept 3", 3, 1, 1'b0, 1'b0);
+        sweep_touch("sweep descriptors kept 4", 4, 1, 1'b0, 1'b0);
+        sweep_touch("sweep descriptors replaced", 0, 1, 1'b1, 1'b0);
+      end
+    end
+    $display("RUN conflicts: every TLB set of every bank and every descriptor set swept");
+  endtask
 
   task automatic test_conflicts();
     bit [41:0]    conflict_set [$];
@@ -1217,6 +1407,7 @@ module rmu_tb;
     for (int i = 0; i < 400; i++)
       send_line(conflict_set[random_range(0, conflict_set.size() - 1)], 4, 1'b1);
     wait_idle(5000, "conflicts mixed");
+    sweep_sets();
     check_events("conflicts");
     $display("RUN conflicts: %0d lines checked beat by beat", group_completed[2] + group_completed[3] +
              group_completed[4]);
@@ -1230,6 +1421,153 @@ module rmu_tb;
   function automatic void set_page_descriptor(int index, bit [26:0] vpn);
     set_descriptor(index, 1'b1, vpn, 12'h000, 2'd3, 1);
   endfunction
+
+  // ----------------------------------------------------------------------
+  // Misses: mixed parking and the walk cache
+  // ----------------------------------------------------------------------
+
+  // 2 x MISS_DEPTH lines parked at once, half on descriptor walks and half on
+  // PV walks, between hits, woken by responses in random order
+  task automatic park_mixed();
+    bit [26:0] vpn [24];
+    bit        hit_position [bit [9:0]];
+    bit [26:0] candidate;
+    int        found;
+    int        index;
+    int        order [48];
+    int        swap;
+    int        pick;
+    int        parked_before;
+    line_expect_t expect_line;
+    foreach (hit_lines[i]) begin
+      expect_line = model.predict(hit_lines[i]);
+      for (int j = 0; j < 8; j++)
+        hit_position[expect_line.vpn[j][9:0]] = 1'b1;
+    end
+
+    // Pages whose TLB sets hold no hit page, so hits stay hits. Every other
+    // descriptor-miss page is VPN 0, whose set holds one hit page, so a
+    // forwarded translation left at zero in a slot gives a wrong address.
+    send_invalidate(INV_PV_ALL, 36'h0);
+    found     = 0;
+    candidate = 27'h0780_0000;
+    while (found < MISS_DEPTH) begin
+      if (found < MISS_DEPTH / 2 && found % 2 == 0) begin
+        vpn[found] = 27'h0;
+        set_page_descriptor('h6D0 + found, 27'h0);
+        found++;
+      end else if (!hit_position.exists(candidate[9:0])) begin
+        vpn[found] = candidate;
+        set_page_descriptor('h6D0 + found, candidate);
+        found++;
+      end
+      candidate += 27'd9;
+    end
+    for (int i = 0; i < MISS_DEPTH; i++)
+      send_line(line_of('h6D0 + i, 0));
+    wait_idle(4000, "mixed parking warm-up");
+    warm_hit_set("mixed parking");
+    table_latency_min = 1;
+    table_latency_max = 40;
+    table_reorder     = 1'b1;
+
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < MISS_DEPTH; i++) begin
+        if (i < MISS_DEPTH / 2)
+          send_invalidate(INV_DESC_ONE, spn_of('h6D0 + i));
+        if (i >= MISS_DEPTH / 2 || i % 2 == 1)
+          send_invalidate(INV_PV_ONE, 36'(vpn[i]));
+      end
+      wait_idle(2000, "mixed parking invalidate");
+      parked_before = group_completed[6];
+      step_begin();
+      for (int i = 0; i < MISS_DEPTH; i++) begin
+        if (i < MISS_DEPTH / 2)
+          expect_read(descriptor_address_of(DESC_ROOT_A, 'h6D0 + i));
+        if (i >= MISS_DEPTH / 2 || i % 2 == 1)
+          expect_walk(vpn[i]);
+      end
+
+      // Two lines per page, in a shuffled order between hits
+      for (int n = 0; n < 2 * MISS_DEPTH; n++)
+        order[n] = n;
+      for (int n = 2 * MISS_DEPTH - 1; n > 0; n--) begin
+        pick        = random_range(0, n);
+        swap        = order[n];
+        order[n]    = order[pick];
+        order[pick] = swap;
+      end
+      table_hold    = 1'b1;
+      table_release = 0;
+      for (int n = 0; n < 2 * (round % 4) + round / 4; n++)
+        send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+      for (int n = 0; n < 2 * MISS_DEPTH; n++) begin
+        for (int h = 0; h < (n + round) % (2 + round / 4); h++)
+          send_line(hit_lines[random_range(0, hit_lines.size() - 1)]);
+        index = order[n] % MISS_DEPTH;
+        send_line(line_of('h6D0 + index, 1 + 2 * round + order[n] / MISS_DEPTH), 6);
+      end
+      wait_reads_open(MISS_DEPTH, 3000, "mixed parking");
+      stream_hits(60, 0);
+      core_wait(60);
+      if (group_completed[6] != parked_before)
+        report_error("mixed parking: a parked line completed while its walk was held");
+      table_hold = 1'b0;
+      stream_hits(60, 0);
+      wait_idle(6000, "mixed parking release");
+      if (group_completed[6] - parked_before != 2 * MISS_DEPTH)
+        report_error($sformatf("mixed parking: %0d of %0d parked lines completed",
+                               group_completed[6] - parked_before, 2 * MISS_DEPTH));
+      step_check("mixed parking");
+    end
+  endtask
+
+  // Every walk-cache entry written, then a walk under each cached level-1
+  // entry reads only its level-0 line. One level-2 entry with 16 level-1
+  // entries below it, then 8 level-2 entries with one level-1 entry each.
+  task automatic walk_cache_fill(int variant);
+    bit [26:0] vpn [16];
+    int        count;
+    int        index;
+    int        reads;
+    string     step;
+    count = variant == 0 ? 16 : 8;
+    for (int k = 0; k < count; k++) begin
+      vpn[k] = variant == 0 ? {9'h1F0, 9'(k * 37 + 5), 9'h000} : {9'(9'h1E0 + k), 9'(k * 11 + 3), 9'h000};
+      set_descriptor('h700 + 16 * variant + k, 1'b1, vpn[k], 12'h000, 2'd3, 64);
+    end
+    send_invalidate(INV_DESC_ALL, 36'h0);
+    for (int k = 0; k < count; k++)
+      send_line(line_of('h700 + 16 * variant + k, 63));
+    wait_idle(4000, "walk cache warm-up");
+    send_invalidate(INV_PV_ALL, 36'h0);
+    wait_idle(2000, "walk cache invalidate");
+
+    for (int k = 0; k < count; k++) begin
+      index = 'h700 + 16 * variant + k;
+      step  = $sformatf("walk cache fill %0d.%0d", variant, k);
+      reads = table_reads;
+      step_begin();
+      expect_walk(vpn[k]);
+      send_line(line_of(index, 0));
+      wait_idle(2000, step);
+      core_wait(20);
+      step_check(step);
+      reads = table_reads - reads;
+      if ((k == 0 || variant == 1) && reads != 3)
+        report_error($sformatf("%s: %0d table reads, expected 3 under a new level-2 entry", step, reads));
+      if (k > 0 && variant == 0 && reads < 2)
+        report_error($sformatf("%s: %0d table reads under a new level-1 entry", step, reads));
+    end
+    for (int k = 0; k < count; k++) begin
+      step = $sformatf("walk cache reuse %0d.%0d", variant, k);
+      step_begin();
+      expect_read(level_address(LEVEL2_PAGE, vpn[k], 0));
+      send_line(line_of('h700 + 16 * variant + k, 1));
+      wait_idle(2000, step);
+      step_check(step);
+    end
+  endtask
 
   task automatic test_misses();
     int           reads_before;
@@ -1437,6 +1775,10 @@ module rmu_tb;
           send_line(line_of(index, 0), 13);
         wait_idle(3000, "miss pair");
       end
+
+    park_mixed();
+    walk_cache_fill(0);
+    walk_cache_fill(1);
     check_events("misses");
   endtask
 

@@ -36,7 +36,7 @@ measurement, with the run that made it.
 | SLVT share | at most 25% | 0.02% | run 02 |
 | Global-route overflow | 0 | 0 | run 02 |
 | Coverage, lines and branches | 90% | pass | signoff coverage, commit 838d018 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 after the retiming (open) | signoff mutants, commit 54e232e |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, bench of this commit |
 | Clock transition | 60 ps | not measured (no clock tree) | |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antenna | stock block | not run | |
@@ -59,7 +59,10 @@ Open, each with its figure in signoff/pending or in runs/:
 
 - The cell count is about twice the plan's estimate. The main cause is the
   193-bit line-slot record with its read and update muxes.
-- The mutant bar after the retiming (25 of 30).
+- Two line-slot mutants survive (a slot's forwarded-translation valid on a
+  descriptor result, and a slot left waiting after a capture). A woken line
+  then looks up the TLB that the fill has just written, so the ports show
+  the same outcome, and no test for them exists yet.
 - The pipeline model of the model check still searches at RX; the RTL now
   searches a cycle later, and the model was not run again.
 - In CI, the floorplan check prints whether each macro's pins face the
