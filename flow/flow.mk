@@ -63,8 +63,8 @@ check-floorplan-ci: scan
 
 # The bad case moves the fabric link to the east edge in the settings,
 # so the check must fail on the pin sides.
-check-floorplan-bad:
-	THREADS=1 FLOW_SETTINGS=tests/cases/wrong_pin_side.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+check-floorplan-bad: scan
+	THREADS=1 CHECKPOINT=5_scan.odb FLOW_SETTINGS=tests/cases/wrong_pin_side.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(BUILD_DIR)/check_floorplan_bad.log | grep '^check: '; \
 	  grep -q '^check: FAIL.*pin' $(BUILD_DIR)/check_floorplan_bad.log
 

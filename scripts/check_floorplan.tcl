@@ -7,6 +7,12 @@ if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
 set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "6_placed.odb"}]
 read_db $build_dir/$checkpoint
 
+# Cells added after global placement (scan enable buffers) are not legal
+# yet, so a check before detailed placement legalizes a copy in memory.
+if {$checkpoint ne "6_placed.odb"} {
+  detailed_placement
+}
+
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set die      [$block getDieArea]
@@ -72,9 +78,9 @@ foreach macro $macros {
   set side [expr {$count == 0 ? "none" : ($sum / $count < $centre ? "west" : "east")}]
   set pins [expr {[$macro getOrient] eq "MY" ? "east" : "west"}]
 
-  # Before detailed placement the cells are not legal and repair has not
-  # moved them, so CI prints the figure and leaves the verdict to the
-  # check on the placed database.
+  # Before repair the buffers that repair adds at the macro pins are
+  # missing, so CI prints the figure and leaves the verdict to the check
+  # on the placed database.
   if {$checkpoint eq "6_placed.odb"} {
     check [expr {$side eq $pins}] "$name pins face $pins, logic lies $side"
   } else {

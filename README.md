@@ -36,7 +36,7 @@ measurement, with the run that made it.
 | SLVT share | at most 25% | 0.02% | run 02 |
 | Global-route overflow | 0 | 0 | run 02 |
 | Coverage, lines and branches | 90% | pass | signoff coverage, commit 838d018 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, bench of this commit |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, bench of commit 067e54c |
 | Clock transition | 60 ps | not measured (no clock tree) | |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antenna | stock block | not run | |
@@ -67,8 +67,10 @@ Open, each with its figure in signoff/pending or in runs/:
   searches a cycle later, and the model was not run again.
 - In CI, the floorplan check prints whether each macro's pins face the
   logic on its nets but does not judge it before detailed placement,
-  because the cells are not legal yet. `make check-floorplan` judges it on
-  the placed database.
+  because repair has not yet run. `make check-floorplan` judges it on the
+  placed database, where it passes in run 02. Before repair, the mean
+  position of the cells on each TLB way-1 macro's nets lies east of the
+  macro while its pins face west, so this margin is thin.
 - Clock tree, routing, GDS, the whole sign-off run, the scan shift and
   four-state simulations, stepping B.
 
