@@ -269,7 +269,7 @@ in five minutes (more than 11 million states).
 6 Rules decided
 ===============
 
-The models fixed the following rules, which the plan leaves open. Each is
+The models fixed the following rules, which the architecture left open. Each is
 stated in the words that the specification uses.
 
 1. A reservation ends when its line next reaches RX, whether the line

@@ -57,7 +57,7 @@ pseudo-LRU and valid updates of the descriptor cache, 24 stages with
 23.4 ps to spare. The floorplan check passes on the placed database,
 including the side on which each macro's logic lies, and the early sign-off
 run passes its constraint, exception and tap checks. The placed count is
-still about twice the plan's estimate.
+still about twice the specification's estimate.
 
 Not checked
 ===========

@@ -57,7 +57,7 @@ with 16 scan chains.
 
 Open, each with its figure in signoff/pending or in runs/:
 
-- The cell count is about twice the plan's estimate. The main cause is the
+- The cell count is about twice the specification's estimate. The main cause is the
   193-bit line-slot record with its read and update muxes.
 - Two line-slot mutants survive (a slot's forwarded-translation valid on a
   descriptor result, and a slot left waiting after a capture). A woken line
@@ -83,7 +83,7 @@ also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, the flow through global placement with its constraint checks, scan stitching, `signoff run --early`, and the floorplan check (about 15 minutes) |
+| `make ci` | the test command: bench and mutants, the flow through global placement with its constraint checks, scan stitching, `signoff run --early`, and the floorplan check (16.6 minutes from a clean clone of commit fde9f06) |
 | `make placed` | synthesis, floorplan, power grid, placement, scan, detailed placement and repair into build/rmu/ |
 | `make bench` | `signoff run signoff/rmu.toml --only lock,design,bench` |
 | `make mutants` | mutants and coverage |
