@@ -27,16 +27,45 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------
+# Clock-gate copies
+# ----------------------------------------------------------------------
+
+# Each gate is cloned to drive at most 12 registers directly, so that no
+# buffered subtree hangs under it (flow/clone_gates.tcl). ICGx5 drives 12
+# registers and their wire, about 14 fF, with a 40 ps edge at the slow
+# corner, against the clock limit of 60 ps. The enable nets gain fanout,
+# so transition is repaired here before the trees are built.
+set clone_max_sinks 12
+set clone_master    ICGx5_ASAP7_75t_L
+source flow/clone_gates.tcl
+clone_clock_gates $clone_max_sinks $clone_master
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+
+# ----------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------
 
+# Only the two root nets get trees: the gate copies drive their
+# registers directly. The gates are sinks of the register tree, clustered
+# as registers are, and balanced with them (-no_insertion_delay): with
+# the gates on a macro tree of their own, clocked ahead by their insertion
+# delay, the trial on run 05's placed database failed by -97 ps and
+# 32.9 ns before repair, and with them on the register tree by -68 ps and
+# 14.6 ns (run 05 without copies: -124 ps and 62.8 ns).
 repair_clock_inverters
 clock_tree_synthesis \
+  -clk_nets {core_clk fabric_clk} \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size \
+  -macro_clustering_max_diameter $cts_cluster_diameter \
+  -no_insertion_delay \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------

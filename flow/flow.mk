@@ -44,13 +44,21 @@ placed: scan
 	  scripts/layout_picture.py $(COMMON) $(SDC) -- $(OPENROAD) flow/placed.tcl
 
 cts: placed
-	@$(STAGE) 7_cts $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/6_placed.odb flow/cts.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/cts.tcl
+	@$(STAGE) 7_cts $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/6_placed.odb flow/cts.tcl flow/clone_gates.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/cts.tcl
 
 grt: cts
 	@$(STAGE) 8_grt $(BUILD_DIR)/8_grt.odb $(BUILD_DIR)/7_cts.odb flow/grt.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/grt.tcl
 
+# Detailed routing runs with jemalloc. With glibc's allocator run 04's
+# first iteration held 43.7 GB at 8 threads (47 GB in the machine); with
+# jemalloc the same iteration of the same database fell back to 8.1 GB
+# between its batches, after a peak of 23.1 GB.
+JEMALLOC    := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV   := env THREADS=8 LD_PRELOAD=$(JEMALLOC)
+
 route: grt
-	@$(STAGE) 9_route $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/8_grt.odb flow/route.tcl $(COMMON) -- $(OPENROAD) flow/route.tcl
+	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
+	@$(STAGE) 9_route $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/8_grt.odb flow/route.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route.tcl
 
 final: route
 	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_route.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
