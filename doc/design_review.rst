@@ -104,8 +104,9 @@ the results are given in the run records.
        reaches 60 ps at about five flops.
      - serious
      - Each macro clock pin has a leaf buffer of its own (``BUFx12f`` class).
-       Clock gates drive buffered subtrees, with enables budgeted for an early
-       gate clock.
+       Clock gates were first built to drive buffered subtrees; since run 05
+       each gate is cloned into copies (``ICGx5``) of at most 12 flops that
+       drive them directly (specification, section 9.3).
      - Clock transition after the clock tree is built
    * - 12
      - The depth range is about 4,000 cells below to 8,000 above the planned

@@ -510,12 +510,59 @@ builder's macro tree and placed on the register tree, because the macros need
 its own (``BUFx12f`` class) at the pin to hold the 60 ps transition. The
 leaf buffer is fed from the net that feeds the leaf buffer of the nearest
 register of the same clock, so the macro is clocked with the registers that
-drive it. Clock gates drive buffered subtrees, and their enable paths are
-budgeted for a gate clock about 100 ps earlier than the flops' clock. A
-line slot's gate clocks about 190 flops and sits about 176 ps ahead of them,
-so its enable is taken from the slot's own ready and occupied flops and the
-registered head-valid flag, a superset of the slot that the picks choose.
-The chosen slot selects the data in the hold muxes.
+drive it.
+
+Synthesis gives each enable one clock gate, the ``ICGx1`` behind the
+wrapper, and the largest clock 193 flops. Before the trees are built, the
+flow clones each gate until every copy drives at most 12 flops, grouped by
+location, places each copy at the centre of its group, sizes it to
+``ICGx5`` (about 14 fF of load and a 40 ps edge at the slow corner, against
+the 60 ps limit) and takes its test enable from the nearest scan-enable leaf
+buffer. Only the two root nets get trees. The copies are sinks of the
+register tree, balanced with the flops, so a gate clock leads its flops by
+the gate's own delay instead of a subtree's. The enable nets gain fanout
+and are buffered by transition repair before the trees are built.
+
+This departs from the plan's buffered subtrees under each gate, which were
+built and measured first. Under them the gate clocks led their flops by up
+to 290 ps in run 05, against the 100 ps that the enable paths were budgeted
+for, and the gate enables failed first. Before repair, on run 05's placed
+database (trials of run 05, see its run record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Clock gates
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - One per enable, buffered subtrees, gates on a macro tree
+     - -124.1 ps
+     - -62.8 ns
+     - -87.5 ps
+   * - Copies of at most 20 (``ICGx1``), buffered subtrees, macro tree
+     - -174.4 ps
+     - -174.5 ns
+     - -117.1 ps
+   * - Copies of at most 20 (``ICGx1``), buffered subtrees, balanced
+     - -125.5 ps
+     - -35.2 ns
+     - -127.8 ps
+   * - Copies of at most 12 (``ICGx5``), on a macro tree
+     - -97.3 ps
+     - -32.9 ns
+     - -65.3 ps
+   * - Copies of at most 12 (``ICGx5``), balanced with the flops (built)
+     - -68.2 ps
+     - -14.6 ns
+     - -104.6 ps
+
+A line slot's enable was retimed when its gate clocked about 190 flops and
+sat about 176 ps ahead of them (run 04): it is taken from the slot's own
+ready and occupied flops and the registered head-valid flag, a superset of
+the slot that the picks choose. The chosen slot selects the data in the hold
+muxes.
 
 10 Verification
 ===============

@@ -72,10 +72,13 @@ clock_tree_synthesis \
 # SRAM leaf buffers
 # ----------------------------------------------------------------------
 
-# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the
-# leaf buffer of the nearest register of its clock, so its clock arrives with the
-# registers' clock. The nets that feed the tree's own leaves are too
-# early, because the register tree clocks the clock gates ahead of time.
+# Each SRAM gets a leaf buffer of its own, fed from the leaf net of the
+# nearest ungated register of its clock. The leaf nets also clock the gate
+# copies, whose registers drive the SRAM inputs, so the SRAM clock comes a
+# leaf buffer after the leaf net and about one gate delay ahead of those
+# registers. Fed a level earlier, from the net ahead of that leaf buffer,
+# the SRAMs were clocked about 270 ps ahead of the gated registers at
+# global route in run 05, and the TLB address paths failed by 277 ps.
 proc nearest_register_leaf {x y clock} {
   global block domain
   set nearest NULL
@@ -107,7 +110,7 @@ foreach entry $sram_clocks {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   lassign [nearest_register_leaf $pin_x $pin_y $clock] leaf distance
   if {$leaf eq "NULL"} { error "cts: no register leaf buffer near [$sram getName]" }
-  set feed [[$leaf findITerm A] getNet]
+  set feed [[$leaf findITerm Y] getNet]
   set buffer [odb::dbInst_create $block $sram_leaf "clkbuf_sram_$count"]
   set net [odb::dbNet_create $block "clknet_sram_$count"]
   $net setSigType CLOCK

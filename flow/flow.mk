@@ -49,12 +49,12 @@ cts: placed
 grt: cts
 	@$(STAGE) 8_grt $(BUILD_DIR)/8_grt.odb $(BUILD_DIR)/7_cts.odb flow/grt.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/grt.tcl
 
-# Detailed routing runs with jemalloc. With glibc's allocator run 04's
-# first iteration held 43.7 GB at 8 threads (47 GB in the machine); with
-# jemalloc the same iteration of the same database fell back to 8.1 GB
-# between its batches, after a peak of 23.1 GB.
+# Detailed routing runs with jemalloc, at 12 threads. With glibc's
+# allocator run 04's first iteration held 43.7 GB at 8 threads (47 GB in
+# the machine); with jemalloc the same iteration of the same database fell
+# back to 8.1 GB between its batches, after a peak of 23.1 GB.
 JEMALLOC    := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTE_ENV   := env THREADS=8 LD_PRELOAD=$(JEMALLOC)
+ROUTE_ENV   := env THREADS=12 LD_PRELOAD=$(JEMALLOC)
 
 route: grt
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }

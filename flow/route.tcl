@@ -26,7 +26,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Detailed routing
 # ----------------------------------------------------------------------
 
+# The router's iterations are capped. At this size one iteration takes
+# 35 to 65 minutes (run 04: 52 minutes for the first at 8 threads), so an
+# uncapped run does not end within a working day; what is left after the
+# cap stands in the DRC report and in the sign-off run.
+set route_end_iter 3
+
 detailed_route \
+  -droute_end_iter $route_end_iter \
   -output_drc $build_dir/9_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
