@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
-open_checkpoint 9_route.odb ss
+open_checkpoint 9_fix.odb ss
 
 filler_placement $fill_cells
 check_placement -verbose

@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 PYTHON_EXE  ?= python3
 KLAYOUT     := klayout -zz
 
-.PHONY: synth floorplan pdn place scan placed cts grt route final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate
+.PHONY: synth floorplan pdn place scan placed cts grt route route-fix final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate
 
 # ----------------------------------------------------------------------
 # Stages
@@ -60,8 +60,11 @@ route: grt
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
 	@$(STAGE) 9_route $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/8_grt.odb flow/route.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route.tcl
 
-final: route
-	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_route.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
+route-fix: route
+	@$(STAGE) 9_fix $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_route.odb flow/route_fix.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route_fix.tcl
+
+final: route-fix
+	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_fix.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
 
 # The stream reads the cells' LEF paths relative to the DEF's folder, so
 # the layer technology file is generated there.
