@@ -5,7 +5,14 @@
 source flow/load.tcl
 open_checkpoint 9_fix.odb ss
 
-filler_placement $fill_cells
+# The filler placer fills each threshold's implant with its own cells
+# (DPL-0050 with the RVT fillers alone), so every threshold's fillers
+# are given.
+set vt_fill_cells {}
+foreach vt $vt_list {
+  foreach cell $fill_cells { lappend vt_fill_cells [regsub {_R$} $cell "_$vt"] }
+}
+filler_placement $vt_fill_cells
 check_placement -verbose
 global_connect
 
