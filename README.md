@@ -11,14 +11,13 @@ Misses in either cache go to one table walker with a merging miss table and
 a walk cache. The unit is one flat ASAP7 block with 21 SRAM macros, clocked
 at 800 MHz, and sustains one line per core cycle on hits.
 
-![Placed layout, run 04](runs/img/run04_placed.png)
+![Routed layout, run 05](runs/img/run05_final.png)
 
-The block is **not signed off**. The RTL is frozen at commit ad07798. Run 04
-took it through clock trees and global routing with repair. Its detailed
-routing was stopped in the second iteration (57,423 router violations after
-the first, 48 GB of memory in use), so no final database, GDS or whole
-sign-off run exists yet, and no routed timing, DRC, LVS, IR or power figure.
-The figures below come from the runs and commits that the table names.
+The block is **not signed off**. Run 05 (RTL ad07798, flow of commit
+602ae50) is the first to reach a GDS and a whole sign-off run. That run
+ends SIGNOFF FAIL: 21 checks pass, and structure, routing, drc, lvs, slack,
+clocks and electrical fail, each with its figure in signoff/pending. The
+figures below come from the runs and commits that the table names.
 
 ## RTL freeze
 
@@ -39,23 +38,23 @@ measurement, with the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | signoff bench on ad07798 |
-| Hit latency, FIFO read to element request (`bench_hit_latency_cycles`) | at most 9 | 8 | signoff bench on ad07798 |
-| Coverage, lines and branches | 90% | 100%, 98.9% | CI trial of 45d5707 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | CI trial of 45d5707 |
-| Synthesized cells (`MISS_DEPTH` 12) | size check, 1.5 x `cells` | 98,408 | run 04 |
-| Placed cells | about 52,000 | 113,495 placed, 129,596 after hold repair | run 04 |
-| Setup at SS, func, global route | WNS 0 | -31.0 ps, TNS -2.26 ns | run 04 |
-| Hold at FF, func, global route | WNS 0 | +8.8 ps | run 04 |
-| Utilization | 56% | 54.46% placed, 58.75% after global route | run 04 |
-| Outline | about 2:1 east-west | 320.33 x 160.11 um core (run 04); fixed 328.05 x 164.16 um | run 04 |
-| SLVT share | at most 25% | 0.12% placed | run 04 |
-| Clock insertion, core_clk | own bar 400 ps at SS | up to about 556 ps at FF before routing | run 04 |
-| Router violations | 0 | 57,423 after the first detailed-routing iteration (stopped) | run 04 |
-| Clock transition | 60 ps | not measured on a routed design | |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antenna | stock block | not run | |
-| Scan shift, four-state reset | pass | pass on the global-route netlist | run 04 |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 05 |
+| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 05 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (three survivors listed) | sign-off run of run 05 |
+| Synthesized cells | size check | 98,387 | sign-off run of run 05 |
+| Placed cells | about 52,000 | 126,650 | run 05, own targets check |
+| Setup, func, SS | WNS 0 | -100.5 ps, 997 endpoints | sign-off run of run 05 |
+| Hold, all modes and corners | WNS 0 | -14.2 ps func FF (15 endpoints); removal -118.1 ps in shift | sign-off run of run 05 |
+| Utilization | 56% | 55.22% | run 05, own targets check |
+| Outline | about 2:1 | core 328.05 x 164.16 um, die 54,921 um2 | run 05 |
+| SLVT share | at most 25% | 0.84% | run 05, own targets check |
+| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 460.1 ps, 176.8 ps | run 05, own targets check |
+| Clock transition at TT | 60 ps | 194.3 ps, 858 of 20,644 pins over | sign-off run of run 05 |
+| Router violations | 0 | 18 (after 16 iterations) | run 05 |
+| DRC, LVS | none | 2 M4 spacing markers, 2 shorts | sign-off run of run 05 |
+| Static IR drop | 3% | pass | sign-off run of run 05 |
+| Power | figure | 104.18 mW | sign-off run of run 05 |
+| Scan shift, four-state reset | pass | pass on the final netlist | run 05 |
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
@@ -79,27 +78,24 @@ On run 04's global-route database it measured 0.45% SLVT, 58.75%
 utilization and 129,596 placed cells, and failed the clock targets as not
 measured.
 
-Open, each with its figure in signoff/pending or in runs/:
+Run 05 added the clock-gate copies (specification 9.3), the SRAM leaf feed
+from the register leaf nets, detailed routing with jemalloc at 12 threads
+capped at four iterations, and a route-fix stage that runs the router again
+on the routed database (1,624 violations down to 18). `make
+scan-shift-sim four-state-sim` pass on its final netlist; `make
+check-targets` fails on placed cells and core_clk insertion and skew.
 
-- Detailed routing, fill, the GDS and the whole sign-off run in both modes.
-  Run 04's router spent 52 minutes and 48 GB on its first iteration at 8
-  threads, with most violations on M2 at 58.75% utilization. The next run
-  uses the fixed outline and needs fewer threads or an iteration limit.
-  Run 05 started on the fixed outline (115,110 placed cells at 52.21%,
-  +7.4 ps with ideal clocks). Before its tree-stage repair it failed setup
-  by 124 ps, worst at a miss-table entry's clock-gate enable, and the repair
-  had not ended when this README was written.
-- The cell count is about twice the specification's estimate. The main cause
-  is the 193-bit line-slot record with its read and update muxes.
-- The register tree of `core_clk` spans 199 to 556 ps at the fast corner,
-  because gated subtrees of very different sizes hang at different depths.
-  About 4,500 hold buffers make up for it.
-- Two line-slot mutants survive (a slot's forwarded-translation valid on a
-  descriptor result, and a slot left waiting after a capture), and one in a
-  stage-register gate enable, which changes only power.
-- The RTL keeps one wait-queue reservation at a time, so a later line can
-  allocate a free entry while an older one waits (model-check chapter,
-  section 7.5). It costs order, not progress.
+Open, each with its figure in signoff/pending or runs/run05_gate_copies.rst:
+
+- Timing: setup -100.5 ps at SS, small hold misses on `tbl_rsp_data`
+  inputs, and removal on the fabric reset synchronizer in shift.
+- Clock tree: tree leaves and gate copies overload (194 ps at TT against
+  60 ps); core_clk insertion 460 ps and skew 177 ps at SS.
+- 18 router violations at the east edge, seen by routing, drc and lvs.
+- Constant outputs and unread inputs to be listed with their reasons.
+- The cell count is about 2.4 times the specification's estimate.
+- Three surviving mutants (two line-slot, one stage-register gate enable).
+- The one-reservation wait queue (model-check chapter, section 7.5).
 - Stepping B.
 
 ## Building
@@ -112,7 +108,7 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the flow through global placement with its constraint checks, scan stitching, `signoff run --early`, and the floorplan check (15.4 minutes from a clean clone of commit 4f63581) |
-| `make gds` | every flow stage from synthesis to build/rmu/final.gds |
+| `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2) |
 | `make signoff` | `make gds`, the whole sign-off run, the scan shift and four-state simulations and the targets check (outside CI, hours) |
 | `make bench` | `signoff run signoff/rmu.toml --only lock,design,bench` |
 | `make mutants` | mutants and coverage |
