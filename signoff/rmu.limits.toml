@@ -104,3 +104,8 @@ min    = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 9
+
+# Outline fixed at RTL freeze: die 330.21 x 166.32 um, 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 54921
