@@ -203,6 +203,13 @@ The element fields ``el_req_mask`` to ``el_req_addr`` are all 0 while
 ``tbl_req_valid`` is high. The inputs ``tbl_rsp_id``, ``tbl_rsp_err`` and
 ``tbl_rsp_data`` are read only while ``tbl_rsp_valid`` is high.
 
+Some port bits carry no information. Bits [63:52] and [5:0] of
+``tbl_req_data`` are always 0, bit 52 because the identifier stays below 16
+while ``MISS_DEPTH`` is 16 or less. Bits [61:59] and [55:54] of
+``fab_req_data`` belong to no operation's field, and bits [62:57] of each word
+of ``tbl_rsp_data`` are ignored in a descriptor and in a PV table entry alike,
+so none of these bits is read.
+
 3 Fabric link and request words
 ===============================
 

@@ -11,9 +11,9 @@ source flow/load.tcl
 # The outline is sized for 56% utilization, and 54.0 to 58.0% passes.
 set utilization_band {54.0 58.0}
 
-# Planned 52,000 placed cells, from 4,000 below to 8,000 above for the
-# range of MISS_DEPTH
-set cell_band        {48000 60000}
+# Planned 127,000 placed cells, 7% either side. The margin is about a
+# third of the repair and hold buffers, the part that moves between runs.
+set cell_band        {118000 136000}
 
 # The 5% OCV derate on a 400 ps tree stays near 20 ps.
 set insertion_max    400

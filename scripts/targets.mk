@@ -13,7 +13,7 @@ export BUILD_DIR FLOW_HOME PLATFORM_DIR
 # database, so the switch is cleared from the environment.
 TARGETS_RUN  := env -u PARASITICS -u TARGETS_CASE THREADS=2 CHECK_ODB=$(CHECK_ODB)
 
-.PHONY: check-targets check-targets-bad check-targets-bad-clock
+.PHONY: check-targets check-targets-bad check-targets-bad-clock check-targets-bad-cells unit-size
 
 check-targets:
 	@mkdir -p $(BUILD_DIR)
@@ -37,3 +37,19 @@ check-targets-bad-clock:
 	  | tee $(BUILD_DIR)/check_targets_bad_clock.log | grep -E '^(targets|detail): '; \
 	  grep -Eq '^targets: fabric_clk_skew_ss +[0-9.]+ps .* FAIL' $(BUILD_DIR)/check_targets_bad_clock.log && \
 	  grep -q '^targets: FAIL (.*fabric_clk_skew_ss' $(BUILD_DIR)/check_targets_bad_clock.log
+
+# Fifteen thousand added buffers put the placed count above the band.
+check-targets-bad-cells:
+	@mkdir -p $(BUILD_DIR)
+	$(TARGETS_RUN) TARGETS_CASE=tests/cases/extra_cells.tcl $(OPENROAD) scripts/check_targets.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/check_targets_bad_cells.log | grep -E '^(targets|detail): '; \
+	  grep -Eq '^targets: placed_cells +[0-9]+ .* FAIL' $(BUILD_DIR)/check_targets_bad_cells.log && \
+	  grep -q '^targets: FAIL (.*placed_cells' $(BUILD_DIR)/check_targets_bad_cells.log
+
+# Synthesis with each unit kept whole, for the size table of the
+# specification. It takes about two minutes on one thread.
+unit-size:
+	@mkdir -p $(BUILD_DIR)
+	yosys -q -c scripts/unit_size.tcl > $(BUILD_DIR)/unit_size.log 2>&1
+	python3 scripts/unit_size.py $(BUILD_DIR)/unit_size.json > $(BUILD_DIR)/unit_size.rst
+	@cat $(BUILD_DIR)/unit_size.rst
