@@ -8,6 +8,7 @@ all: placed
 include flow/flow.mk
 include scripts/targets.mk
 include scripts/gatesim.mk
+include scripts/pictures.mk
 
 # ----------------------------------------------------------------------
 # Verification
