@@ -7,8 +7,11 @@
 # four levels under each gate and clocks the gate earlier by that much,
 # so the enable logic loses the subtree's delay: up to 290 ps of the
 # 1,250 ps period in run 05. Here each gate is cloned until every copy
-# drives at most clone_max_sinks registers, grouped by location, and
-# each copy sits at its group's centre and drives it directly.
+# drives at most clone_max_sinks registers within a box of clone_max_span
+# half-perimeter, and each copy sits at its group's centre and drives it
+# directly. A gate's registers can lie far apart (a line slot's
+# descriptor flops spread over 70 um in run 05), so the count alone left
+# copies with 120 ps edges at the typical corner.
 #
 # The copies share the original's clock, enable and test-enable nets, so
 # every register keeps its clock function; only the enable nets gain
@@ -31,6 +34,18 @@ proc split_sinks {sinks k} {
     [split_sinks [lrange $sorted $n_low end] [expr {$k - $k_low}]]]
 }
 
+# Halve a group until its box is at most max_span (dbu) in half-perimeter
+proc split_by_span {sinks max_span} {
+  set xs [lmap s $sinks { lindex $s 1 }]
+  set ys [lmap s $sinks { lindex $s 2 }]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || $span <= $max_span} { return [list $sinks] }
+  set groups {}
+  foreach half [split_sinks $sinks 2] { lappend groups {*}[split_by_span $half $max_span] }
+  return $groups
+}
+
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -50,8 +65,9 @@ proc nearest_driver_net {drivers x y} {
   return $nearest
 }
 
-proc clone_clock_gates {max_sinks master_name} {
+proc clone_clock_gates {max_sinks max_span_um master_name} {
   set block  [ord::get_db_block]
+  set max_span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "clone_gates: no master $master_name" }
 
@@ -84,7 +100,10 @@ proc clone_clock_gates {max_sinks master_name} {
       lappend sinks [list $iterm {*}[centre_of [$iterm getInst]]]
     }
     set count [llength $sinks]
-    set groups [split_sinks $sinks [expr {($count + $max_sinks - 1) / $max_sinks}]]
+    set groups {}
+    foreach group [split_sinks $sinks [expr {($count + $max_sinks - 1) / $max_sinks}]] {
+      lappend groups {*}[split_by_span $group $max_span]
+    }
 
     # The original keeps the first group; each further group gets a copy
     $gate swapMaster $master
@@ -121,6 +140,6 @@ proc clone_clock_gates {max_sinks master_name} {
       incr index
     }
   }
-  puts [format "clone_gates: %d clock gates, %d copies added, at most %d registers a gate, master %s" \
-    [llength $gates] $clones $largest $master_name]
+  puts [format "clone_gates: %d clock gates, %d copies added, at most %d registers and %.0f um a gate, master %s" \
+    [llength $gates] $clones $largest $max_span_um $master_name]
 }

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
-open_checkpoint 6_placed.odb {ss ff}
+open_checkpoint 6_placed.odb {ss tt ff}
 read_sdc sdc/rmu_func.sdc
 
 set block [ord::get_db_block]
@@ -30,15 +30,13 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 # Clock-gate copies
 # ----------------------------------------------------------------------
 
-# Each gate is cloned to drive at most 12 registers directly, so that no
-# buffered subtree hangs under it (flow/clone_gates.tcl). ICGx5 drives 12
-# registers and their wire, about 14 fF, with a 40 ps edge at the slow
-# corner, against the clock limit of 60 ps. The enable nets gain fanout,
-# so transition is repaired here before the trees are built.
-set clone_max_sinks 12
-set clone_master    ICGx5_ASAP7_75t_L
+# Each gate is cloned to drive at most clone_max_sinks registers within
+# clone_max_span, so that no buffered subtree hangs under it
+# (flow/clone_gates.tcl). The load of a copy is sized in the
+# specification, section 9.3. The enable nets gain fanout, so transition
+# is repaired here before the trees are built.
 source flow/clone_gates.tcl
-clone_clock_gates $clone_max_sinks $clone_master
+clone_clock_gates $clone_max_sinks $clone_max_span $clone_master
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -60,6 +58,7 @@ clock_tree_synthesis \
   -clk_nets {core_clk fabric_clk} \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
+  -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -177,5 +176,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_slew_at tt 7_cts_slew_tt.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 report_checks -path_delay max -corner ss -group_path_count 5 -digits 1

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
-open_checkpoint 9_fix.odb ss
+open_checkpoint 9_post.odb ss
 
 # The filler placer fills each threshold's implant with its own cells
 # (DPL-0050 with the RVT fillers alone), so every threshold's fillers

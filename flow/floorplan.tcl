@@ -138,6 +138,28 @@ dict for {rule ports} $groups {
     set_io_pin_constraint -pin_names $ports -region $edge:[expr {$from * $die_width}]-[expr {$to * $die_width}]
   }
 }
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
+# The east edge holds about 1,000 pins. Placed as tightly as the tracks
+# allow, they took a third of the edge in run 05, and the router's last
+# violations all sat among them. A pin every 0.288 um on each of M4 and
+# M6 (six M4 tracks) needs about 145 um, so the pins spread over the
+# whole edge with five free tracks between neighbours.
+set pin_spacing 0.288
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
+  -min_distance $pin_spacing -corner_avoidance 2.0
+
+# ----------------------------------------------------------------------
+# Pin access strip
+# ----------------------------------------------------------------------
+
+# The placer keeps 3 um clear along the east core edge, so the pins' M4
+# and M6 stubs reach the port registers through empty rows. The blockage
+# is soft, because the edge taps stand in it and a hard one fails the
+# placement check.
+set strip_width 3.0
+set core_x1 [expr {$core_x0 + $core_width}]
+set strip [odb::dbBlockage_create $block \
+  [expr {round(($core_x1 - $strip_width) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round(($core_y0 + $core_height) * $dbu)}]]
+$strip setSoft
 
 write_db $build_dir/2_floorplan.odb

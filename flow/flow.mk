@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 PYTHON_EXE  ?= python3
 KLAYOUT     := klayout -zz
 
-.PHONY: synth floorplan pdn place scan placed cts grt route route-fix final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate
+.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-route route-fix final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate
 
 # ----------------------------------------------------------------------
 # Stages
@@ -46,15 +46,18 @@ placed: scan
 cts: placed
 	@$(STAGE) 7_cts $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/6_placed.odb flow/cts.tcl flow/clone_gates.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/cts.tcl
 
-grt: cts
-	@$(STAGE) 8_grt $(BUILD_DIR)/8_grt.odb $(BUILD_DIR)/7_cts.odb flow/grt.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/grt.tcl
+shift-hold: cts
+	@$(STAGE) 7_shift $(BUILD_DIR)/7_shift.odb $(BUILD_DIR)/7_cts.odb flow/shift_hold.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/shift_hold.tcl
 
-# Detailed routing runs with jemalloc, at 12 threads. With glibc's
+grt: shift-hold
+	@$(STAGE) 8_grt $(BUILD_DIR)/8_grt.odb $(BUILD_DIR)/7_shift.odb flow/grt.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/grt.tcl
+
+# Detailed routing runs with jemalloc, at 8 threads. With glibc's
 # allocator run 04's first iteration held 43.7 GB at 8 threads (47 GB in
-# the machine); with jemalloc the same iteration of the same database fell
-# back to 8.1 GB between its batches, after a peak of 23.1 GB.
+# the machine); with jemalloc the same iteration peaked at 23.1 GB. Run
+# 05 at 12 threads peaked at 45.9 GB, so the thread count is pinned at 8.
 JEMALLOC    := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTE_ENV   := env THREADS=12 LD_PRELOAD=$(JEMALLOC)
+ROUTE_ENV   := env THREADS=8 LD_PRELOAD=$(JEMALLOC)
 
 route: grt
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
@@ -63,8 +66,11 @@ route: grt
 route-fix: route
 	@$(STAGE) 9_fix $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_route.odb flow/route_fix.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route_fix.tcl
 
-final: route-fix
-	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_fix.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
+post-route: route-fix
+	@$(STAGE) 9_post $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_fix.odb flow/post_route.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/post_route.tcl
+
+final: post-route
+	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
 
 # The stream reads the cells' LEF paths relative to the DEF's folder, so
 # the layer technology file is generated there.

@@ -3,11 +3,16 @@
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
-open_checkpoint 7_cts.odb {ss ff}
+open_checkpoint 7_shift.odb {ss tt ff}
 set ::clock_tree_built 1
 read_sdc sdc/rmu_func.sdc
 
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjust
+# Run 05's first detailed-routing pass left 46,000 markers on M2 and
+# 19,000 on M3 against 8,000 on M4 and under 1,000 above, with no global
+# overflow at 0.25 on every layer. The lower layers get the larger cut.
+foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $build_dir/8_grt_congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
@@ -51,5 +56,6 @@ report_tns
 report_tns -min
 report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_slew_at tt 8_grt_slew_tt.rpt
 report_checks -path_delay max -corner ss -group_path_count 5 -digits 1
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1

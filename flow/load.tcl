@@ -93,3 +93,22 @@ proc pin_rule {port} {
   }
   error "no pin side for $port"
 }
+
+# Pins over the transition limits at one corner, to a report file. The
+# SDC sets 60 ps on clock pins, so every clock pin over that is listed.
+proc report_slew_at {corner file} {
+  global build_dir
+  report_check_types -max_slew -corner $corner -violators > $build_dir/$file
+  set over_clock 0
+  set over_data 0
+  set fp [open $build_dir/$file]
+  while {[gets $fp line] >= 0} {
+    if {[string first VIOLATED $line] < 0} continue
+    set limit [lindex $line 1]
+    if {![string is double -strict $limit]} { error "slew: unread line in $file: $line" }
+    if {$limit < 100} { incr over_clock } else { incr over_data }
+  }
+  close $fp
+  puts "slew: $corner: $over_clock clock pins over 60 ps, $over_data other pins over 150 ps, list in $file"
+  report_check_types -max_slew -corner $corner -digits 1
+}

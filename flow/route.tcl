@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
-open_checkpoint 8_grt.odb ss
+open_checkpoint 8_grt.odb {ss tt ff}
 set ::clock_tree_built 1
 read_sdc sdc/rmu_func.sdc
 
@@ -21,6 +21,7 @@ global_route -end_incremental -congestion_report_file $build_dir/9_route_congest
 check_placement -verbose
 global_connect
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_slew_at tt 9_route_slew_tt.rpt
 
 # ----------------------------------------------------------------------
 # Detailed routing

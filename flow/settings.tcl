@@ -18,6 +18,9 @@ set corner_files    {
   ss {asap7sc7p5t_AO_%VT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_%VT_SS_nldm_220122.lib.gz
       asap7sc7p5t_OA_%VT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_%VT_SS_nldm_220123.lib
       asap7sc7p5t_SIMPLE_%VT_SS_nldm_211120.lib.gz}
+  tt {asap7sc7p5t_AO_%VT_TT_nldm_211120.lib.gz asap7sc7p5t_INVBUF_%VT_TT_nldm_220122.lib.gz
+      asap7sc7p5t_OA_%VT_TT_nldm_211120.lib.gz asap7sc7p5t_SEQ_%VT_TT_nldm_220123.lib
+      asap7sc7p5t_SIMPLE_%VT_TT_nldm_211120.lib.gz}
   ff {asap7sc7p5t_AO_%VT_FF_nldm_211120.lib.gz asap7sc7p5t_INVBUF_%VT_FF_nldm_220122.lib.gz
       asap7sc7p5t_OA_%VT_FF_nldm_211120.lib.gz asap7sc7p5t_SEQ_%VT_FF_nldm_220123.lib
       asap7sc7p5t_SIMPLE_%VT_FF_nldm_211120.lib.gz}
@@ -127,7 +130,9 @@ set scan_skip       {DFFASRHQNx1*}
 # Repair
 # ----------------------------------------------------------------------
 
-set setup_margin    0.0
+# Setup is repaired 25 ps beyond the limit ahead of routing, because run
+# 05 lost 72 ps between global route and the extracted sign-off.
+set setup_margin    25
 # Data nets are repaired to about 105 ps, so stepping B's 110 ps limit
 # can be met on the routed database with few changes.
 set slew_margin     30
@@ -139,10 +144,14 @@ set max_slvt_share  0.25
 # ----------------------------------------------------------------------
 
 set cts_root_buffer      BUFx16f_ASAP7_75t_L
-set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_leaf_buffer      BUFx12f_ASAP7_75t_L
 set cts_sram_buffer      BUFx12f_ASAP7_75t_L
-set cts_cluster_size     20
-set cts_cluster_diameter 40
+set cts_cluster_size     12
+set cts_cluster_diameter 25
+set clone_max_sinks      10
+set clone_max_span       30
+set clone_master         ICGx5_ASAP7_75t_L
 set cts_repair_tns       20
 set hold_margin          10
 set hold_buffer_percent  20

@@ -37,5 +37,5 @@ if ! "$@" > "$log" 2>&1; then
 fi
 [ -f "$output" ] || { echo "$name: no $output written"; exit 1; }
 echo "$digest" > "$stamp"
-grep -E '^(floorplan|scan|report|ci): ' "$log" || true
+grep -E '^(floorplan|scan|report|ci|slew|clone_gates|post): ' "$log" || true
 echo "$name: done"

@@ -15,7 +15,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 02     54e232e    placed       +23.4       0.0       +1.8 [#]_  0         n/a     17,498      run02_retimed_rtl.rst
 03     54e232e    tree [#]_    -198.3      -66.9     -91.5      n/a       n/a     17,498      run03_clock_tree_trial.rst
 04     ad07798    route [#]_   -31.0       -2.26     +8.8       0 [#]_    57,423  19,905      run04_first_routed.rst
-05     ad07798    tree [#]_    -124.1      -62.8     -87.5      n/a       n/a     17,879      (row only)
+05     ad07798    GDS [#]_     -100.5      -13.36    -14.2      0         18        n/a         run05_gate_copies.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -24,11 +24,11 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 .. [#] Slack after repair at global route. Detailed routing was stopped in
    its second iteration; DRC is the router's count after the first.
 .. [#] No congestion report was written by global routing.
-.. [#] The fixed outline of the RTL freeze (core 328.05 x 164.16 um): placed
-   115,110 cells at 52.21% and +7.4 ps with ideal clocks. The figures are
-   before the tree stage's repair, which was still running at the end of the
-   session. The worst endpoint is the enable of a miss-table entry's clock
-   gate (``u_miss_table.gen_entry[2].u_gate.u_icg/ENA``), 2,568 endpoints fail.
+.. [#] The fixed outline of the RTL freeze (core 328.05 x 164.16 um), with
+   clock-gate copies. Figures from the whole sign-off run on the final
+   database (extracted parasitics, OCV): setup at SS, hold at FF. DRC is the
+   router's count after the route-fix stage; the sign-off's drc check found
+   2 M4.S.2 markers. The area column was not measured for this run.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
