@@ -490,15 +490,29 @@ while lines wait"), the full-depth pipeline model stops after 265,370 states:
 
 A line that is searched in cycles 26 to 33 with a miss allocates entry 1
 ahead of B, even for B's own key, because the RTL has one reservation
-register and reserves for B only in cycle 34. No walk is doubled and B is
-served next, so every other check passes. The model checks the RTL as it is,
-and the queue rule of section 4 is not checked in the pipeline model.
+register and reserves for B only in cycle 34. This is the queue rule of the
+specification, section 5.2: one entry is reserved at a time, for the head of
+the queue, and every other free entry stays open to any search. The pipeline
+model checks that rule as the RTL has it and leaves the stricter queue check
+of section 4 to the message model. With it, no walk is doubled, B is served
+next, and every other check of section 4 passes, progress included. In
+``make model`` the pipeline model explores 8,464,728 states with no cycle
+that changes nothing, at most 4 passes per line and at most 3 consecutive
+cycles with lines open and nothing in flight, and the run at the RTL's depth
+meets the same bounds over 61,465,580 states (section 5).
 
-Bench scenario: hold every walk open. Make lines A and B wait in the queue in
-that order, with both entries lingering. While A's replay is in the pipeline
-and an entry is free, send line C to a missing page. C's table read is issued
-before A's replay is searched, which the RTL allows and the specification's
-queue rule does not.
+Bench scenario (``+test=model_cases``): hold every walk open and make lines
+A and B wait in the queue in that order. End two walks a cycle apart and
+send line C to a missing page after an offset of 0 to 24 cycles, then end
+one more walk and send line D to a missing page after the same offset. At
+every offset A's table read must precede B's, B's must precede D's, every
+page is read once and every line completes. C's read must precede B's at one
+offset at least, which shows a later line allocating while B waits. The RTL
+gives that order at 13 of the 25 offsets. The bench fails on two variants of
+the miss table kept as patches in ``tests/cases/``: with every free entry
+held while lines wait (``queue_every_entry_held.patch``) C never precedes B,
+and with the reserved entry open to any search
+(``queue_reservation_open.patch``) D is read ahead of B.
 
 8 Left out
 ==========

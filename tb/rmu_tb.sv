@@ -1569,6 +1569,172 @@ module rmu_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------
+  // Misses: one waiter in each line slot
+  // ----------------------------------------------------------------------
+
+  // A descriptor miss in each slot, on a line whose PV page number equals its
+  // shadow page number. The descriptor search leaves that number in the
+  // slot's forwarded VPN, so a descriptor result that marked the forwarded
+  // translation valid would give every lane a wrong address.
+  task automatic descriptor_miss_each_slot();
+    int        slots;
+    int        index;
+    int        answers;
+    longint    start;
+    bit [26:0] filler_vpn;
+    bit [47:0] descriptor_line;
+    slots      = 2 * MISS_DEPTH + 10;
+    filler_vpn = 27'h0540_105;
+    set_page_descriptor('h8F0, filler_vpn);
+    send_line(line_of('h8F0, 63), 4);
+    wait_idle(2000, "descriptor miss per slot warm-up");
+    table_latency_min = 4;
+    table_latency_max = 4;
+    table_reorder     = 1'b0;
+
+    for (int slot = 0; slot < slots; slot++) begin
+      index = 'h900 + slot;
+      set_page_descriptor(index, 27'(spn_of(index)));
+      send_invalidate(INV_PV_ONE, 36'(filler_vpn));
+      wait_idle(2000, "descriptor miss per slot invalidate");
+
+      // Lower slots parked on one held walk, then the line under test
+      descriptor_line = descriptor_address_of(DESC_ROOT_A, index);
+      answers         = answers_of(descriptor_line);
+      table_hold      = 1'b1;
+      table_release   = 0;
+      table_fast      = 1'b1;
+      table_fast_line = descriptor_line[47:6];
+      for (int l = 0; l < slot; l++)
+        send_line(line_of('h8F0, l), 4);
+      send_line(line_of(index, 0), 4);
+      start = core_cycle;
+      while (answers_of(descriptor_line) == answers && core_cycle - start < 600)
+        @(posedge core_clk);
+      if (answers_of(descriptor_line) == answers)
+        report_error($sformatf("descriptor miss in slot %0d: descriptor read not answered", slot));
+      core_wait(40);
+      table_hold = 1'b0;
+      table_fast = 1'b0;
+      wait_idle(3000, "descriptor miss per slot");
+    end
+  endtask
+
+  // A waiter woken by a faulted walk, held from replay by withheld element
+  // credits while its entry lingers out and a lower slot allocates that entry
+  // for another page. The waiter must replay with its own walk's fault and
+  // must not read its page again. One run for each slot of the waiter.
+  task automatic woken_waiter_each_slot();
+    int        slots;
+    int        count;
+    int        reads_before;
+    int        answers;
+    int        long_before;
+    longint    start;
+    bit [26:0] long_vpn;
+    bit [26:0] pair_vpn;
+    bit [26:0] fault_vpn;
+    bit [26:0] filler_vpn;
+    bit [47:0] fault_leaf;
+    bit [47:0] pair_leaf;
+    slots      = 2 * MISS_DEPTH + 10;
+    long_vpn   = 27'h0550_000;
+    pair_vpn   = 27'h0520_040;
+    fault_vpn  = 27'h0530_000;
+    filler_vpn = 27'h0540_105;
+
+    // Descriptors: eight passes in one bank, lanes on two pages, a page
+    // whose level-0 entry is invalid, and the page of the parked lines
+    set_descriptor('hA00, 1'b1, long_vpn, 12'h000, 2'd3, 4096);
+    set_descriptor('hA01, 1'b1, pair_vpn, 12'h800, 2'd3, 64);
+    set_page_descriptor('hA02, fault_vpn);
+    set_page_descriptor('hA03, filler_vpn);
+    memory.write_word(level_address(LEVEL2_PAGE, fault_vpn, 0), 64'h0);
+    send_line(line_of('hA00, 0), 4);
+    send_line(line_of('hA01, 63), 4);
+    send_line(line_of('hA02, 0), 4);
+    send_line(line_of('hA03, 0), 4);
+    wait_idle(3000, "woken waiter warm-up");
+    table_latency_min = 4;
+    table_latency_max = 4;
+    table_reorder     = 1'b0;
+    fault_leaf        = level_address(LEVEL2_PAGE, fault_vpn, 0);
+
+    for (int slot = 1; slot < slots - 2; slot++) begin
+      pair_leaf = level_address(LEVEL2_PAGE, pair_vpn + 27'(2 * (slot - 1)), 0);
+      send_invalidate(INV_PV_ONE, 36'(filler_vpn));
+      wait_idle(2000, "woken waiter invalidate");
+
+      // Slot 0 is held by the long line while the parked lines and the
+      // waiter take slots 1 to slot, then the two-page line takes slot 0
+      table_hold    = 1'b1;
+      table_release = 0;
+      table_fast    = 1'b0;
+      long_before   = group_completed[3];
+      reads_before  = reads_of(fault_leaf);
+      send_line(line_of('hA00, 0), 3);
+      for (int l = 1; l < slot; l++)
+        send_line(line_of('hA03, l), 4);
+      send_line(line_of('hA02, slot), 4);
+      start = core_cycle;
+      while (group_completed[3] == long_before && core_cycle - start < 400)
+        @(posedge core_clk);
+      send_line(line_of('hA01, 2 * (slot - 1)), 4);
+      wait_reads_open(slot > 1 ? 3 : 2, 600, "woken waiter parking");
+      core_wait(20);
+
+      // Spend every element credit on lines outside the region
+      element_hold = 1'b1;
+      core_wait(4);
+      count = element_given;
+      for (int n = 0; n < count; n++)
+        send_line({REGION_LIMIT + 36'd1, 6'(n)}, 4);
+      start = core_cycle;
+      while ((element_given > 0 || lines.num() > slot + 1) && core_cycle - start < 1000)
+        @(posedge core_clk);
+      if (element_given > 0)
+        report_error($sformatf("woken waiter in slot %0d: %0d element credits left", slot, element_given));
+
+      // Fault for the waiter, which lingers out, then the first page of the
+      // two-page line
+      answers         = answers_of(fault_leaf);
+      table_fast      = 1'b1;
+      table_fast_line = fault_leaf[47:6];
+      start = core_cycle;
+      while (answers_of(fault_leaf) == answers && core_cycle - start < 200)
+        @(posedge core_clk);
+      core_wait(24);
+      answers         = answers_of(pair_leaf);
+      table_fast_line = pair_leaf[47:6];
+      start = core_cycle;
+      while (answers_of(pair_leaf) == answers && core_cycle - start < 200)
+        @(posedge core_clk);
+      core_wait(10);
+
+      // One credit, which the lowest ready slot takes. Its replay sends the
+      // first page's lanes and allocates the freed entry for the second page.
+      element_return = 1'b0;
+      element_limit  = element_busy.size() + 1;
+      element_hold   = 1'b0;
+      start = core_cycle;
+      while (answers_of(pair_leaf) < answers + 2 && core_cycle - start < 300)
+        @(posedge core_clk);
+      if (answers_of(pair_leaf) < answers + 2)
+        report_error($sformatf("woken waiter in slot %0d: second page of the two-page line not read", slot));
+      core_wait(10);
+
+      element_return = 1'b1;
+      element_limit  = 32;
+      table_hold     = 1'b0;
+      table_fast     = 1'b0;
+      wait_idle(3000, "woken waiter release");
+      if (reads_of(fault_leaf) - reads_before != 1)
+        report_error($sformatf("woken waiter in slot %0d: %0d reads of its faulted level-0 entry, expected 1",
+                               slot, reads_of(fault_leaf) - reads_before));
+    end
+  endtask
+
   task automatic test_misses();
     int           reads_before;
     int           lines_before;
@@ -1779,6 +1945,8 @@ module rmu_tb;
     park_mixed();
     walk_cache_fill(0);
     walk_cache_fill(1);
+    descriptor_miss_each_slot();
+    woken_waiter_each_slot();
     check_events("misses");
   endtask
 
@@ -2436,8 +2604,19 @@ module rmu_tb;
   // Test: model_cases
   // ----------------------------------------------------------------------
 
+  bit [47:0] waiter_leaf [4];
+  int        waiter_before [4];
+  longint    waiter_read [4];
+
+  function automatic void note_waiter_reads();
+    for (int w = 0; w < 4; w++)
+      if (waiter_read[w] < 0 && reads_of(waiter_leaf[w]) > waiter_before[w])
+        waiter_read[w] = core_cycle;
+  endfunction
+
   task automatic test_model_cases();
     int        lines_before;
+    int        overtaken;
     longint    start;
     bit [26:0] vpn;
     bit [47:0] descriptor_line;
@@ -2676,6 +2855,94 @@ module rmu_tb;
       table_hold = 1'b0;
       wait_idle(4000, "overtake release");
     end
+
+    // Second waiter: A and B wait in that order, two walks end a cycle apart,
+    // and C to a missing page follows at each offset. While A holds the one
+    // reservation, C may allocate the other free entry ahead of B. B must
+    // still take the next entry that frees, ahead of D, which follows the
+    // next walk by the same offset, and no page is walked twice.
+    for (int p = MISS_DEPTH + 3; p < MISS_DEPTH + 5; p++)
+      set_page_descriptor('hE90 + p, 27'h1500_000 + 27'(p * 8));
+    for (int p = MISS_DEPTH + 3; p < MISS_DEPTH + 5; p++)
+      send_line(line_of('hE90 + p, 0));
+    wait_idle(2000, "second waiter warm-up");
+    overtaken = 0;
+    for (int offset = 0; offset <= 24; offset++) begin
+      for (int p = 0; p < MISS_DEPTH + 5; p++)
+        send_invalidate(INV_PV_ONE, 36'(27'h1500_000 + 27'(p * 8)));
+      send_line(line_of('hE90, 1));
+      wait_idle(2000, "second waiter walk cache");
+      step_begin();
+      for (int p = 1; p < MISS_DEPTH + 5; p++)
+        expect_read(level_address(LEVEL2_PAGE, 27'h1500_000 + 27'(p * 8), 0));
+      for (int w = 0; w < 4; w++) begin
+        waiter_leaf[w]   = level_address(LEVEL2_PAGE, 27'h1500_000 + 27'((MISS_DEPTH + 1 + w) * 8), 0);
+        waiter_before[w] = reads_of(waiter_leaf[w]);
+        waiter_read[w]   = -1;
+      end
+
+      // Every entry walking, then A and B queued
+      table_hold    = 1'b1;
+      table_release = 0;
+      for (int p = 1; p <= MISS_DEPTH; p++)
+        send_line(line_of('hE90 + p, 5));
+      wait_reads_open(MISS_DEPTH, 2000, "second waiter");
+      send_line(line_of('hE90 + MISS_DEPTH + 1, 5));
+      core_wait(12);
+      send_line(line_of('hE90 + MISS_DEPTH + 2, 5));
+      core_wait(40);
+
+      // Two walks end, C follows after the offset
+      table_release = 2;
+      fork
+        begin
+          core_wait(offset);
+          send_line(line_of('hE90 + MISS_DEPTH + 3, 5));
+        end
+      join_none
+      start = core_cycle;
+      while (core_cycle - start < 150) begin
+        @(posedge core_clk);
+        note_waiter_reads();
+      end
+
+      // One more walk ends, and D follows after the same offset
+      table_release = 1;
+      fork
+        begin
+          core_wait(offset);
+          send_line(line_of('hE90 + MISS_DEPTH + 4, 5));
+        end
+      join_none
+      start = core_cycle;
+      while (core_cycle - start < 150) begin
+        @(posedge core_clk);
+        note_waiter_reads();
+      end
+      if (waiter_read[1] < 0)
+        report_error($sformatf("second waiter at offset %0d: B was not served by the entry freed after A",
+                               offset));
+      table_hold = 1'b0;
+      start = core_cycle;
+      while ((send_queue.size() > 0 || lines.num() > 0) && core_cycle - start < 2000) begin
+        @(posedge core_clk);
+        note_waiter_reads();
+      end
+      wait_idle(2000, "second waiter release");
+      step_check($sformatf("second waiter at offset %0d", offset));
+
+      if (waiter_read[0] < 0 || waiter_read[1] < 0 || waiter_read[0] > waiter_read[1])
+        report_error($sformatf("second waiter at offset %0d: A read at %0d, B read at %0d, A must be first",
+                               offset, waiter_read[0], waiter_read[1]));
+      if (waiter_read[3] >= 0 && waiter_read[3] < waiter_read[1])
+        report_error($sformatf("second waiter at offset %0d: D read at %0d ahead of the waiting B at %0d",
+                               offset, waiter_read[3], waiter_read[1]));
+      if (waiter_read[2] >= 0 && waiter_read[1] >= 0 && waiter_read[2] < waiter_read[1])
+        overtaken++;
+    end
+    $display("RUN model_cases: C allocated ahead of the second waiter at %0d of 25 offsets", overtaken);
+    if (overtaken == 0)
+      report_error("second waiter: no offset let C allocate while B waited");
     check_events("model_cases");
   endtask
 
