@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/targets.mk
 include scripts/gatesim.mk
 include scripts/pictures.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------
 # Verification

@@ -12,8 +12,15 @@ on the east edge. Its function and ports are given in the specification and
 the interface specification. These notes give what chip integration must
 provide and what it receives.
 
+The die is 330.21 x 166.32 um. Measured figures in these notes (pin
+positions, clock insertion delays and IR drop) come from the final database
+of run 05 and will be replaced by those of the next run.
+
 2 Clocks
 ========
+
+2.1 Clock pins
+--------------
 
 The clocks that the block needs are given in the following table. Both are
 plain clocks at the pin, with no divided or generated clock inside the block.
@@ -38,6 +45,69 @@ plain clocks at the pin, with no divided or generated clock inside the block.
 In ``shift`` mode both pins carry the 100 MHz scan clocks (``scan_clk`` and
 ``scan_fabric_clk``). Both clocks must run whenever either reset is asserted.
 
+2.2 Insertion delay
+-------------------
+
+The block's clock trees are built and routed, so the chip clock tree must
+balance their insertion delay against the partners' clocks. The insertion
+delays of run 05 are given in the following table, measured in ``func`` mode
+on its final database with the extracted parasitics of section 7. The mean is
+the average arrival of the rising edge at the block's registers. The minimum
+and maximum are the rising-edge clock-tree arcs of the Liberty model, which is
+what a chip-level timer reads. The pin capacitance is the model's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 18 20
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Minimum (ps)
+     - Maximum (ps)
+     - Pin cap. (fF)
+   * - ``core_clk``
+     - SS
+     - 301.6
+     - 227.9
+     - 408.3
+     - 12.6
+   * - ``core_clk``
+     - TT
+     - 230.6
+     - 175.9
+     - 316.7
+     - 12.8
+   * - ``core_clk``
+     - FF
+     - 190.6
+     - 144.8
+     - 266.8
+     - 13.1
+   * - ``fabric_clk``
+     - SS
+     - 117.2
+     - 66.5
+     - 134.9
+     - 11.5
+   * - ``fabric_clk``
+     - TT
+     - 91.2
+     - 52.8
+     - 106.9
+     - 11.7
+   * - ``fabric_clk``
+     - FF
+     - 76.7
+     - 44.7
+     - 91.9
+     - 12.0
+
+The spread of ``core_clk`` is wide (180 ps at SS) because the tree's skew is
+still an open item of run 05. Sign-off extracts the layout with its own tools
+and measured a ``core_clk`` mean of 331.1 ps at SS on the same database, so
+the views' figures may be up to 30 ps early against sign-off's.
+
 3 Resets and start-up
 =====================
 
@@ -45,10 +115,20 @@ In ``shift`` mode both pins carry the 100 MHz scan clocks (``scan_clk`` and
 --------------
 
 Both resets are active low and asserted asynchronously, and the block
-synchronizes their release. At power-up both are asserted together with both
-clocks running, for at least the minimum length given in the interface
-specification, section 12.1, and may then be released in either order. When
-the two resets overlap, the overlap must also meet that minimum.
+synchronizes their release through a two-flop synchronizer in each domain.
+At power-up both are asserted together with both clocks running. A reset
+must stay asserted for at least 20 ns and at least 16 rising edges of each
+clock, and both clocks must run throughout. When the two resets overlap, the
+overlap must also meet this minimum. The resets may then be released in
+either order, and either may be asserted again at any time after it has
+ended. In test mode the synchronizers are bypassed, so the resets act
+directly from their pins.
+
+``fab_req_ready`` is low whenever either reset pin is low. It is gated by the
+asynchronous reset levels, so the Liberty model has arcs from ``core_rst_n``
+and ``fabric_rst_n`` to it. ``el_req_valid``, ``tbl_req_valid``, both link-up
+outputs and the event outputs are low from the first ``core_clk`` rising edge
+after ``core_rst_n`` falls until the reset has ended.
 
 The element and table partners on the channel side must be reset with the core
 domain. They ignore the block's outputs while ``core_rst_n`` is low and drop
@@ -59,17 +139,20 @@ before a core reset reaches the block after it.
 -----------------------
 
 The block holds no credits after a core reset. ``el_link_up`` and
-``tbl_link_up`` rise together once the core domain has left reset. Each
-partner sends its first credit only after it sees its link-up high, and may
-send it in the next cycle. A partner may grant up to 32 credits, one for each
-cycle in which ``el_credit`` or ``tbl_req_credit`` is high. Credits sent
-before link-up may be lost. To sustain one line per cycle on hits, the element
-partner needs at least 10 credits plus one for each cycle of its own credit
-return latency.
+``tbl_link_up`` rise at the same edge, no later than the fourth ``core_clk``
+rising edge after ``core_rst_n`` rises. Each partner sends its first credit
+only after it sees its link-up high, and may send it in the next cycle. A
+partner may grant up to 32 credits, one for each cycle in which ``el_credit``
+or ``tbl_req_credit`` is high. Credits sent before link-up may be lost. To
+sustain one line per cycle on hits, the element partner needs at least 10
+credits plus one for each cycle of its own credit return latency.
 
-After link-up the block is disabled until software writes its registers over
-the fabric link (DESC_ROOT, PV_ROOT, REGION_BASE, REGION_LIMIT and then
-ENABLE). Line requests before that complete with every lane faulted.
+``fab_req_ready`` rises no later than 16 ``fabric_clk`` cycles after both
+reset pins are high and, after a fabric reset alone, the last beat of every
+line taken before that reset has left. After link-up the block is disabled
+until software writes its registers over the fabric link (DESC_ROOT,
+PV_ROOT, REGION_BASE, REGION_LIMIT and then ENABLE). Line requests before
+that complete with every lane faulted.
 
 3.3 Fabric reset alone
 ----------------------
@@ -82,20 +165,148 @@ must finish or discard every line with that tag before it accepts the new
 one. A configuration write still in the FIFO at the reset is dropped and must
 be sent again.
 
-4 Pins and power
-================
+4 Pins
+======
 
-The pin sides and layers are given in the specification, section 9.2. Signals
-use M1 to M7, and M8 and M9 carry power. The supply pins ``VDD`` and ``VSS``
-are the straps of the block's M9 mesh, which the chip grid joins from above.
+The pin sides and layers are set by the specification, section 9.2. The pin
+map of run 05 is given in the following table, by edge and layer, in order
+along the edge. Positions are in um from the die's south-west corner, along
+y on the west and east edges and along x on the north and south edges. Each
+row is a run of neighbouring pins of one group, with the number of ports in
+the run. The map is written by ``make views`` into ``rmu_pins.rpt`` beside
+the views.
 
-The static IR drop inside the block, measured from its supply pins at the
-workload's power, is at most 3% per rail. Because drops at the chip level and
-in the block add, the chip grid must keep the drop down to the block's supply
-pins within the chip's own share of its budget. The block's measured drop and
-power are given in the run records.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 48 10 12 12
 
-5 Timing at the ports
+   * - Edge
+     - Layer
+     - Ports
+     - Count
+     - From
+     - To
+   * - west
+     - M4
+     - ``fab_`` ports, with ``fabric_rst_n`` at 81.504, ``fabric_clk`` at
+       81.696 and ``scan_out[15]`` at 86.112 among them
+     - 61 + 3
+     - 80.160
+     - 86.232
+   * - west
+     - M4
+     - ``scan_in[15]``, then ``fab_`` ports
+     - 1 + 5
+     - 165.024
+     - 165.528
+   * - east
+     - M4
+     - ``tbl_``
+     - 48
+     - 0.768
+     - 5.304
+   * - east
+     - M4
+     - ``el_``
+     - 17
+     - 58.368
+     - 59.928
+   * - east
+     - M4
+     - ``tbl_``
+     - 183
+     - 60.000
+     - 77.496
+   * - east
+     - M4
+     - ``el_``
+     - 200
+     - 77.568
+     - 96.696
+   * - east
+     - M4
+     - ``tbl_``
+     - 155
+     - 96.768
+     - 111.576
+   * - east
+     - M6
+     - ``tbl_``
+     - 200
+     - 52.224
+     - 77.728
+   * - east
+     - M6
+     - ``el_``
+     - 200
+     - 77.824
+     - 103.328
+   * - north
+     - M5
+     - ``core_rst_n``
+     - 1
+     - 165.120
+     - 165.144
+   * - north
+     - M5
+     - ``core_clk``
+     - 1
+     - 171.648
+     - 171.672
+   * - south
+     - M5
+     - ``scan_in[14:0]``
+     - 15
+     - 0.768
+     - 2.136
+   * - south
+     - M5
+     - ``scan_out[14:0]``, ``test_mode``, ``scan_en`` and the ``evt_``
+       ports, interleaved
+     - 15 + 6
+     - 164.160
+     - 166.104
+
+The east edge carries 586 ``tbl_`` and 417 ``el_`` ports, and the west edge
+66 ``fab_`` ports. Every pin on the west and east edges is on M4 or M6 and
+every pin on the north and south edges is on M5. Signals inside the block use
+M1 to M7.
+
+5 Power and IR drop
+===================
+
+The supply pins ``VDD`` and ``VSS`` are the straps of the block's M9 mesh,
+1.6 um wide at a 20 um pitch, 16 for ``VDD`` and 17 for ``VSS``, running
+the height of the block. The chip grid joins them from above. M8 and M9
+carry power only.
+
+The static IR drop inside the block is limited by the specification to 3% per
+rail, measured from the block's supply pins at the workload's power. The block
+is flat, so this is the whole of its share, and the drop of the chip grid down
+to the block's supply pins must be held within the chip's own share of its
+budget. The sign-off run of run 05 measured the drop given in the following
+table, with ideal supplies on every M9 pin shape and 104.18 mW of block power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst point
+   * - ``VDD``
+     - 0.71% (4.96 mV)
+     - 3%
+     - ``gen_bank[1].u_tlb_bank.u_way0_ram.u_macro`` (160.964, 96.144)
+   * - ``VSS``
+     - 0.73% (5.14 mV)
+     - 3%
+     - ``gen_bank[5].u_tlb_bank.u_way0_ram.u_macro`` (230.408, 95.760)
+
+The block therefore uses about a quarter of its share on each rail.
+
+6 Timing at the ports
 =====================
 
 The port budgets are the specification's and are given in the following
@@ -138,51 +349,141 @@ needs before the next edge. The minimum input and output delays are 0.
      - 40% of 10 ns
      - ``shift``
 
-Every input is taken as driven by ``BUFx4_ASAP7_75t_R``, and every output
-drives 4 fF. Every port is registered close to its pin. The block's Liberty
-model includes the clock insertion delay to those registers, and the chip
-clock tree balances it against the partners' clocks. ``fab_req_ready`` is
-budgeted like the link's inputs, because the partner samples it over the same
-wire. The event outputs are one-cycle pulses on ``core_clk``.
+In the block's own constraints every input is driven by
+``BUFx4_ASAP7_75t_R``, and every output drives 4 fF. Every port is
+registered close to its pin. The Liberty model includes the clock insertion
+delay to those registers (section 2.2), and the chip clock tree balances it
+against the partners' clocks. ``fab_req_ready`` is budgeted like the link's
+inputs, because the partner samples it over the same wire. The event outputs
+are one-cycle pulses on ``core_clk``.
 
-6 Hand-off views
-================
+7 Views
+=======
 
-``make handoff`` builds the views of each stepping from the routed database.
-The views are given in the following table. Stepping A is written to
-``build/handoff/rmu/`` and stepping B to ``build/handoff/rmu_b/``.
+7.1 Contents
+------------
+
+The views of each stepping are built from its final database. The views are
+given in the following table. Stepping A is written to ``build/views/rmu/``
+and stepping B to ``build/views/rmu_b/``, whose files are named ``rmu_b``
+in place of ``rmu``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 12 24 14 50
 
    * - View
      - File
+     - Corner
      - Content
    * - GDS
      - ``rmu.gds``
-     - Layout with the kit's cells and macros merged
+     - none
+     - A copy of the final GDS, with the kit's cells merged
    * - LEF
      - ``rmu.lef``
-     - Abstract with pins, obstructions and supply pins
+     - none
+     - Abstract with signal pins, supply pins and obstructions
    * - Liberty
      - ``rmu_ss.lib``, ``rmu_tt.lib``, ``rmu_ff.lib``
-     - Timing models at the slow, typical and fast corners
+     - SS, TT, FF
+     - Timing model of ``func`` mode, one file for each corner
    * - Netlist
      - ``rmu.v``
-     - Final netlist with scan chains and clock tree
+     - none
+     - A copy of the final netlist, with scan chains and clock trees
    * - SPEF
      - ``rmu_rcmax.spef``, ``rmu_rcmin.spef``
+     - slow, fast
      - Parasitics extracted from the routed layout
    * - SDC
      - ``rmu_func.sdc``, ``rmu_shift.sdc``
-     - Constraints of each mode
+     - all
+     - Constraints of each mode with propagated clocks
 
-The SRAM macros have a typical Liberty view only and are timed with a 10%
-derate, so the block's timing models rest on estimates for every path through
-a macro.
+7.2 Building
+------------
 
-7 Scan
+The views are built by make from the project's root. Each OpenROAD session
+runs ``flow/views.tcl`` with two threads and logs to the ``log`` folder
+beside the views.
+
+.. code-block:: sh
+
+   make views-a                  # stepping A, from build/rmu
+   make views-b                  # stepping B, from build/rmu_b
+   make views                    # both
+   make views-a VIEWS_FROM=build/run05 VIEWS_DIR=build/views-trial
+
+``VIEWS_FROM`` and ``VIEWS_DIR`` set stepping A's source and view folders,
+and ``VIEWS_B_FROM`` and ``VIEWS_B_DIR`` stepping B's. Stepping B's
+constraints are ``sdc/rmu_b_func.sdc`` and ``sdc/rmu_b_shift.sdc``. Each view
+is made as follows.
+
+* The GDS and the netlist are copies of ``final.gds`` and ``final.v``.
+* The LEF is written by ``write_abstract_lef`` on ``final.odb``. The target
+  fails unless both ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) are
+  in it with shapes, and ``make views-bad`` must see that check fail on an
+  abstract without ``VSS``. The same session writes the pin map of section 4.
+* The SPEF is extracted by ``extract_parasitics`` with the kit's
+  ``rcx_patterns.rules`` and written by ``write_spef``. The kit's rules
+  hold one process corner, so ``rmu_rcmin.spef`` is a copy of
+  ``rmu_rcmax.spef``.
+* Each Liberty file is written by ``write_timing_model`` in a session of its
+  own, with that corner's cell libraries alone loaded and the SPEF read (the
+  slow file for SS and TT, the fast one for FF). With several corners in one
+  session, a corner's model takes another corner's clock-to-output delays.
+* The Liberty sessions read the ``func`` constraints without
+  ``set_driving_cell``. Make deletes that line with ``sed`` into
+  ``work/rmu_func_model.sdc`` at build time and stops if any is left, because
+  ``write_timing_model`` counts the driving cell into every arc of the model
+  and the chip's own drivers would then be counted twice.
+* Each SDC is written by ``write_sdc`` after the mode's constraints have been
+  read on ``final.odb`` with the clock trees marked as built, so every clock
+  is propagated. All three corners and the SPEF are loaded, so the reference
+  register of each port budget is the one nearest the mean arrival at every
+  corner.
+
+On run 05's database ``make views-a`` took 16 minutes. The extraction and
+Liberty sessions held up to 3.0 GB each, and each SDC session, with three
+corners loaded, 6.2 GB.
+
+7.3 Limitations
+---------------
+
+What each view leaves out is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Not included
+   * - GDS
+     - The kit ships no layout for the SRAM macros, so the 21 macros are empty
+       cells in it.
+   * - LEF
+     - It is an abstract. The obstructions follow the block's own shapes layer
+       by layer, so gaps remain (M7 is covered over about 20% of the die, and
+       M8 and M9 only under the mesh). It has no antenna data.
+   * - Liberty
+     - ``func`` mode only, so ``scan_en`` and ``test_mode`` have no arcs and
+       ``shift`` has no model. The setup and hold values are single numbers,
+       and the output delays are tables over load alone. It has no power
+       data. The SRAM macros are timed from their typical views with a 10%
+       derate at every corner, and there is no other SRAM model.
+   * - Netlist
+     - Taps, fillers and decaps are left out.
+   * - SPEF
+     - It is OpenROAD's extraction. Coupling below 0.1 fF is grounded, and
+       the slow and fast files are the same extraction. Sign-off extracts
+       with its own tools.
+   * - SDC
+     - The port budgets count from a register clock pin inside the block
+       (``-reference_pin``), so the files apply to the netlist with its SPEF
+       and not to a chip that reads the Liberty model.
+
+8 Scan
 ======
 
 The block has 16 scan chains. The scan ports and modes are given in the
