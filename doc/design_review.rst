@@ -161,7 +161,8 @@ the results are given in the run records.
        that no longer waits.
      - serious
      - The reservation ends when the line's next pass reaches RX, whatever
-       the outcome, and the entry is reserved at once for the next waiter.
+       the outcome, and in the next cycle the lowest free entry is reserved
+       for the next waiter.
      - ``+test=model_cases``, ``make model`` (the variant with the old rule
        must fail)
 

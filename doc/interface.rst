@@ -830,11 +830,14 @@ following table. Where the order is free, the testbench accepts every order.
        for its lowest-numbered missing lane. Other missing lanes search in
        later passes.
    * - Every miss-table entry busy
-     - A line that finds no free entry and no match joins a wait queue. A
-       free entry is kept for the oldest waiting line until that line's next
-       pass is searched in cycle 8, whatever its outcome, and then at once
-       for the next waiting line. Other searches may only merge meanwhile.
-       Hits and lines that merge go on, and no waiting line is starved.
+     - A line that finds no match and no free entry open to it joins a wait
+       queue. When an entry is free and no reservation is held, the lowest
+       free entry is reserved for the oldest waiting line until that line's
+       next pass is searched in cycle 8, whatever its outcome, and then for
+       the next waiting line. Other searches can merge into any entry and
+       allocate any free entry but the reserved one, so a later line can
+       allocate ahead of an older waiter. Hits and lines that merge go on,
+       waiters are served oldest first, and no waiting line is starved.
    * - More than 2 x ``MISS_DEPTH`` lines parked
      - Lines are taken from the FIFO only while a line slot is free. Up to
        2 x ``MISS_DEPTH`` parked lines leave the hit rate of section 13.2

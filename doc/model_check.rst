@@ -251,10 +251,10 @@ The checks of both models are listed in the following table.
      - yes
      - yes
    * - Queue
-     - while lines wait every free entry is reserved, and no other line
-       allocates while a line waits
+     - one entry at a time is reserved for the oldest waiter, and other
+       free entries stay open to any search
      - yes
-     - no (section 7.5)
+     - yes (section 7.5)
    * - Progress
      - no stuck state (message model), and in the pipeline model no cycle
        that changes nothing, at most 4 passes per line and at most 3
@@ -341,12 +341,12 @@ stated in the words that the specification uses.
 
 1. A reservation ends when its line's next pass is searched, whether the line
    allocates, merges, receives a forwarded result or completes without a
-   miss. When the line does not take the reserved entry, the entry is
-   reserved at once for the next line in the wait queue, which is replayed.
-   A free entry is never left unreserved while the wait queue is not empty.
-   The RTL holds one reservation at a time and reserves the next entry in the
-   cycle after a reservation ends, so it does not meet the last sentence
-   (section 7.5).
+   miss. In the following cycle, if an entry is free, the lowest free entry
+   is reserved for the next line in the wait queue, which is replayed. One
+   reservation is held at a time, and every other free entry stays open to
+   any search, so a later line can allocate ahead of a waiter. The
+   specification states this rule, which the RTL implements, and the
+   pipeline model shows its progress (section 7.5).
 2. The wait queue is ordered by the cycle in which each line searched. A line
    woken from the queue replays with a full lookup.
 3. An entry starts to linger in the cycle in which its fill bubble issues
