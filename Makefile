@@ -10,6 +10,7 @@ include scripts/targets.mk
 include scripts/gatesim.mk
 include scripts/pictures.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Verification

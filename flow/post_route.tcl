@@ -29,9 +29,11 @@ proc extract_and_read {name} {
 }
 
 # The resizer estimates each net that it changes from placement, and the
-# extracted parasitics are read over the estimates for the rest. With
-# global-route estimates it stopped on nets whose routes it had changed
-# itself (RSZ-0074), even after a full global route of the database.
+# extracted parasitics are read over the estimates for the rest. The
+# global router must hold the design before any cell changes, because the
+# database tells it of every change (a crash in addDirtyNet without it).
+set_global_routing_layer_adjustment M2-M7 0.15
+global_route
 estimate_parasitics -placement
 extract_and_read 9_post_before
 
@@ -79,7 +81,13 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_sta
 set post_setup_margin 5
 set post_hold_margin  5
 
-repair_timing -setup -setup_margin $post_setup_margin -skip_pin_swap
+# Rebuffering and buffer removal on a routed database build buffered
+# trees of the nets, and both stopped on run 05's database (RSZ-0074,
+# then crashes in the router's pin grid and in stitchTrees). Setup is
+# repaired by threshold swaps and sizing alone, which leave every net's
+# pins where they are.
+repair_timing -setup -setup_margin $post_setup_margin \
+  -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $post_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
@@ -123,7 +131,6 @@ puts "post: [llength $changed_cells] cells added, resized or moved; [dict size $
 
 # Global routing of the whole design gives the unrouted nets their
 # guides. The router keeps the wires of every other net.
-set_global_routing_layer_adjustment M2-M7 0.15
 global_route -congestion_report_file $build_dir/9_post_congestion.rpt
 
 # ----------------------------------------------------------------------

@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------
+# eco.mk : stepping B ECO on stepping A's routed database
+# ----------------------------------------------------------------------
+
+# Routed input of the ECO and the final database it is judged against
+ECO_FROM    ?= build/rmu
+ECO_INPUT   ?= $(ECO_FROM)/9_post.odb
+ECO_START   ?= $(ECO_FROM)/final.odb
+ECO_DIR     ?= build/rmu_b
+ECO_THREADS ?= 4
+
+ECO_COMMON  := eco/common.tcl eco/report.tcl $(COMMON)
+ECO_SDC     := sdc/rmu_b_func.sdc sdc/rmu_b_shift.sdc
+ECO_RUN     := env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_INPUT=$(ECO_INPUT) THREADS=$(ECO_THREADS)
+ECO_ROUTE   := $(ECO_RUN) LD_PRELOAD=$(JEMALLOC)
+
+.PHONY: eco eco-extract eco-measure eco-slew eco-hold eco-setup eco-legal eco-route eco-final eco-gds eco-report \
+        check-eco check-eco-bad
+
+eco: eco-gds eco-setup eco-report
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+eco-extract:
+	@$(ECO_RUN) $(STAGE) eco_1_extract $(ECO_DIR)/spef/ff.spef $(ECO_INPUT) eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
+
+# Stepping A's database against stepping B's limits, one session a mode
+eco-measure: eco-extract
+	@$(ECO_RUN) MODE=func REPORT=$(ECO_DIR)/eco_2_measure_func.rpt $(STAGE) eco_2_measure_func $(ECO_DIR)/eco_2_measure_func.rpt $(ECO_INPUT) $(ECO_DIR)/spef/ff.spef \
+	  eco/measure.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/measure.tcl
+	@$(ECO_RUN) MODE=shift REPORT=$(ECO_DIR)/eco_2_measure_shift.rpt $(STAGE) eco_2_measure_shift $(ECO_DIR)/eco_2_measure_shift.rpt $(ECO_INPUT) $(ECO_DIR)/spef/ff.spef \
+	  eco/measure.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/measure.tcl
+
+# The repairs need the parasitics alone, so they can run beside the measure stage.
+eco-slew: eco-extract
+	@$(ECO_RUN) $(STAGE) eco_3_slew $(ECO_DIR)/eco_3_slew.odb $(ECO_INPUT) $(ECO_DIR)/spef/ff.spef \
+	  eco/slew.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/slew.tcl
+
+eco-hold: eco-slew
+	@$(ECO_RUN) MODE=func $(STAGE) eco_4_hold_func $(ECO_DIR)/eco_4_hold_func.odb $(ECO_DIR)/eco_3_slew.odb \
+	  eco/hold.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/hold.tcl
+	@$(ECO_RUN) MODE=shift $(STAGE) eco_4_hold_shift $(ECO_DIR)/eco_4_hold_shift.odb $(ECO_DIR)/eco_4_hold_func.odb \
+	  eco/hold.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/hold.tcl
+
+eco-setup: eco-hold eco-measure
+	@$(ECO_RUN) $(STAGE) eco_5_setup $(ECO_DIR)/eco_5_setup.rpt $(ECO_DIR)/eco_4_hold_shift.odb \
+	  eco/setup.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/setup.tcl
+
+# Legalization follows the hold repair, so that a setup miss of stepping
+# A does not hold back the routed database.
+eco-legal: eco-hold
+	@$(ECO_RUN) $(STAGE) eco_6_legal $(ECO_DIR)/eco_6_legal.odb $(ECO_DIR)/eco_4_hold_shift.odb \
+	  eco/legal.tcl $(ECO_COMMON) -- $(OPENROAD) eco/legal.tcl
+
+# The routed ECO takes the name of the flow's post-route database, so that
+# the flow's final stage reads it unchanged. In the trial on run 05 (2,316
+# touched nets) the router assigned tracks for the whole design and held
+# 33.8 GB at 20% of its first iteration with 4 threads; it was stopped
+# there, so this stage has not yet finished on any database.
+eco-route: eco-legal
+	@test -f $(JEMALLOC) || { echo "eco-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
+	@$(ECO_ROUTE) $(STAGE) eco_7_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_6_legal.odb \
+	  eco/route.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
+
+eco-final: eco-route
+	@$(ECO_RUN) $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
+
+eco-gds: eco-final
+	@$(ECO_RUN) $(STAGE) eco_9_gds $(ECO_DIR)/final.gds $(ECO_DIR)/final.def flow/gds.sh scripts/gds_picture.py -- sh flow/gds.sh
+
+# Stepping B's routed database extracted and measured as stepping A's was
+eco-report: eco-route
+	@$(ECO_RUN) EXTRACT_ODB=$(ECO_DIR)/9_post.odb SPEF_DIR=$(ECO_DIR)/spef_b $(STAGE) eco_10_extract $(ECO_DIR)/spef_b/ff.spef \
+	  $(ECO_DIR)/9_post.odb eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
+	@for mode in func shift; do \
+	  $(ECO_RUN) MODE=$$mode STAGE=report REPORT=$(ECO_DIR)/eco_11_report_$$mode.rpt MEASURE_ODB=$(ECO_DIR)/9_post.odb SPEF_DIR=$(ECO_DIR)/spef_b \
+	    $(STAGE) eco_11_report_$$mode $(ECO_DIR)/eco_11_report_$$mode.rpt $(ECO_DIR)/9_post.odb $(ECO_DIR)/spef_b/ff.spef \
+	    eco/measure.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/measure.tcl || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+ECO_FINAL ?= $(ECO_DIR)/final.odb
+ECO_CHECK := env -u ECO_CASE THREADS=2 ECO_START=$(ECO_START) ECO_ODB=$(ECO_FINAL)
+
+check-eco:
+	@mkdir -p $(ECO_DIR)
+	$(ECO_CHECK) $(OPENROAD) scripts/check_eco.tcl 2>&1 | tee $(ECO_DIR)/check_eco.log | grep -E '^(eco|detail): '; \
+	  grep -q '^eco: PASS$$' $(ECO_DIR)/check_eco.log
+
+# The case moves a flop and a macro and adds delay cells to 15% of the
+# cell area, so all three verdicts must fail on databases that load.
+check-eco-bad:
+	@mkdir -p $(ECO_DIR)
+	$(ECO_CHECK) ECO_CASE=tests/cases/eco_fixed_moved.tcl $(OPENROAD) scripts/check_eco.tcl 2>&1 \
+	  | tee $(ECO_DIR)/check_eco_bad.log | grep -E '^(eco|detail): '; \
+	  grep -Eq '^detail: [0-9]+ delay cells added' $(ECO_DIR)/check_eco_bad.log && \
+	  grep -Eq '^eco: touched .* FAIL' $(ECO_DIR)/check_eco_bad.log && \
+	  grep -Eq '^eco: hold_area .* FAIL' $(ECO_DIR)/check_eco_bad.log && \
+	  grep -Eq '^eco: fixed .* FAIL' $(ECO_DIR)/check_eco_bad.log && \
+	  grep -q '^eco: FAIL (touched, hold_area, fixed)$$' $(ECO_DIR)/check_eco_bad.log
+
+# Scan shift and four-state reset on stepping B's netlist, with stepping
+# A's chains, which the ECO leaves as they are
+ECO_GATESIM := NETLIST=$(ECO_DIR)/final.v SCAN_CHAINS=$(ECO_FROM)/scan_chains.txt GATESIM_DIR=$(ECO_DIR)/gatesim
+
+.PHONY: scan-shift-sim-b four-state-sim-b
+
+scan-shift-sim-b:
+	$(MAKE) scan-shift-sim $(ECO_GATESIM)
+
+four-state-sim-b:
+	$(MAKE) four-state-sim $(ECO_GATESIM)

@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+# legal.tcl : legalize the ECO's cells around the fixed layout
+# ----------------------------------------------------------------------
+
+source eco/common.tcl
+source eco/report.tcl
+
+open_eco_checkpoint $eco_dir/eco_4_hold_shift.odb ss
+set block  [ord::get_db_block]
+set before [snapshot]
+
+# Instances that a repair step added or resized
+set changed [dict create]
+foreach file [glob -nocomplain $eco_dir/touched_slew.txt $eco_dir/touched_hold_*.txt] {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 4} { dict set changed [lindex $line 2] 1 }
+  }
+  close $channel
+}
+
+# ----------------------------------------------------------------------
+# Fixed cells
+# ----------------------------------------------------------------------
+
+# Every instance that no repair changed is locked, macros, flops and the
+# clock tree with the rest, so that only new and resized cells move. The
+# placer honours LOCKED and FIRM, and each status is restored afterwards.
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]]} continue
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+puts "legal: [dict size $changed] changed instances free, [dict size $status] locked"
+
+detailed_placement
+
+dict for {name original} $status { [$block findInst $name] setPlacementStatus $original }
+
+check_placement -verbose
+record_touched $before legal
+write_db $eco_dir/eco_6_legal.odb

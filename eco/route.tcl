@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------
+# route.tcl : route the nets that the ECO touched
+# ----------------------------------------------------------------------
+
+source eco/common.tcl
+source eco/report.tcl
+
+open_eco_checkpoint $eco_dir/eco_6_legal.odb ss
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------
+
+set touched_insts [dict create]
+foreach file [glob -nocomplain $eco_dir/touched_*.txt] {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 4} { dict set touched_insts [lindex $line 2] 1 }
+  }
+  close $channel
+}
+
+set touched_nets [dict create]
+dict for {name unused} $touched_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched_nets [$net getName] $net
+  }
+}
+
+# Nets that lost their wires in an earlier step have none now
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { dict set touched_nets [$net getName] $net }
+}
+puts "route: [dict size $touched_insts] touched instances, [dict size $touched_nets] nets to route"
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# The incremental router follows only edits made inside its session, and
+# the edits were made in earlier ones. Each touched instance is moved off
+# its place and back, which marks its nets for routing.
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjust
+global_route -start_incremental
+dict for {name unused} $touched_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set status [$inst getPlacementStatus]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + 1}] $y
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $eco_dir/eco_7_congestion.rpt
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+# On a routed block the router can stop with DRT-1231 on a pin of an
+# untouched net beside a moved cell, because the old wire blocks its
+# access. That net's wire is destroyed too and the router run again.
+set attempts 4
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc $eco_dir/eco_7_route_drc.rpt \
+      -droute_end_iter 12 \
+      -verbose 1
+  } message]} break
+  puts "route: attempt $attempt stopped, [lindex [split $message \n] 0]"
+  if {$attempt >= $attempts || ![string match *DRT-1231* $message]} { error $message }
+  set cleared 0
+  foreach word [regexp -all -inline {\S+} $message] {
+    set name [string trim $word ".,'\""]
+    foreach candidate [list $name [lindex [split $name /] 0]] {
+      set net [$block findNet $candidate]
+      if {$net eq "NULL"} {
+        set inst [$block findInst $candidate]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+          set other [$iterm getNet]
+          if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND} && [$other getWire] ne "NULL"} {
+            odb::dbWire_destroy [$other getWire]
+            incr cleared
+          }
+        }
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  if {!$cleared} { error "route: DRT-1231 names no net with a wire: $message" }
+  puts "route: $cleared wires cleared for another attempt"
+}
+
+check_antennas -report_file $eco_dir/eco_7_antenna.rpt
+write_db $eco_dir/9_post.odb
