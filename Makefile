@@ -32,14 +32,23 @@ mutants:
 signoff-early: placed
 	$(SIGNOFF) --early build/rmu/6_placed.odb --out build/signoff/early
 
-# The whole sign-off on the rebuilt GDS, then the project's own checks.
-# Every step runs, and the target fails if any of them failed.
+# The whole sign-off of both steppings: stepping A rebuilt to its GDS and
+# signed off, the project's own checks on it, stepping B built by the ECO
+# on A's routed database and signed off with its own checks, then the
+# hand-off views of both. Every step runs, and the target fails if any of
+# them failed. Each sign-off run writes its figures to runs/signoff.csv.
 signoff: gds
 	status=0; \
-	$(SIGNOFF) -j 8 --out build/signoff/rmu || status=1; \
+	$(SIGNOFF) -j 8 --record --out build/signoff/rmu || status=1; \
 	$(MAKE) scan-shift-sim || status=1; \
 	$(MAKE) four-state-sim || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/rmu_b.toml -j 8 --record --out build/signoff/rmu_b || status=1; \
+	$(MAKE) check-eco || status=1; \
+	$(MAKE) scan-shift-sim-b || status=1; \
+	$(MAKE) four-state-sim-b || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 include murphi/model.mk

@@ -4,6 +4,10 @@
 
 source flow/load.tcl
 open_checkpoint 6_placed.odb {ss tt ff}
+
+# Stage parameters of the branch-net split (split_clock_nets.tcl)
+set cts_split_limit    40
+set cts_split_diameter 25
 read_sdc sdc/rmu_func.sdc
 
 set block [ord::get_db_block]
@@ -134,6 +138,21 @@ estimate_parasitics -placement
 # propagated tree, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc sdc/rmu_func.sdc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Branch nets that span too far
+# ----------------------------------------------------------------------
+
+# The builder's last branch level left the far leaf buffers' inputs of
+# run 06 at up to 185 ps at TT on global-route estimates (94 clock pins
+# over 60 ps). Those branch nets are cut into groups of 25 um with a copy
+# of their driver each, judged at the slowest corner against 40 ps, since
+# the edges grew by about a third from placement to global route. The
+# trial on run 06's shift-stage database is in runs/run06_closure.rst.
+source flow/split_clock_nets.tcl
+split_clock_nets $cts_split_limit $cts_split_diameter 2 0.5
+detailed_placement
 estimate_parasitics -placement
 
 puts "cts: before repair"

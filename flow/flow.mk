@@ -44,7 +44,7 @@ placed: scan
 	  scripts/layout_picture.py $(COMMON) $(SDC) -- $(OPENROAD) flow/placed.tcl
 
 cts: placed
-	@$(STAGE) 7_cts $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/6_placed.odb flow/cts.tcl flow/clone_gates.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/cts.tcl
+	@$(STAGE) 7_cts $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/6_placed.odb flow/cts.tcl flow/clone_gates.tcl flow/split_clock_nets.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/cts.tcl
 
 shift-hold: cts
 	@$(STAGE) 7_shift $(BUILD_DIR)/7_shift.odb $(BUILD_DIR)/7_cts.odb flow/shift_hold.tcl $(COMMON) $(SDC) -- $(OPENROAD) flow/shift_hold.tcl
