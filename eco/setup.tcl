@@ -14,8 +14,8 @@ read_mode_sdc func
 set reference [dict create]
 set channel [open $eco_dir/eco_2_measure_func.rpt]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^measure: func\s+(\S+) .* setup failing\s+\d+ worst\s+(-?[0-9.]+) ps} $line -> corner worst]} {
-    dict set reference $corner $worst
+  if {[regexp {^measure: func\s+(\S+) .* setup failing\s+(\d+) worst\s+(-?[0-9.]+) ps} $line -> corner count worst]} {
+    dict set reference $corner [list $count $worst]
   }
 }
 close $channel
@@ -29,13 +29,16 @@ foreach corner $corners {
     set failed 1
     continue
   }
-  set before [dict get $reference $corner]
+  lassign [dict get $reference $corner] before_count before
 
   # A setup miss that stepping A already had is not the ECO's, so the
-  # stage fails only where the ECO made the worst slack worse.
-  set verdict [expr {$worst >= 0 ? "PASS" : ($worst >= min($before, 0) - 1.0 ? "FAIL as stepping A" : "FAIL worse than stepping A")}]
-  if {$worst < min($before, 0) - 1.0} { set failed 1 }
-  lappend rows [format "setup: func %-2s worst %7.1f ps (stepping A %7.1f ps), %5d endpoints failing, %s" $corner $worst $before $count $verdict]
+  # stage fails only where the ECO made the worst slack worse or made
+  # more endpoints fail than stepping A had.
+  set worse [expr {$worst < min($before, 0) - 1.0 || $count > $before_count}]
+  set verdict [expr {$count == 0 ? "PASS" : ($worse ? "FAIL worse than stepping A" : "FAIL as stepping A")}]
+  if {$worse} { set failed 1 }
+  lappend rows [format "setup: func %-2s worst %7.1f ps (stepping A %7.1f ps), %5d endpoints failing (stepping A %5d), %s" \
+    $corner $worst $before $count $before_count $verdict]
 }
 
 set channel [open $eco_dir/eco_5_setup.rpt w]

@@ -64,10 +64,10 @@ route: grt
 	@$(STAGE) 9_route $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/8_grt.odb flow/route.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route.tcl
 
 route-fix: route
-	@$(STAGE) 9_fix $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_route.odb flow/route_fix.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route_fix.tcl
+	@$(STAGE) 9_fix $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_route.odb flow/route_fix.tcl flow/route_retry.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route_fix.tcl
 
 post-route: route-fix
-	@$(STAGE) 9_post $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_fix.odb flow/post_route.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/post_route.tcl
+	@$(STAGE) 9_post $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_fix.odb flow/post_route.tcl flow/route_retry.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/post_route.tcl
 
 final: post-route
 	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl

@@ -138,7 +138,8 @@ global_route -congestion_report_file $build_dir/9_post_congestion.rpt
 # ----------------------------------------------------------------------
 
 set post_route_iter 8
-detailed_route \
+source flow/route_retry.tcl
+route_with_retry $build_dir/9_post.log 6 \
   -droute_end_iter $post_route_iter \
   -output_drc $build_dir/9_post_drc.rpt \
   -verbose 1
