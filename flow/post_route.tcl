@@ -139,7 +139,7 @@ global_route -congestion_report_file $build_dir/9_post_congestion.rpt
 
 set post_route_iter 8
 source flow/route_retry.tcl
-route_with_retry $build_dir/9_post.log 6 \
+route_with_retry $build_dir/9_post.log 6 {SE} \
   -droute_end_iter $post_route_iter \
   -output_drc $build_dir/9_post_drc.rpt \
   -verbose 1

@@ -15,7 +15,7 @@ read_sdc sdc/rmu_func.sdc
 set fix_end_iter 12
 
 source flow/route_retry.tcl
-route_with_retry $build_dir/9_fix.log 6 \
+route_with_retry $build_dir/9_fix.log 6 {SE} \
   -droute_end_iter $fix_end_iter \
   -output_drc $build_dir/9_fix_drc.rpt \
   -drc_report_iter_step 4 \

@@ -9,10 +9,42 @@
 # the log, so the stage's own log is read: the wires of the net on each
 # named pin are destroyed, and the router runs again.
 #
-# route_with_retry log attempts args
-#   log       the stage's log file, which holds the router's messages
-#   attempts  runs of the router at most
-#   args      the arguments of detailed_route
+# Each stop costs a quarter of an hour of the router's first iteration,
+# and run 06's second attempt stopped on another scan flop's SE pin. So
+# the nets on a named pin's terminal are cleared on every instance of that
+# master (for SE, every scan-enable leaf net), and the terminals in
+# clear_terms are cleared before the first attempt.
+#
+# route_with_retry log attempts clear_terms args
+#   log          the stage's log file, which holds the router's messages
+#   attempts     runs of the router at most
+#   clear_terms  terminal names whose nets lose their wires beforehand
+#   args         the arguments of detailed_route
+
+proc clear_term_nets {masters terms} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[llength $masters] && $master ni $masters} continue
+    foreach term $terms {
+      set iterm [$inst findITerm $term]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "route: wires of $cleared nets on [join $terms ,] of [expr {[llength $masters] ? [join $masters ,] : {every cell}}] destroyed"
+  return $cleared
+}
 
 proc access_errors {log} {
   set pins {}
@@ -26,9 +58,10 @@ proc access_errors {log} {
   return [lsort -unique $pins]
 }
 
-proc route_with_retry {log attempts args} {
+proc route_with_retry {log attempts clear_terms args} {
   set block [ord::get_db_block]
   set handled [dict create]
+  if {[llength $clear_terms]} { clear_term_nets {} $clear_terms }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$args} message]} {
       puts "route: attempt $attempt finished"
@@ -56,9 +89,8 @@ proc route_with_retry {log attempts args} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
         puts "route: wires of [$net getName] destroyed for $pin"
-      } else {
-        puts "route: [$net getName] on $pin has no wires"
       }
+      incr cleared [clear_term_nets [list [[$inst getMaster] getName]] [list $term]]
     }
     if {!$cleared} { error "route: DRT-1231 names no pin with a routed net that was not already cleared" }
   }

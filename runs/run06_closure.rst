@@ -171,3 +171,71 @@ the copies. In the taken variant those two trunk nets keep 20 pins over
 branch net 1. The taken variant stands in the tree stage (flow/cts.tcl) from the commit
 that adds this record, ahead of timing repair, for the next run; it has
 not yet run inside the stage, and run 06 was built without it.
+
+Routing
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Figures (router logs, build/rmu/9_route.log and 9_fix.log)
+   * - Route, iterations 0 to 3, 8 threads, jemalloc
+     - 48,099 violations after the first iteration (run 05: 71,785), then
+       8,980, 6,863 and 209; 94 minutes, peak 43.1 GB; 1,120,610 um of
+       wire and 1,638,050 vias; no antenna violation. Of the 209 markers,
+       12 stand at x of 300 um or more (run 05: 1,194 of 1,624 after its
+       fourth iteration): M2 117, M3 73, M4 12, vias 5, others 2; by type
+       end-of-line keep-out 79, shorts 61, metal 33.
+   * - Route fix, 12 more iterations
+     - The first attempt stopped seven minutes into its first iteration
+       with DRT-1231 (no access point) on
+       ``u_dc_array.gen_set[188].plru[0]_reg/SE``, and the second on
+       ``u_dc_array.gen_set[43].valid[1]_reg/SE``; the stage (commit
+       1888b1d) destroyed the wires of each pin's scan-enable leaf net and
+       ran again, and the third attempt finished with 381 violations (M2
+       234, M3 113, M4 22, vias 10, M5 2; 22 at x of 300 um or more;
+       shorts 117). Each attempt took about a quarter of an hour before
+       the stop.
+
+The route fix made the count worse (209 to 381) rather than better, and
+each DRT-1231 stop costs a first iteration. The retry in
+flow/route_retry.tcl now clears the nets on the SE terminal of every scan
+flop before the first attempt, and clears a named terminal on every
+instance of its master after a stop; that version has not yet run.
+
+Post-route stage
+================
+
+From build/rmu/9_post.log (commit 1888b1d's post_route.tcl with the
+retry of the same commit): global route of the routed database, then
+extraction with the platform's rules at the three corners.
+
+* Extracted, before repair: setup -25.88 ps at SS (TNS -63.39 ps, 7
+  endpoints), hold -0.95 ps at FF. At global route after repair the same
+  design read +23.3 ps and +10.0 ps, so routing cost about 49 ps of setup
+  here against about 72 ps in run 05 (-28.9 to -100.5 ps).
+* Repair: setup by sizing alone resized 2 instances and left the 7
+  endpoints failing; hold added 14 delay cells; 40 cells added, resized or
+  moved (legalization: 1.4 um at most), 81 nets changed, 47 of them losing
+  their wires.
+* The following full global route stopped with a segmentation fault after
+  "checkConnectivity break, net core_rst_n". No 9_post.odb was written,
+  so run 06 has no final database, GDS or sign-off run.
+
+The crash comes after the wires of changed nets are destroyed and before
+detailed routing, in the global router's connectivity check of a net
+whose wires were kept (``core_rst_n``). It was not diagnosed further in
+this run.
+
+Left open by run 06
+===================
+
+* Post-route stage crash in global routing (above).
+* 381 router violations after the route fix.
+* Setup -25.9 ps at SS on extracted parasitics (flow STA, not sign-off).
+* Clock transitions at TT on the tree's branch level (94 pins over 60 ps
+  at global route); the split is in the tree stage for the next run.
+* No sign-off run, so drc, lvs, electrical, clocks and slack keep run 05's
+  figures in signoff/pending.

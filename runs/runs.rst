@@ -16,6 +16,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 03     54e232e    tree [#]_    -198.3      -66.9     -91.5      n/a       n/a     17,498      run03_clock_tree_trial.rst
 04     ad07798    route [#]_   -31.0       -2.26     +8.8       0 [#]_    57,423  19,905      run04_first_routed.rst
 05     ad07798    GDS [#]_     -100.5      -13.36    -14.2      0         18        n/a         run05_gate_copies.rst
+06     ad07798    route [#]_   -25.9       -0.06     -1.0       0         381       n/a         run06_closure.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -29,6 +30,10 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    database (extracted parasitics, OCV): setup at SS, hold at FF. DRC is the
    router's count after the route-fix stage; the sign-off's drc check found
    2 M4.S.2 markers. The area column was not measured for this run.
+.. [#] Routed and route-fixed; the post-route stage stopped in global
+   routing, so there is no final database. Slack is the flow's own STA on
+   the extracted route-fix database (setup at SS, hold at FF), not a
+   sign-off run. DRC is the router's count after the route fix.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

@@ -11,13 +11,17 @@ Misses in either cache go to one table walker with a merging miss table and
 a walk cache. The unit is one flat ASAP7 block with 21 SRAM macros, clocked
 at 800 MHz, and sustains one line per core cycle on hits.
 
-![Routed layout, run 05](runs/img/run05_final.png)
+![Cells by unit over the macros, run 05](runs/img/run05_units_small.png)
 
-The block is **not signed off**. Run 05 (RTL ad07798, flow of commit
-602ae50) is the first to reach a GDS and a whole sign-off run. That run
-ends SIGNOFF FAIL: 21 checks pass, and structure, routing, drc, lvs, slack,
-clocks and electrical fail, each with its figure in signoff/pending. The
-figures below come from the runs and commits that the table names.
+The block is **not signed off**, in either stepping. Run 05 (RTL ad07798,
+flow of commit 602ae50) is the latest run with a whole sign-off run; it
+ended SIGNOFF FAIL, with each miss in signoff/pending. Run 06 (same RTL,
+flow of commits 0793bde and 1888b1d) is routed, stopped in its post-route
+stage, and has no sign-off run; its record is runs/run06_closure.rst, and
+its figures below name their stage. Stepping B's
+scripts are written but have not yet run to a routed database. Release
+1.0 is not cut (see Release below). The figures below come from the runs
+and commits that the table names.
 
 ## RTL freeze
 
@@ -27,76 +31,119 @@ run 04 showed the gate enable failing the early gate clock by up to 212 ps).
 From this commit on, CI also runs coverage, and an RTL change needs a reason
 from a report, a review or a failing test. The outline was fixed at the same
 point from run 04's area at global route: a core of 328.05 x 164.16 um and a
-die of 330.21 x 166.32 um (54,920.5 um2), 56.0% for that area. Run 04 itself
-used the earlier computed core of 320.33 x 160.11 um, so the fixed outline
-applies from the next run.
+die of 330.21 x 166.32 um (54,920.5 um2), 56.0% for that area.
 
-## Targets and measured results
+## Cell count
 
-The table lists each target of the specification against the latest
-measurement, with the run that made it.
+The statement of work estimated about 52,000 placed cells. That estimate
+was low: the frozen RTL at the lowest accepted miss-table depth
+(`MISS_DEPTH` 12) synthesizes to 98,387 cells, mostly the flops of the
+descriptor cache's set state, the line slots and the miss table, and the
+scan, clock-tree, hold and repair buffers of the flow add about a third.
+The specification (section 11.5) now plans 127,000 placed cells from the
+measured synthesis, with a table of cells and flops for each unit, and
+`make check-targets` holds the placed count to 118,000 to 136,000. The
+design was not cut to meet the first estimate, and nothing was added to
+meet the new one. The locked `cells` figure of the size check is the
+planned size that the check multiplies by 1.5; it was set at twice the
+first estimate.
+
+## Targets and measured results: stepping A
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 05 |
-| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 05 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (three survivors listed) | sign-off run of run 05 |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 05; CI of commit 0793bde |
+| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 05; CI of commit 0793bde |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, 29 of 30 killed (mutant 21 listed) | CI of commit 0793bde |
 | Synthesized cells | size check | 98,387 | sign-off run of run 05 |
-| Placed cells | about 52,000 | 126,650 | run 05, own targets check |
-| Setup, func, SS | WNS 0 | -100.5 ps, 997 endpoints | sign-off run of run 05 |
-| Hold, all modes and corners | WNS 0 | -14.2 ps func FF (15 endpoints); removal -118.1 ps in shift | sign-off run of run 05 |
-| Utilization | 56% | 55.22% | run 05, own targets check |
-| Outline | about 2:1 | core 328.05 x 164.16 um, die 54,921 um2 | run 05 |
-| SLVT share | at most 25% | 0.84% | run 05, own targets check |
-| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 460.1 ps, 176.8 ps | run 05, own targets check |
-| Clock transition at TT | 60 ps | 194.3 ps, 858 of 20,644 pins over | sign-off run of run 05 |
-| Router violations | 0 | 18 (after 16 iterations) | run 05 |
-| DRC, LVS | none | 2 M4 spacing markers, 2 shorts | sign-off run of run 05 |
+| Placed cells | plan 127,000 (118,000 to 136,000) | 115,050 before the trees (run 06 placed stage); 126,650 routed in run 05 | run 06 placed stage; run 05, own targets check |
+| Structure | pass | pass, 7 of 7 | `--only structure` on run 05, commit cf9fdd4 |
+| Setup, func, SS | WNS 0 | -25.9 ps, 7 endpoints, 63.4 ps TNS (run 06, extracted route-fix database, flow STA); -100.5 ps in run 05's sign-off | run 06 post-route stage report; sign-off run of run 05 |
+| Hold, all modes and corners | WNS 0 | -0.95 ps func FF (run 06, extracted, flow STA); run 05 sign-off: -14.2 ps func FF, removal -118.1 ps in shift | run 06 post-route stage report; sign-off run of run 05 |
+| Utilization | 56% | 52.21% placed (run 06); 55.22% routed (run 05) | run 06 placed stage; run 05, own targets check |
+| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | run 05, run 06 |
+| SLVT share | at most 25% | 0.15% placed (run 06); 0.84% routed (run 05) | run 06 placed stage; run 05, own targets check |
+| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | insertion 154.6 to 409.5 ps, setup skew 169.7 ps including 40 ps uncertainty (run 06 tree stage, placement estimates); 460.1 ps, 176.8 ps in run 05 | run 06 tree stage; run 05, own targets check |
+| Clock transition at TT | 60 ps | 94 of 24,294 clock input pins over 60 ps, worst 185.4 ps (run 06, global-route estimates); run 05 sign-off: 858 of 20,644, worst 194.3 ps | run 06 global route, trial count; sign-off run of run 05 |
+| Router violations | 0 | 381 after the route-fix stage (run 06; 209 after the route stage); 18 in run 05 | run 06 route and route-fix stages |
+| DRC, LVS | none | 2 M4 spacing markers, 2 shorts (run 05); run 06 not yet judged | sign-off run of run 05 |
 | Static IR drop | 3% | pass | sign-off run of run 05 |
 | Power | figure | 104.18 mW | sign-off run of run 05 |
-| Scan shift, four-state reset | pass | pass on the final netlist | run 05 |
+| Scan shift, four-state reset | pass | pass on run 05's final netlist | run 05 |
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
 (doc/interface.rst, section 13.1).
 
-## Closed and open
+## Closed and open: stepping A
 
 Closed: the specification and interface (doc/), the review table, two Murphi
-models that follow the retimed RTL (`make model`; `make model-full` at the
-RTL's depth shows a least linger of 7 against the RTL's 10), the full-size
-RTL with `MISS_DEPTH` 12, the reference model and the twelve-run bench,
-constraints for `func` and `shift`, clock-domain crossings listed in
-signoff/rmu.toml (the crossing check passes on the placed database), and the
-flow from synthesis through clock trees and global routing with repair.
+models that follow the retimed RTL (`make model`), the full-size RTL with
+`MISS_DEPTH` 12, the reference model and the twelve-run bench, constraints
+for `func` and `shift`, clock-domain crossings listed in signoff/rmu.toml,
+the structure check (constant and unread ports listed under `[[allow]]`
+with their interface reasons), the corrected cell plan, the second-waiter
+question (the specification states the RTL's queue rule, and
+`+test=model_cases` holds the scenario), 29 of 30 mutants killed, the
+unit and clock-tree pictures (`make pictures`), and the east edge: run 06
+spread the east pins over the whole edge, and its first routing left 12 of
+209 markers at x of 300 um or more, against 1,194 of 1,624 in run 05.
 
-The project's own checks run and each fails on its bad input: the scan shift
-simulation and the four-state reset simulation pass on run 04's netlist after
-global routing, with the trees and hold buffers (`make scan-shift-sim
-four-state-sim NETLIST=...`). `make check-targets` needs the routed database.
-On run 04's global-route database it measured 0.45% SLVT, 58.75%
-utilization and 129,596 placed cells, and failed the clock targets as not
-measured.
+Open, each with its figure in signoff/pending, runs/run05_gate_copies.rst
+or runs/run06_closure.rst:
 
-Run 05 added the clock-gate copies (specification 9.3), the SRAM leaf feed
-from the register leaf nets, detailed routing with jemalloc at 12 threads
-capped at four iterations, and a route-fix stage that runs the router again
-on the routed database (1,624 violations down to 18). `make
-scan-shift-sim four-state-sim` pass on its final netlist; `make
-check-targets` fails on placed cells and core_clk insertion and skew.
+- Run 06 has no final database and no sign-off run: its post-route
+  stage repaired setup and hold on the extracted database (2 resizes, 14
+  hold buffers) and then stopped with a segmentation fault in global
+  routing (checkConnectivity break on net `core_rst_n`) after destroying
+  the wires of the changed nets. The flow of the current commit does not
+  yet reach a GDS on run 06's database.
+- Routing: run 06's route stage left 209 violations after four
+  iterations, and the route-fix stage 381 after twelve more (it had to
+  clear the wires of two scan-enable leaf nets after DRT-1231 stops).
+- Setup at SS: -25.9 ps (7 endpoints) on run 06's extracted route-fix
+  database; the post-route stage's sizing alone could not repair it.
+- Clock transition at TT: 94 pins over 60 ps on run 06's global-route
+  estimates, on the tree builder's last branch level. The branch-net split
+  now in the tree stage halved it in a trial (37 pins, worst 118 ps), and
+  has not yet run inside the stage. The trunk nets above it, the leaf nets
+  with gate copies and the root's input remain over.
+- Clock insertion and skew over the own bars (409.5 ps, about 130 ps
+  without uncertainty, run 06 tree stage).
+- DRC, LVS, electrical, slack and clocks as listed in signoff/pending
+  (run 05's figures, the latest whole sign-off run).
+- Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30), argued equivalent
+  without proof.
+- The tree stage's own transition report counts clock-buffer inputs
+  against the 150 ps data limit, which OpenSTA gives them, so it reported
+  0 clock pins over 60 ps where there were 94.
 
-Open, each with its figure in signoff/pending or runs/run05_gate_copies.rst:
+## Stepping B
 
-- Timing: setup -100.5 ps at SS, small hold misses on `tbl_rsp_data`
-  inputs, and removal on the fabric reset synchronizer in shift.
-- Clock tree: tree leaves and gate copies overload (194 ps at TT against
-  60 ps); core_clk insertion 460 ps and skew 177 ps at SS.
-- 18 router violations at the east edge, seen by routing, drc and lvs.
-- Constant outputs and unread inputs to be listed with their reasons.
-- The cell count is about 2.4 times the specification's estimate.
-- Three surviving mutants (two line-slot, one stage-register gate enable).
-- The one-reservation wait queue (model-check chapter, section 7.5).
-- Stepping B.
+Stepping B adopts a hold uncertainty of 10 ps (from 5) and a data-net
+transition limit of 110 ps (from 150), and changes nothing else. It is an
+ECO on stepping A's routed database (`make eco`, scripts in eco/), with
+its own constraints (sdc/rmu_b_*.sdc, which differ from A's in those two
+values alone), its own sign-off configuration (signoff/rmu_b.toml) and its
+own checks (`make check-eco`, failing case `make check-eco-bad`).
+
+Status: the ECO's stages, its sign-off configuration (which validates)
+and its own checks are written. On run 05's database the measure stage
+found 3,304 data pins over 110 ps at SS (worst 152.2 ps), 40 hold
+endpoints failing at FF in func with the 10 ps uncertainty (worst
+-19.8 ps) and shift hold up to -163.7 ps at SS; the slew and hold stages
+resized 133 drivers and added 993 buffers and 115 delay cells, and
+check_eco passed on that trial (0.97% of instances touched, hold-buffer
+area 3.62%, the ECO's share 0.06%), with its failing case failing. Those
+runs' logs were not kept. The route stage has not finished on any
+database (on run 05 it was stopped at 33.8 GB in its first iteration), so
+stepping B has no GDS, no sign-off run and no views yet.
+
+## Release
+
+Release 1.0 is not cut. It needs `make signoff` from a clean checkout,
+which rebuilds both steppings and signs them off, and that run has not yet
+been made. Neither stepping is at SIGNOFF PASS, and the misses above stand.
 
 ## Building
 
@@ -107,9 +154,13 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through global placement with its constraint checks, scan stitching, `signoff run --early`, and the floorplan check (15.4 minutes from a clean clone of commit 4f63581) |
-| `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2) |
-| `make signoff` | `make gds`, the whole sign-off run, the scan shift and four-state simulations and the targets check (outside CI, hours) |
+| `make ci` | the test command: bench, coverage and mutants, the flow through global placement with its constraint checks, scan stitching, `signoff run --early`, and the floorplan check (16.2 minutes from a clean clone of commit 0793bde) |
+| `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2; it peaks at about 43 GB at 8 threads) |
+| `make signoff` | both steppings: `make gds`, stepping A's whole sign-off run with `--record`, its scan shift, four-state and targets checks, then `make eco`, stepping B's sign-off run with `--record`, `make check-eco`, B's scan shift and four-state simulations, and `make views` (outside CI, many hours) |
+| `make eco` | stepping B as an ECO on build/rmu/9_post.odb, to build/rmu_b/final.gds (stages in eco/eco.mk) |
+| `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
+| `make views` | hand-off views of each stepping (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC), under build/views/ |
+| `make pictures` | the unit and clock-tree pictures of a routed database (`PICTURE_ODB=...`) |
 | `make bench` | `signoff run signoff/rmu.toml --only lock,design,bench` |
 | `make mutants` | mutants and coverage |
 | `make model` | the two Murphi models and their failing variants (outside CI) |
@@ -129,7 +180,8 @@ content of its inputs changes.
 | flow/ | the Yosys and OpenROAD scripts, one per stage, and the GDS stream |
 | scripts/ | the floorplan check, the own checks and the layout pictures |
 | murphi/ | the protocol models |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configurations of both steppings, the locked limits and the open items |
+| eco/ | stepping B's ECO stages |
 | doc/ | specification, interface, integration notes, review table, model check |
 | runs/ | run table and run records |
 | tests/ | CI script and test inputs |
