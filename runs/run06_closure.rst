@@ -239,3 +239,19 @@ Left open by run 06
   at global route); the split is in the tree stage for the next run.
 * No sign-off run, so drc, lvs, electrical, clocks and slack keep run 05's
   figures in signoff/pending.
+
+Layout
+======
+
+.. image:: img/run06_units.png
+
+The route-fix database (build/rmu/9_fix.odb), the latest that run 06
+wrote, with cells coloured by unit over the macros (``make pictures
+PICTURE_ODB=build/rmu/9_fix.odb``). The core_clk tree of the same
+database, by depth (depth 10; 758 buffers, 19,668 flops, 2,378 gates):
+
+.. image:: img/run06_clock_core_small.png
+
+Not checked in run 06: drc, lvs, antenna in the GDS, IR drop, power,
+the scan shift and four-state simulations, and the targets check, since
+no final database or GDS was written.
