@@ -72,6 +72,12 @@ foreach net [$block getNets] {
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
 
+# The router follows every change from here in incremental mode, and at
+# its end routes only the nets that changed. Run 06 called a second full
+# global_route instead, which stopped in a segmentation fault after
+# "checkConnectivity break, net core_rst_n".
+global_route -start_incremental
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
@@ -129,9 +135,9 @@ dict for {name net} $dirty {
 }
 puts "post: [llength $changed_cells] cells added, resized or moved; [dict size $dirty] nets changed, $rewired of them unrouted"
 
-# Global routing of the whole design gives the unrouted nets their
-# guides. The router keeps the wires of every other net.
-global_route -congestion_report_file $build_dir/9_post_congestion.rpt
+# The incremental global route gives the unrouted nets their guides.
+# The detailed router keeps the wires of every other net.
+global_route -end_incremental -congestion_report_file $build_dir/9_post_congestion.rpt
 
 # ----------------------------------------------------------------------
 # Routing of the changed nets
