@@ -62,7 +62,7 @@ eco-legal: eco-hold
 eco-route: eco-legal
 	@test -f $(JEMALLOC) || { echo "eco-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
 	@$(ECO_ROUTE) $(STAGE) eco_7_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_6_legal.odb \
-	  eco/route.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
+	  eco/route.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
 
 eco-final: eco-route
 	@$(ECO_RUN) $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl

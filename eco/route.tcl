@@ -69,43 +69,14 @@ global_route -end_incremental -congestion_report_file $eco_dir/eco_7_congestion.
 # Detailed route
 # ----------------------------------------------------------------------
 
-# On a routed block the router can stop with DRT-1231 on a pin of an
-# untouched net beside a moved cell, because the old wire blocks its
-# access. That net's wire is destroyed too and the router run again.
-set attempts 4
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
-    detailed_route \
-      -output_drc $eco_dir/eco_7_route_drc.rpt \
-      -droute_end_iter 12 \
-      -verbose 1
-  } message]} break
-  puts "route: attempt $attempt stopped, [lindex [split $message \n] 0]"
-  if {$attempt >= $attempts || ![string match *DRT-1231* $message]} { error $message }
-  set cleared 0
-  foreach word [regexp -all -inline {\S+} $message] {
-    set name [string trim $word ".,'\""]
-    foreach candidate [list $name [lindex [split $name /] 0]] {
-      set net [$block findNet $candidate]
-      if {$net eq "NULL"} {
-        set inst [$block findInst $candidate]
-        if {$inst eq "NULL"} continue
-        foreach iterm [$inst getITerms] {
-          set other [$iterm getNet]
-          if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND} && [$other getWire] ne "NULL"} {
-            odb::dbWire_destroy [$other getWire]
-            incr cleared
-          }
-        }
-      } elseif {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  if {!$cleared} { error "route: DRT-1231 names no net with a wire: $message" }
-  puts "route: $cleared wires cleared for another attempt"
-}
+# On a routed block the router can stop with DRT-1231 on a pin whose
+# own net's old wires block its access (run 06, scan-enable pins). The
+# retry destroys those wires, and the SE nets lose theirs beforehand.
+source flow/route_retry.tcl
+route_with_retry $eco_dir/eco_7_route.log 6 {SE} \
+  -output_drc $eco_dir/eco_7_route_drc.rpt \
+  -droute_end_iter 12 \
+  -verbose 1
 
 check_antennas -report_file $eco_dir/eco_7_antenna.rpt
 write_db $eco_dir/9_post.odb
