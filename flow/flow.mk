@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 PYTHON_EXE  ?= python3
 KLAYOUT     := klayout -zz
 
-.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-route route-fix final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate
+.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-route route-fix final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews
 
 # ----------------------------------------------------------------------
 # Stages
@@ -109,3 +109,17 @@ check-floorplan-bad: scan
 route-estimate: placed
 	$(OPENROAD) flow/route_estimate.tcl > $(BUILD_DIR)/6_placed_grt.log 2>&1; \
 	  sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD_DIR)/6_placed_grt.log
+
+# Transition of every clock pin at one corner, for a database of the
+# build folder, in a session with that corner alone. The stages' own
+# slew reports count clock-buffer inputs against the data limit.
+CLOCK_SLEWS_ODB        ?= 8_grt.odb
+CLOCK_SLEWS_PARASITICS ?= global_routing
+CLOCK_SLEWS_CORNER     ?= tt
+
+clock-slews:
+	CHECKPOINT=$(CLOCK_SLEWS_ODB) PARASITICS=$(CLOCK_SLEWS_PARASITICS) CORNER=$(CLOCK_SLEWS_CORNER) THREADS=4 \
+	  REPORT=$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).rpt \
+	  $(OPENROAD) scripts/clock_pin_slews.tcl > $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log; exit 1; }
+	@grep '^clock-slews: ' $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log

@@ -544,6 +544,21 @@ module rmu_tb;
       if (evt_fault != (el_req_valid && el_req_fault != 8'h00))
         report_error($sformatf("evt_fault %0d with beat valid %0d fault %h", evt_fault,
                                el_req_valid, el_req_fault));
+
+      // Idle element fields
+      if (!el_req_valid) begin
+        if (el_req_mask != '0)
+          report_error($sformatf("el_req_mask %h while el_req_valid is low", el_req_mask));
+        if (el_req_fault != '0)
+          report_error($sformatf("el_req_fault %h while el_req_valid is low", el_req_fault));
+        if (el_req_tag != '0)
+          report_error($sformatf("el_req_tag %h while el_req_valid is low", el_req_tag));
+        if (el_req_size != '0)
+          report_error($sformatf("el_req_size %h while el_req_valid is low", el_req_size));
+        if (el_req_addr != '0)
+          report_error($sformatf("el_req_addr %h while el_req_valid is low", el_req_addr));
+      end
+
       if (evt_ecc_corrected)
         count_corrected++;
       if (evt_ecc_uncorrectable)
