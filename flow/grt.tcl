@@ -7,6 +7,49 @@ open_checkpoint 7_shift.odb {ss tt ff}
 set ::clock_tree_built 1
 read_sdc sdc/rmu_func.sdc
 
+# ----------------------------------------------------------------------
+# Clock drivers of slow nets
+# ----------------------------------------------------------------------
+
+# The branch-net split of the tree stage hangs each driver copy on its
+# original's input net, so a trunk net of run 07 drove 13 BUFx16f from a
+# BUFx12f at its region's corner (91 ps at TT on placement estimates).
+# Such a net's driver becomes a BUFx24 and moves half way to the middle
+# of its loads: in a trial on the shift-stage database this left one
+# clock pin over 60 ps at TT (the root buffer's input), where sizing
+# alone left 19.
+set grt_clock_slew_limit 65
+set grt_clock_driver     [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+estimate_parasitics -placement
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set worst 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $worst} { set worst $slew }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$driver eq "NULL" || $worst <= $grt_clock_slew_limit} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  lassign [$driver getLocation] x y
+  $driver swapMaster $grt_clock_driver
+  $driver setPlacementStatus PLACED
+  $driver setLocation [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]
+  puts [format "grt: clock net %-32s %2d loads, %.1f ps at SS, driver %s moved to the middle" \
+    [$net getName] [llength $xs] $worst [$driver getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Run 05's first detailed-routing pass left 46,000 markers on M2 and
 # 19,000 on M3 against 8,000 on M4 and under 1,000 above, with no global
 # overflow at 0.25 on every layer. The lower layers get the larger cut.
