@@ -63,11 +63,14 @@ route: grt
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
 	@$(STAGE) 9_route $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/8_grt.odb flow/route.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route.tcl
 
+# Further router iterations on the routed database, outside the chain:
+# in run 06 twelve of them took the count from 209 to 381, and the
+# post-route stage runs the same router on the whole database again.
 route-fix: route
 	@$(STAGE) 9_fix $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_route.odb flow/route_fix.tcl flow/route_retry.tcl $(COMMON) -- $(ROUTE_ENV) $(OPENROAD) flow/route_fix.tcl
 
-post-route: route-fix
-	@$(STAGE) 9_post $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_fix.odb flow/post_route.tcl flow/route_retry.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/post_route.tcl
+post-route: route
+	@$(STAGE) 9_post $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_route.odb flow/post_route.tcl flow/route_retry.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/post_route.tcl
 
 final: post-route
 	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl

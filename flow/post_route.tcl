@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
-open_checkpoint 9_fix.odb {ss tt ff}
+open_checkpoint 9_route.odb {ss tt ff}
 set ::clock_tree_built 1
 read_sdc sdc/rmu_func.sdc
 

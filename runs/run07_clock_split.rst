@@ -1,0 +1,133 @@
+=============================================
+Run 07: branch-net split, trunk drivers, ECO
+=============================================
+
+Run 07 takes the frozen RTL (commit ad07798) from synthesis through the
+flow of commits 67e9342 to 450674c. It differs from run 06 in four
+places:
+
+* Tree stage: the branch-net split (flow/split_clock_nets.tcl) runs
+  inside the stage, ahead of timing repair, as tried on run 06's
+  shift-stage database.
+* Global-route stage: each clock net with a load over 65 ps at SS gets a
+  BUFx24 driver half way to the middle of its loads, before the first
+  global route (below).
+* Route-fix and post-route stages: the nets on every SE pin lose their
+  wires before the first router attempt, and a DRT-1231 stop clears the
+  named terminal on every instance of its master.
+* Post-route stage: the global router follows the repairs in incremental
+  mode (``global_route -start_incremental`` before the repair,
+  ``-end_incremental`` after the wires of changed nets are destroyed)
+  instead of a second full global route, which crashed in run 06.
+
+Synthesis to the placed database repeat run 06 exactly (115,050 placed
+cells, cell area 17,881 um2, utilization 52.21%, setup +30.1 ps and hold
+-3.9 ps with ideal clocks). The flow ran at 8 threads throughout. Every
+figure below is from the logs of this run in build/rmu/ unless a line
+names another source.
+
+Stages
+======
+
+Slack is at the slow corner (setup) and the fast corner (hold) in
+``func``: on placement estimates up to the tree, on global-route estimates
+after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 13 13 13 35
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Notes
+   * - Tree, before repair
+     - -52.9 ps
+     - 
+     - -79.6 ps
+     - 372 gates, 2,102 copies, 803 enable buffers (as run 06); the split
+       cut 43 nets and added 90 driver copies in two passes
+   * - Tree, after repair
+     - +3.2 ps
+     - 0
+     - +3.2 ps
+     - 331 resizes and 5 setup buffers (+26.6 ps at the repair's end);
+       1,305 hold buffers (run 06: 37), +10.0 ps at the repair's end; the
+       figures left are after legalization;
+       core_clk latency 154.3 to 396.9 ps at SS, setup skew 157.7 ps with
+       40 ps of uncertainty (run 06: 409.5 ps, 169.7 ps)
+   * - Shift hold
+     - 
+     - 
+     - +10.0 ps (shift)
+     - -207.7 ps in shift before repair; 18 hold buffers
+   * - Global route, before repair
+     - -53.8 ps
+     - -1.69 ns
+     - -47.5 ps
+     - two trunk drivers sized and moved; no overflow
+   * - Global route, after repair
+     - +18.9 ps
+     - 0
+     - +9.3 ps
+     - 949 transition buffers and 162 resizes; 27 setup buffers and 125
+       resizes; 557 hold buffers; setup skew 183.5 ps with 40 ps of
+       uncertainty, largest latency 429.3 ps at an SRAM clock pin
+
+Clock transitions at TT
+=======================
+
+The counts below come from scripts/clock_pin_slews.tcl (``make
+clock-slews``), which reads the transition of every input pin on a CLOCK
+net in a session with the typical corner alone. The stages' own
+``report_slew_at`` still counts clock-buffer inputs against the 150 ps
+data limit that OpenSTA gives them, and reported 0 clock pins over 60 ps
+at both stages.
+
+The split cut the branch level as in the trial, but each driver copy
+hangs on its original's input net, so two trunk nets took the load:
+``clknet_5_21_0_core_clk`` drove 13 BUFx16f from a BUFx12f standing at
+its region's corner, at (288.8, 64.3) um, with its loads over x 291 to
+313 um and y 22 to 58 um.
+
+.. code-block:: text
+
+   clock-slews: tt: 19 of 21645 clock pins over 60 ps, worst 91.3 ps at
+     clkbuf_6_42__f_core_clk_split1_3_split2_1/A (clknet_5_21_0_core_clk)
+
+A trial on the shift-stage database (TT alone, placement estimates)
+compared two answers for the nets with a load over 50 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Variant
+     - Pins over 60 ps
+     - Worst
+   * - Tree stage as built
+     - 20
+     - 91.5 ps
+   * - Driver sized to BUFx24
+     - 19
+     - 83.7 ps
+   * - Driver sized to BUFx24 and moved half way to the middle of its
+       loads (taken)
+     - 1
+     - 60.5 ps (root buffer input)
+
+The wire from the corner, not the driver's strength, sets the edge, so
+the global-route stage sizes and moves such drivers before it routes. At
+the stage's limit (65 ps at SS) it took the two trunk nets
+``clknet_5_16_0`` (79.2 ps) and ``clknet_5_21_0`` (99.1 ps).
+
+.. code-block:: text
+
+   clock-slews: tt: 5 of 24384 clock pins over 60 ps, worst 66.6 ps at
+     u_line_slots.gen_slot\[9\].u_gate.u_icg_clone_37/CLK (clknet_leaf_460_core_clk)
+
+At global route, then, 5 pins remain over 60 ps (run 06: 94, worst
+185.4 ps): four gate-copy clock inputs on ``clknet_leaf_460`` (62.1 to
+66.6 ps) and the root buffer's input (62.2 ps), which the port's own
+transition sets.

@@ -112,8 +112,15 @@ or runs/run06_closure.rst:
   without uncertainty, run 06 tree stage).
 - DRC, LVS, electrical, slack and clocks as listed in signoff/pending
   (run 05's figures, the latest whole sign-off run).
-- Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30), argued equivalent
-  without proof.
+- Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
+  the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
+  alone). It changes no output: the register then reloads on idle cycles
+  from a stage that holds its data, and the only bits that differ (the
+  page-match bits after reset) are read only while the lanes are live.
+  A side-by-side simulation of the no-mutant and mutant netlists, outside
+  the repository, found no output difference in any of the twelve bench
+  runs; the sign-off's own proof did not finish. No test was found for
+  it, and the interface specification gives no rule that separates it.
 - The tree stage's own transition report counts clock-buffer inputs
   against the 150 ps data limit, which OpenSTA gives them, so it reported
   0 clock pins over 60 ps where there were 94.
