@@ -17,8 +17,10 @@ The block is **not signed off**, in either stepping. Run 05 (RTL ad07798,
 flow of commit 602ae50) is the latest run with a whole sign-off run; it
 ended SIGNOFF FAIL, with each miss in signoff/pending. Run 06 (same RTL,
 flow of commits 0793bde and 1888b1d) is routed, stopped in its post-route
-stage, and has no sign-off run; its record is runs/run06_closure.rst, and
-its figures below name their stage. Stepping B's
+stage, and has no sign-off run; its record is runs/run06_closure.rst.
+Run 07 (same RTL, flow of commits 67e9342 to 1efb3f5) adds the clock
+branch split and trunk-driver moves and is being routed; its record is
+runs/run07_clock_split.rst. Figures below name their run and stage. Stepping B's
 scripts are written but have not yet run to a routed database. Release
 1.0 is not cut (see Release below). The figures below come from the runs
 and commits that the table names.
@@ -63,8 +65,8 @@ first estimate.
 | Utilization | 56% | 52.21% placed (run 06); 55.22% routed (run 05) | run 06 placed stage; run 05, own targets check |
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | run 05, run 06 |
 | SLVT share | at most 25% | 0.15% placed (run 06); 0.84% routed (run 05) | run 06 placed stage; run 05, own targets check |
-| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | insertion 154.6 to 409.5 ps, setup skew 169.7 ps including 40 ps uncertainty (run 06 tree stage, placement estimates); 460.1 ps, 176.8 ps in run 05 | run 06 tree stage; run 05, own targets check |
-| Clock transition at TT | 60 ps | 94 of 24,294 clock input pins over 60 ps, worst 185.4 ps (run 06, global-route estimates); run 05 sign-off: 858 of 20,644, worst 194.3 ps | run 06 global route, trial count; sign-off run of run 05 |
+| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | registers 154.3 to 396.9 ps, setup skew 157.7 ps including 40 ps uncertainty (run 07 tree stage, placement estimates); 429.3 ps at an SRAM clock pin and setup skew 183.5 ps at run 07's global route; 460.1 ps, 176.8 ps in run 05 | run 07 tree and global-route stages; run 05, own targets check |
+| Clock transition at TT | 60 ps | 5 of 24,384 clock input pins over 60 ps, worst 66.6 ps (run 07, global-route estimates; run 06: 94, worst 185.4 ps); run 05 sign-off: 858 of 20,644, worst 194.3 ps | `make clock-slews` on run 07's global-route database; sign-off run of run 05 |
 | Router violations | 0 | 381 after the route-fix stage (run 06; 209 after the route stage); 18 in run 05 | run 06 route and route-fix stages |
 | DRC, LVS | none | 2 M4 spacing markers, 2 shorts (run 05); run 06 not yet judged | sign-off run of run 05 |
 | Static IR drop | 3% | pass | sign-off run of run 05 |
@@ -103,13 +105,13 @@ or runs/run06_closure.rst:
   clear the wires of two scan-enable leaf nets after DRT-1231 stops).
 - Setup at SS: -25.9 ps (7 endpoints) on run 06's extracted route-fix
   database; the post-route stage's sizing alone could not repair it.
-- Clock transition at TT: 94 pins over 60 ps on run 06's global-route
-  estimates, on the tree builder's last branch level. The branch-net split
-  now in the tree stage halved it in a trial (37 pins, worst 118 ps), and
-  has not yet run inside the stage. The trunk nets above it, the leaf nets
-  with gate copies and the root's input remain over.
-- Clock insertion and skew over the own bars (409.5 ps, about 130 ps
-  without uncertainty, run 06 tree stage).
+- Clock transition at TT: 5 pins over 60 ps on run 07's global-route
+  estimates (run 06: 94), after the tree stage's branch-net split and the
+  global-route stage's trunk-driver moves: four gate-copy clock inputs on
+  one leaf net (up to 66.6 ps) and the root buffer's input (62.2 ps).
+- Clock insertion and skew over the own bars (run 07 at global route:
+  429.3 ps at an SRAM clock pin, setup skew 183.5 ps with 40 ps of
+  uncertainty).
 - DRC, LVS, electrical, slack and clocks as listed in signoff/pending
   (run 05's figures, the latest whole sign-off run).
 - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
@@ -121,9 +123,12 @@ or runs/run06_closure.rst:
   the repository, found no output difference in any of the twelve bench
   runs; the sign-off's own proof did not finish. No test was found for
   it, and the interface specification gives no rule that separates it.
-- The tree stage's own transition report counts clock-buffer inputs
-  against the 150 ps data limit, which OpenSTA gives them, so it reported
-  0 clock pins over 60 ps where there were 94.
+- The stages' own transition report counts clock-buffer inputs against
+  the 150 ps data limit, which OpenSTA gives them, so it reported 0 clock
+  pins over 60 ps where there were 94 (run 06). `make clock-slews`
+  (scripts/clock_pin_slews.tcl) counts every clock pin at one corner and
+  stands beside it; the stage report is unchanged, because flow/load.tcl
+  is an input of every stage.
 
 ## Stepping B
 
@@ -167,6 +172,7 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make eco` | stepping B as an ECO on build/rmu/9_post.odb, to build/rmu_b/final.gds (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
 | `make views` | hand-off views of each stepping (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC), under build/views/ |
+| `make clock-slews` | transition of every clock pin at one corner (`CLOCK_SLEWS_ODB`, `CLOCK_SLEWS_PARASITICS`, `CLOCK_SLEWS_CORNER`; default the global-route database at TT) |
 | `make pictures` | the unit and clock-tree pictures of a routed database (`PICTURE_ODB=...`) |
 | `make bench` | `signoff run signoff/rmu.toml --only lock,design,bench` |
 | `make mutants` | mutants and coverage |
