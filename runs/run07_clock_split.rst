@@ -131,3 +131,48 @@ At global route, then, 5 pins remain over 60 ps (run 06: 94, worst
 185.4 ps): four gate-copy clock inputs on ``clknet_leaf_460`` (62.1 to
 66.6 ps) and the root buffer's input (62.2 ps), which the port's own
 transition sets.
+
+Routing
+=======
+
+Detailed routing ran at 8 threads with jemalloc (build/rmu/9_route.log):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Run 07
+     - Run 06
+   * - Violations after iterations 0 to 3
+     - 48,920, 9,322, 6,822, 182
+     - 48,099, 8,980, 6,863, 209
+   * - Of the last, at x of 300 um or more
+     - 0
+     - 12
+   * - By layer (last)
+     - M2 102, M3 64, M4 7, V3 5, M1 3, V2 1
+     - M2 117, M3 73, M4 12, vias 5, others 2
+   * - By type (last)
+     - end-of-line keep-out 65, shorts 43, metal spacing 38, recheck 20,
+       end-of-line spacing 10, cut spacing 5
+     - end-of-line keep-out 79, shorts 61, metal 33
+   * - Wire, vias
+     - 1,128,525 um, 1,640,786
+     - 1,120,610 um, 1,638,050
+   * - Antenna violations
+     - 0
+     - 0
+   * - Time, peak memory
+     - 2 h 25 min, 46.2 GB
+     - 94 min, 43.1 GB
+
+The peak of 46.2 GB came in the second iteration, with 47 GB in the
+machine and 16 GB of swap. The route took half as long again as run 06's
+at the same thread count on a machine of the same kind; the logs do not
+say why.
+
+The route-fix stage left the chain before this run's route ended (run
+06's twelve further iterations took 209 violations to 381), so the
+post-route stage reads the routed database directly and its own router
+pass works on the 182 markers.
