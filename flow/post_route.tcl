@@ -29,11 +29,12 @@ proc extract_and_read {name} {
 }
 
 # The resizer estimates each net that it changes from placement, and the
-# extracted parasitics are read over the estimates for the rest. The
-# global router must hold the design before any cell changes, because the
-# database tells it of every change (a crash in addDirtyNet without it).
+# extracted parasitics are read over the estimates for the rest. Run 07
+# routed the whole database here first, and its detailed router then
+# assigned tracks to every net again and stood at 4.6 million markers
+# in its first iteration, so the global router is held in incremental
+# mode alone (below), before any cell changes.
 set_global_routing_layer_adjustment M2-M7 0.15
-global_route
 estimate_parasitics -placement
 extract_and_read 9_post_before
 
@@ -75,7 +76,8 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_sta
 # The router follows every change from here in incremental mode, and at
 # its end routes only the nets that changed. Run 06 called a second full
 # global_route instead, which stopped in a segmentation fault after
-# "checkConnectivity break, net core_rst_n".
+# "checkConnectivity break, net core_rst_n". Without a router holding the
+# design, run 05's repair crashed in addDirtyNet.
 global_route -start_incremental
 
 # ----------------------------------------------------------------------
