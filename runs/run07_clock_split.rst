@@ -176,3 +176,39 @@ The route-fix stage left the chain before this run's route ended (run
 06's twelve further iterations took 209 violations to 381), so the
 post-route stage reads the routed database directly and its own router
 pass works on the 182 markers.
+
+Post-route stage
+================
+
+From build/rmu/9_post.log (flow/post_route.tcl of commit 1efb3f5): a full
+global route of the routed database, extraction at the three corners,
+repair, then the router.
+
+* Extracted, before repair: setup -4.79 ps at SS (TNS -18.6 ps, 5
+  endpoints), hold -0.27 ps at FF (run 06: -25.88 ps and -0.95 ps). The
+  failing endpoints are four enables of the gate copies of line slot 3
+  (``u_icg_clone_23`` to ``_27``, -3.8 to -4.8 ps) and ``dl_pass[49]_reg``
+  (-1.4 ps). Routing cost 24 ps of setup against the global-route
+  estimate (+18.9 ps), where run 06 lost 49 ps.
+* Repair: 3 resizes took setup to +7.3 ps; 18 delay cells took hold to
+  +5.0 ps; 43 cells added, resized or moved, 92 nets changed, 50 of them
+  unrouted. The retry cleared the wires of 1,302 scan-enable nets ahead
+  of the router.
+* The detailed router then assigned tracks to every net of the design
+  (698,628 vertical and 524,620 horizontal wires) and stood at 4,613,896
+  markers at 90% of its first iteration, 40 minutes in. The stage was
+  stopped there.
+
+The full global route at the start of the stage gave every net a fresh
+guide, and the router treated the design as unrouted over the old wires;
+run 06's route fix, which had no global route in its session, reworked
+only the regions of its markers. The stage now holds the global router in
+incremental mode alone from before the repair (commit after this run),
+as an ECO round does; that version has not run.
+
+The post-route stage was stopped, so for a sign-off reading of the routed
+design the routed database itself (9_route.odb, 182 router markers, no
+post-route repair) was taken through the final and GDS stages by hand
+with flow/stage.sh, as build/rmu/9_post.odb. That database is not what
+``make gds`` builds, and the next ``make`` rebuilds 9_post.odb and
+everything after it, since their stamps do not match.

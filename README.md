@@ -11,7 +11,7 @@ Misses in either cache go to one table walker with a merging miss table and
 a walk cache. The unit is one flat ASAP7 block with 21 SRAM macros, clocked
 at 800 MHz, and sustains one line per core cycle on hits.
 
-![Cells by unit over the macros, run 06 route-fix database](runs/img/run06_units_small.png)
+![Cells by unit over the macros, run 07 routed database](runs/img/run07_units_small.png)
 
 The block is **not signed off**, in either stepping. Run 05 (RTL ad07798,
 flow of commit 602ae50) is the latest run with a whole sign-off run; it
@@ -19,7 +19,10 @@ ended SIGNOFF FAIL, with each miss in signoff/pending. Run 06 (same RTL,
 flow of commits 0793bde and 1888b1d) is routed, stopped in its post-route
 stage, and has no sign-off run; its record is runs/run06_closure.rst.
 Run 07 (same RTL, flow of commits 67e9342 to 1efb3f5) adds the clock
-branch split and trunk-driver moves and is being routed; its record is
+branch split and trunk-driver moves; it routed to 182 router markers, and
+its post-route stage was stopped when its router reassigned the whole
+design. Its routed database, without post-route repair, was taken to a
+GDS by hand for a partial sign-off reading; its record is
 runs/run07_clock_split.rst. Figures below name their run and stage. Stepping B's
 scripts are written but have not yet run to a routed database. Release
 1.0 is not cut (see Release below). The figures below come from the runs
@@ -60,14 +63,14 @@ first estimate.
 | Synthesized cells | size check | 98,387 | sign-off run of run 05 |
 | Placed cells | plan 127,000 (118,000 to 136,000) | 115,050 before the trees (run 06 placed stage); 126,650 routed in run 05 | run 06 placed stage; run 05, own targets check |
 | Structure | pass | pass, 7 of 7 | `--only structure` on run 05, commit cf9fdd4 |
-| Setup, func, SS | WNS 0 | -25.9 ps, 7 endpoints, 63.4 ps TNS (run 06, extracted route-fix database, flow STA); -100.5 ps in run 05's sign-off | run 06 post-route stage report; sign-off run of run 05 |
-| Hold, all modes and corners | WNS 0 | -0.95 ps func FF (run 06, extracted, flow STA); run 05 sign-off: -14.2 ps func FF, removal -118.1 ps in shift | run 06 post-route stage report; sign-off run of run 05 |
+| Setup, func, SS | WNS 0 | -4.8 ps, 5 endpoints, 18.6 ps TNS (run 07, extracted routed database before repair, flow STA; +7.3 ps after 3 resizes, not routed); -100.5 ps in run 05's sign-off | run 07 post-route stage report; sign-off run of run 05 |
+| Hold, all modes and corners | WNS 0 | -0.27 ps func FF (run 07, extracted routed database, flow STA); run 05 sign-off: -14.2 ps func FF, removal -118.1 ps in shift | run 07 post-route stage report; sign-off run of run 05 |
 | Utilization | 56% | 52.21% placed (run 06); 55.22% routed (run 05) | run 06 placed stage; run 05, own targets check |
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | run 05, run 06 |
 | SLVT share | at most 25% | 0.15% placed (run 06); 0.84% routed (run 05) | run 06 placed stage; run 05, own targets check |
 | Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | registers 154.3 to 396.9 ps, setup skew 157.7 ps including 40 ps uncertainty (run 07 tree stage, placement estimates); 429.3 ps at an SRAM clock pin and setup skew 183.5 ps at run 07's global route; 460.1 ps, 176.8 ps in run 05 | run 07 tree and global-route stages; run 05, own targets check |
 | Clock transition at TT | 60 ps | 5 of 24,384 clock input pins over 60 ps, worst 66.6 ps (run 07, global-route estimates; run 06: 94, worst 185.4 ps); run 05 sign-off: 858 of 20,644, worst 194.3 ps | `make clock-slews` on run 07's global-route database; sign-off run of run 05 |
-| Router violations | 0 | 381 after the route-fix stage (run 06; 209 after the route stage); 18 in run 05 | run 06 route and route-fix stages |
+| Router violations | 0 | 182 after the route stage, none at the east edge (run 07; run 06: 209, then 381 after a route fix); 18 in run 05 | run 07 route stage |
 | DRC, LVS | none | 2 M4 spacing markers, 2 shorts (run 05); run 06 not yet judged | sign-off run of run 05 |
 | Static IR drop | 3% | pass | sign-off run of run 05 |
 | Power | figure | 104.18 mW | sign-off run of run 05 |
@@ -94,17 +97,19 @@ spread the east pins over the whole edge, and its first routing left 12 of
 Open, each with its figure in signoff/pending, runs/run05_gate_copies.rst
 or runs/run06_closure.rst:
 
-- Run 06 has no final database and no sign-off run: its post-route
-  stage repaired setup and hold on the extracted database (2 resizes, 14
-  hold buffers) and then stopped with a segmentation fault in global
-  routing (checkConnectivity break on net `core_rst_n`) after destroying
-  the wires of the changed nets. The flow of the current commit does not
-  yet reach a GDS on run 06's database.
-- Routing: run 06's route stage left 209 violations after four
-  iterations, and the route-fix stage 381 after twelve more (it had to
-  clear the wires of two scan-enable leaf nets after DRT-1231 stops).
-- Setup at SS: -25.9 ps (7 endpoints) on run 06's extracted route-fix
-  database; the post-route stage's sizing alone could not repair it.
+- The post-route stage has not yet finished on any run. Run 06's stopped
+  in a second full global route (segmentation fault); run 07's, with the
+  global router incremental after its repair, repaired setup to +7.3 ps
+  and hold to +5.0 ps, and then its detailed router reassigned every net
+  after the stage's initial full global route (4.6 million markers in the
+  first iteration) and was stopped. The current commit drops that full
+  global route; it has not run.
+- Routing: run 07's route stage left 182 violations after four
+  iterations (M2 102, M3 64), none at the east edge. The route-fix stage
+  is out of the chain (in run 06 it took 209 to 381).
+- Setup at SS: -4.8 ps (5 endpoints, gate-copy enables of line slot 3)
+  on run 07's extracted routed database; sizing repaired it in the
+  post-route stage, which did not finish.
 - Clock transition at TT: 5 pins over 60 ps on run 07's global-route
   estimates (run 06: 94), after the tree stage's branch-net split and the
   global-route stage's trunk-driver moves: four gate-copy clock inputs on
