@@ -199,12 +199,17 @@ repair, then the router.
   markers at 90% of its first iteration, 40 minutes in. The stage was
   stopped there.
 
-The full global route at the start of the stage gave every net a fresh
-guide, and the router treated the design as unrouted over the old wires;
-run 06's route fix, which had no global route in its session, reworked
-only the regions of its markers. The stage now holds the global router in
-incremental mode alone from before the repair (commit after this run),
-as an ECO round does; that version has not run.
+The first reading was that the full global route at the start of the
+stage gave every net a fresh guide, so the stage was changed to hold the
+global router in incremental mode alone from before the repair, as an ECO
+round does, and run again on the same routed database (commit 9f5497a). The second attempt repaired exactly as the first (43 cells, 92
+nets, 1,302 scan-enable nets cleared), and its router again assigned
+tracks to all 698,628 vertical wires; at the end of the session its first
+iteration had stood at 10% for over 20 minutes. So the full global route
+is not the cause. What both attempts share, and run 06's route fix did
+not, is the clearing of every scan-enable net's wires (1,302 nets) after
+global routing and ahead of the router; whether that is the cause was not
+established, and the post-route stage has not finished on any run.
 
 The post-route stage was stopped, so for a sign-off reading of the routed
 design the routed database itself (9_route.odb, 182 router markers, no
@@ -212,3 +217,48 @@ post-route repair) was taken through the final and GDS stages by hand
 with flow/stage.sh, as build/rmu/9_post.odb. That database is not what
 ``make gds`` builds, and the next ``make`` rebuilds 9_post.odb and
 everything after it, since their stamps do not match.
+
+Sign-off reading
+================
+
+``signoff run signoff/rmu.toml --only routing,antenna,drc,lvs`` on that
+GDS (build/signoff/rmu07_layout, not recorded):
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   FAIL  lvs          6 of 7 items passed, 581 s
+           fail shorts: 16 shorts: VDD to _010387_ to _017883_ to _022732_,
+           VSS to _010020_ to _012518_ to _019221_, net26495 to net34865,
+           net26520 to net34961, _051801_ to _082660_ and 11 more
+
+The 16 shorts are among the router's 43 short markers, which no
+post-route pass removed. A second reading ``--only slack,clocks,electrical``
+(build/signoff/rmu07_timing) was still running at the end of the session.
+
+Left open by run 07
+===================
+
+* The post-route stage (above): no run has a repaired, rerouted database.
+* 182 router markers and the 16 LVS shorts among them.
+* Setup -4.8 ps and hold -0.27 ps at the extracted routed database.
+* Clock insertion (429.3 ps at an SRAM clock pin at global route) and
+  skew (183.5 ps with 40 ps of uncertainty) over the own bars; 1,305 hold
+  buffers at the tree stage against 37 in run 06, not diagnosed.
+* Sign-off timing figures of run 07 (the reading did not finish).
+
+Layout
+======
+
+.. image:: img/run07_units.png
+
+The routed database (build/rmu/9_route.odb) with cells coloured by unit
+over the macros (``make pictures PICTURE_ODB=build/rmu/9_route.odb``). The
+core_clk tree of the same database, by depth (depth 10; 848 buffers,
+19,668 flops, 2,378 gates, 21 macros):
+
+.. image:: img/run07_clock_core_small.png
+
+Not checked in run 07: drc (its reading was cut short with the session),
+IR drop, power, equivalence, the scan shift and four-state simulations,
+and the targets check.
