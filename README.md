@@ -22,8 +22,8 @@ Run 07 (same RTL, flow of commits 67e9342 to 1efb3f5) adds the clock
 branch split and trunk-driver moves; it routed to 182 router markers, and
 its post-route stage was stopped when its router reassigned the whole
 design. Its routed database, without post-route repair, was taken to a
-GDS by hand for a partial sign-off reading; its record is
-runs/run07_clock_split.rst. Figures below name their run and stage. Stepping B's
+GDS by hand for a partial sign-off reading (lvs: 16 shorts); its record
+is runs/run07_clock_split.rst. Figures below name their run and stage. Stepping B's
 scripts are written but have not yet run to a routed database. Release
 1.0 is not cut (see Release below). The figures below come from the runs
 and commits that the table names.
@@ -71,7 +71,7 @@ first estimate.
 | Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | registers 154.3 to 396.9 ps, setup skew 157.7 ps including 40 ps uncertainty (run 07 tree stage, placement estimates); 429.3 ps at an SRAM clock pin and setup skew 183.5 ps at run 07's global route; 460.1 ps, 176.8 ps in run 05 | run 07 tree and global-route stages; run 05, own targets check |
 | Clock transition at TT | 60 ps | 5 of 24,384 clock input pins over 60 ps, worst 66.6 ps (run 07, global-route estimates; run 06: 94, worst 185.4 ps); run 05 sign-off: 858 of 20,644, worst 194.3 ps | `make clock-slews` on run 07's global-route database; sign-off run of run 05 |
 | Router violations | 0 | 182 after the route stage, none at the east edge (run 07; run 06: 209, then 381 after a route fix); 18 in run 05 | run 07 route stage |
-| DRC, LVS | none | 2 M4 spacing markers, 2 shorts (run 05); run 06 not yet judged | sign-off run of run 05 |
+| DRC, LVS | none | LVS 16 shorts on run 07's routed database without post-route pass; run 05: 2 M4 spacing markers, 2 shorts | `signoff run --only lvs` on run 07; sign-off run of run 05 |
 | Static IR drop | 3% | pass | sign-off run of run 05 |
 | Power | figure | 104.18 mW | sign-off run of run 05 |
 | Scan shift, four-state reset | pass | pass on run 05's final netlist | run 05 |
@@ -101,9 +101,11 @@ or runs/run06_closure.rst:
   in a second full global route (segmentation fault); run 07's, with the
   global router incremental after its repair, repaired setup to +7.3 ps
   and hold to +5.0 ps, and then its detailed router reassigned every net
-  after the stage's initial full global route (4.6 million markers in the
-  first iteration) and was stopped. The current commit drops that full
-  global route; it has not run.
+  (4.6 million markers in the first iteration) and was stopped. Without
+  the stage's initial full global route (current commit) the router again
+  reassigned every net, so that was not the cause; both attempts clear the
+  wires of all 1,302 scan-enable nets ahead of the router, which run 06's
+  route fix did not, and that is the next suspect.
 - Routing: run 07's route stage left 182 violations after four
   iterations (M2 102, M3 64), none at the east edge. The route-fix stage
   is out of the chain (in run 06 it took 209 to 381).
