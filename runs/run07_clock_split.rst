@@ -233,8 +233,39 @@ GDS (build/signoff/rmu07_layout, not recorded):
            net26520 to net34961, _051801_ to _082660_ and 11 more
 
 The 16 shorts are among the router's 43 short markers, which no
-post-route pass removed. A second reading ``--only slack,clocks,electrical``
-(build/signoff/rmu07_timing) was still running at the end of the session.
+post-route pass removed. The drc item of the same reading:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2450 s
+     fail rule/M4.AUX.3: 6 of 'M4 may not bend' at (283.33, 79.39) in rmu,
+     (283.33, 79.39) in rmu, (283.33, 83.69) in rmu and 3 more
+     note: the deck ran on 116 of the die's 578 windows
+
+A second reading, ``--only slack,clocks,electrical``
+(build/signoff/rmu07_timing, not recorded), on the same database:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 45 items passed, 2981 s
+     fail setup/func/SS: -0.004787 ns, u_line_slots.update_valid_reg/QN to
+       u_line_slots.gen_slot[3].u_gate.u_icg_clone_25/ENA; 5 of 45182
+       endpoints miss, by 0.01862 ns in all
+     fail hold/func/FF: -0.000272 ns, bank_fill_ppn[4]_reg/QN to
+       gen_bank[3].u_tlb_bank.u_way1_ram.u_macro/wd_in[21]; 1 of 45169
+     fail hold/shift/FF: the same path
+   FAIL  electrical   7 of 13 items passed, 2977 s
+     fail slew/func/SS: 2 pins over; worst scan_enable_trunk_40/A 0.18 ns
+       (at most 0.15), scan_enable_trunk_31/A 0.1715 ns; the same two pins
+       at every corner and mode
+
+Against run 05's sign-off, setup went from -100.5 ps (997 endpoints) to
+-4.8 ps (5), func hold from -14.2 ps (15) to -0.27 ps (1), the shift-mode
+removal miss of -118.1 ps is gone, and no clock pin is over the 150 ps
+limit (run 05: 17). The sign-off and the flow's own extraction agree
+within 0.01 ps on setup and hold. The post-route repair (+7.3 ps, +5.0 ps
+in the flow) would close the slack class if its routing finished. The
+clocks item had not reported when this record was written.
 
 Left open by run 07
 ===================
@@ -245,7 +276,8 @@ Left open by run 07
 * Clock insertion (429.3 ps at an SRAM clock pin at global route) and
   skew (183.5 ps with 40 ps of uncertainty) over the own bars; 1,305 hold
   buffers at the tree stage against 37 in run 06, not diagnosed.
-* Sign-off timing figures of run 07 (the reading did not finish).
+* Two scan-enable trunk inputs over 150 ps (electrical); six M4 bends
+  in the drc windows; the clocks item of the sign-off reading.
 
 Layout
 ======
@@ -259,6 +291,5 @@ core_clk tree of the same database, by depth (depth 10; 848 buffers,
 
 .. image:: img/run07_clock_core_small.png
 
-Not checked in run 07: drc (its reading was cut short with the session),
-IR drop, power, equivalence, the scan shift and four-state simulations,
+Not checked in run 07: drc beyond the sampled windows, IR drop, power, equivalence, the scan shift and four-state simulations,
 and the targets check.

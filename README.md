@@ -63,15 +63,15 @@ first estimate.
 | Synthesized cells | size check | 98,387 | sign-off run of run 05 |
 | Placed cells | plan 127,000 (118,000 to 136,000) | 115,050 before the trees (run 06 placed stage); 126,650 routed in run 05 | run 06 placed stage; run 05, own targets check |
 | Structure | pass | pass, 7 of 7 | `--only structure` on run 05, commit cf9fdd4 |
-| Setup, func, SS | WNS 0 | -4.8 ps, 5 endpoints, 18.6 ps TNS (run 07, extracted routed database before repair, flow STA; +7.3 ps after 3 resizes, not routed); -100.5 ps in run 05's sign-off | run 07 post-route stage report; sign-off run of run 05 |
-| Hold, all modes and corners | WNS 0 | -0.27 ps func FF (run 07, extracted routed database, flow STA); run 05 sign-off: -14.2 ps func FF, removal -118.1 ps in shift | run 07 post-route stage report; sign-off run of run 05 |
+| Setup, func, SS | WNS 0 | -4.8 ps, 5 endpoints, 18.6 ps TNS (run 07 routed database without post-route repair, `signoff --only slack` reading; the flow's repair reached +7.3 ps but did not finish routing); -100.5 ps in run 05's sign-off | sign-off reading of run 07 (commit 1efb3f5 flow); sign-off run of run 05 |
+| Hold, all modes and corners | WNS 0 | -0.27 ps func and shift FF, 1 endpoint, no removal miss (run 07 sign-off reading); run 05 sign-off: -14.2 ps func FF, removal -118.1 ps in shift | sign-off reading of run 07; sign-off run of run 05 |
 | Utilization | 56% | 52.21% placed (run 06); 55.22% routed (run 05) | run 06 placed stage; run 05, own targets check |
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | run 05, run 06 |
 | SLVT share | at most 25% | 0.15% placed (run 06); 0.84% routed (run 05) | run 06 placed stage; run 05, own targets check |
 | Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | registers 154.3 to 396.9 ps, setup skew 157.7 ps including 40 ps uncertainty (run 07 tree stage, placement estimates); 429.3 ps at an SRAM clock pin and setup skew 183.5 ps at run 07's global route; 460.1 ps, 176.8 ps in run 05 | run 07 tree and global-route stages; run 05, own targets check |
 | Clock transition at TT | 60 ps | 5 of 24,384 clock input pins over 60 ps, worst 66.6 ps (run 07, global-route estimates; run 06: 94, worst 185.4 ps); run 05 sign-off: 858 of 20,644, worst 194.3 ps | `make clock-slews` on run 07's global-route database; sign-off run of run 05 |
 | Router violations | 0 | 182 after the route stage, none at the east edge (run 07; run 06: 209, then 381 after a route fix); 18 in run 05 | run 07 route stage |
-| DRC, LVS | none | LVS 16 shorts on run 07's routed database without post-route pass; run 05: 2 M4 spacing markers, 2 shorts | `signoff run --only lvs` on run 07; sign-off run of run 05 |
+| DRC, LVS | none | LVS 16 shorts, DRC 6 M4 bends (116 of 578 windows) on run 07's routed database without post-route pass; run 05: 2 M4 spacing markers, 2 shorts | `signoff run --only drc,lvs` on run 07; sign-off run of run 05 |
 | Static IR drop | 3% | pass | sign-off run of run 05 |
 | Power | figure | 104.18 mW | sign-off run of run 05 |
 | Scan shift, four-state reset | pass | pass on run 05's final netlist | run 05 |
