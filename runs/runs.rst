@@ -17,6 +17,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 04     ad07798    route [#]_   -31.0       -2.26     +8.8       0 [#]_    57,423  19,905      run04_first_routed.rst
 05     ad07798    GDS [#]_     -100.5      -13.36    -14.2      0         18        n/a         run05_gate_copies.rst
 06     ad07798    route [#]_   -25.9       -0.06     -1.0       0         381       n/a         run06_closure.rst
+07     ad07798    route [#]_   -4.8        -0.02     -0.27      0         182       n/a         run07_clock_split.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -37,3 +38,9 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
+.. [#] Routed; the post-route stage was stopped twice when its router
+   reassigned every net. Slack from sign-off readings (``--only``) of the
+   routed database without post-route repair, taken to a GDS by hand:
+   setup at SS, hold at FF. DRC is the router's count after four
+   iterations; the sign-off readings found 6 M4 bends in drc and 16 shorts
+   in lvs.
