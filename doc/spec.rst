@@ -563,9 +563,15 @@ estimates them on, and the clock nets are given M4 to M7 in routing. The
 routed database of run 09 holds 46% of its 20.3 mm of clock wire on M2
 and M3 instead, and its one slow leaf (``clknet_leaf_199_core_clk``, 92 um
 of wire, 65 um of it on M3, for loads within 27 x 7 um) reaches 130 ps at
-the typical corner from a 16.5 ps edge at its driver. Until the routers
-hold the clock nets to their layers, the leaves must be sized for M3's
-resistance; this is open (run 09 record).
+the typical corner from a 16.5 ps edge at its driver. The cause is in the
+global router: it gives the clock layer range only to clock nets that
+drive no register (the trunk and branch nets), and routes the leaf nets,
+which drive the flops and gate copies, on the signal layers from M2 up. On
+run 09's global-route database the guides of the 206 non-leaf clock nets
+lie on M4 to M6 apart from the pin-access stacks, while those of the 3,135
+leaf nets lie mostly on M2 and M3 (38,578 and 25,239 guide boxes, against
+8,007 on M4 and 1,452 on M5). The leaf sizes must therefore be derived and
+estimated for M2 and M3 wire, not M5; this is open (run 10 record).
 
 Run 05 clustered 20 sinks over 40 um on ``BUFx8`` leaves and cut copies by
 count alone. Its sign-off run measured 858 of 20,644 clock pins over 60 ps at

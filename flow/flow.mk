@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 PYTHON_EXE  ?= python3
 KLAYOUT     := klayout -zz
 
-.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews
+.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
 
 # ----------------------------------------------------------------------
 # Stages
@@ -135,3 +135,13 @@ clock-slews:
 	  $(OPENROAD) scripts/clock_pin_slews.tcl > $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log 2>&1 \
 	  || { tail -5 $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log; exit 1; }
 	@grep '^clock-slews: ' $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log
+
+# Global-route guides of the leaf and the other clock nets by layer, for a
+# database of the build folder that holds guides
+CLOCK_GUIDES_ODB ?= 8_grt.odb
+
+clock-guides:
+	CHECKPOINT=$(CLOCK_GUIDES_ODB) THREADS=1 $(OPENROAD) scripts/clock_guide_layers.tcl \
+	  > $(BUILD_DIR)/$(basename $(CLOCK_GUIDES_ODB))_clock_guides.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/$(basename $(CLOCK_GUIDES_ODB))_clock_guides.log; exit 1; }
+	@grep '^guides: ' $(BUILD_DIR)/$(basename $(CLOCK_GUIDES_ODB))_clock_guides.log
