@@ -39,6 +39,17 @@ report_checks -path_delay max -corner ss -group_path_count 3 -digits 1 -fields {
 # through the cell, and a swap for hold keeps 30 ps of setup slack.
 source flow/vt_swap.tcl
 set vt_swaps {}
+
+# The tree was built and balanced on LVT cells, and run 09's core_clk
+# went 6.4 ps over the specification's 400 ps insertion and 0.6 ps over
+# its 125 ps skew at SS. Its cells go to SLVT first, so that the repairs
+# below see the clock arrivals that the sign-off will.
+vt_clock_tree
+puts "post: after the clock-tree swap"
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew -setup
+
 vt_repair_setup ss 5 10 4
 vt_repair_hold ff 5 30 4
 vt_repair_setup ss 3 10 2
@@ -52,9 +63,9 @@ set channel [open $build_dir/9_post_swaps.txt w]
 puts $channel "# threshold swaps of the post-route stage (flow/post_route.tcl): reason instance old new"
 foreach swap $vt_swaps { puts $channel $swap }
 close $channel
-set counts [dict create setup 0 hold 0 slew 0]
+set counts [dict create clock 0 setup 0 hold 0 slew 0]
 foreach swap $vt_swaps { dict incr counts [lindex $swap 0] }
-puts "post: [llength $vt_swaps] threshold swaps (setup [dict get $counts setup], hold [dict get $counts hold], slew [dict get $counts slew]), list in 9_post_swaps.txt; no cell added or moved, no wire changed"
+puts "post: [llength $vt_swaps] threshold swaps (clock [dict get $counts clock], setup [dict get $counts setup], hold [dict get $counts hold], slew [dict get $counts slew]), list in 9_post_swaps.txt; no cell added or moved, no wire changed"
 
 global_connect
 write_db $build_dir/9_post.odb
