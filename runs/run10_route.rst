@@ -1,0 +1,241 @@
+==============================================================
+Run 10: route stage to the router's end, SLVT clock tree
+==============================================================
+
+Run 10 reroutes run 07's global-route database (8_grt.odb, RTL ad07798,
+every stage before the route unchanged and skipped on its content stamps)
+with the route stage of commit d43c82e and the post-route stage of
+commit 45eee17. It answers the three traces of run 09 (router markers,
+scan-enable trunk, clock insertion and skew).
+
+What changed from run 09
+========================
+
+Route stage (flow/route.tcl, commit d43c82e)
+  Transition repair runs with the modes' case analysis on scan_en and
+  test_mode released, so that the scan-enable trunk and the other nets
+  that a constant reaches are repaired (run 09: two trunk inputs over
+  150 ps). Hold repair follows it on the global-route parasitics, then
+  an incremental global route. The detailed router's cap goes from
+  iteration 3 to iteration 20, so that its later iterations, which work
+  around the markers alone, run in the same session: a router started
+  again on a routed database restarts its schedule with a whole-die pass
+  (run 09 record).
+
+Post-route stage (flow/post_route.tcl, flow/vt_swap.tcl, commit 45eee17)
+  Before the timing swaps, every clock-tree buffer and gate copy goes to
+  its SLVT twin (same footprint and pins, so no wire moves). The tree
+  was built and balanced on LVT cells, and run 09's core_clk was 6.4 ps
+  over the specification's 400 ps insertion and 0.6 ps over its 125 ps
+  skew at SS.
+
+Trials on run 09's databases
+============================
+
+Both were made before this run, with the committed scripts pointed at
+copies of run 09's databases (BUILD_DIR set to a scratch folder).
+
+Clock-tree swap, own targets check (``scripts/check_targets.tcl`` with
+a case file that swaps the tree's cells, on run 09's final database,
+extracted again by the script)::
+
+   detail: exp swap BUFx12f_ASAP7_75t_L 707
+   detail: exp swap BUFx16f_ASAP7_75t_L 156
+   detail: exp swap BUFx24_ASAP7_75t_L 2
+   detail: exp swap ICGx5_ASAP7_75t_L 2474
+   targets: slvt                     3.55%        <=25%          PASS
+   targets: core_clk_insertion_ss    349.3ps      <=400ps        PASS
+   targets: core_clk_skew_ss         108.7ps      <=125ps        PASS
+   targets: core_clk_skew_ff         84.4ps       <=125ps        PASS
+   targets: fabric_clk_insertion_ss  127.3ps      <=400ps        PASS
+   targets: fabric_clk_skew_ss       43.6ps       <=100ps        PASS
+   targets: fabric_clk_skew_ff       30.2ps       <=100ps        PASS
+
+Run 09 read 406.4 ps and 125.6 ps for core_clk at SS. The tree's delay
+is mostly its cells', so the swap shortens every branch in about the same
+ratio, and the spread with it.
+
+Post-route stage with the swap, on run 07's routed database and its
+extraction (the databases of run 09)::
+
+   post: before repair, extracted
+   worst slack max -4.79
+   worst slack min -0.27
+   vt: clock: 3339 clock-tree cells swapped to the fastest threshold
+   post: after the clock-tree swap
+   worst slack max 2.86
+   worst slack min 2.71
+   post: 3370 threshold swaps (clock 3339, setup 23, hold 6, slew 2), ...
+   post: after repair, extracted
+   worst slack max 6.65
+   worst slack min 5.14
+
+Clock-pin transition at TT on the same extraction (``scripts/
+clock_pin_slews.tcl``, one corner loaded): 15 of 24,384 clock pins over
+60 ps before and after the swap, worst 129.9 ps before and 131.0 ps
+after, all on three nets (``clknet_leaf_199_core_clk``,
+``clknet_leaf_591_core_clk`` and a branch net's buffer inputs). These
+edges are set by the wires, not by the drivers, so the swap does not
+change them.
+
+Clock wire layers
+=================
+
+``make clock-guides`` (scripts/clock_guide_layers.tcl, commit 2cb9a2a)
+counts the global-route guides of the clock nets by layer. On run 09's
+global-route database::
+
+   guides: clock layers 4 to 7, signal layers 2 to 7 (routing levels)
+   guides: leaf  clock nets 3135
+   guides: leaf  M1   25758 boxes
+   guides: leaf  M2   38578 boxes
+   guides: leaf  M3   25239 boxes
+   guides: leaf  M4    8007 boxes
+   guides: leaf  M5    1452 boxes
+   guides: leaf  M6      73 boxes
+   guides: other clock nets 206
+   guides: other M1    1075 boxes
+   guides: other M2    1075 boxes
+   guides: other M3    1075 boxes
+   guides: other M4    2445 boxes
+   guides: other M5    1031 boxes
+   guides: other M6      44 boxes
+
+The non-leaf nets (trunk and branches) keep to M4 and up, apart from one
+guide box on each of M1 to M3 for each pin's via stack. The leaf nets,
+which drive the flops and gate copies, are routed mostly on M2 and M3:
+the global router gives the clock layer range only to clock nets that
+drive no register. The tree stage sizes the leaves for M5 wire
+(``set_wire_rc -clock -layer M5``), so a leaf whose routed wire runs long
+on M3 misses the 60 ps clock-pin limit at TT. The fix is in the tree
+stage (leaf estimates for M2 and M3) and needs a new tree and route; it
+was not made in this run.
+
+Route stage
+===========
+
+``make gds`` at commit 2cb9a2a (the route stage of d43c82e; the stages
+synth to 8_grt printed ``inputs unchanged, skipped``), 02:40 to 06:17
+UTC, with the detailed router at 8 threads. From build/rmu/9_route.log:
+
+::
+
+   [INFO RSZ-0034] Found 590 slew violations.
+   [INFO RSZ-0039] Resized 330 instances.
+   [INFO RSZ-0038] Inserted 800 buffers in 402 nets.
+   [INFO RSZ-0046] Found 22 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   route: before detailed routing
+   worst slack max 20.50
+   worst slack min 10.01
+
+.. list-table:: Detailed router, markers after each iteration
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Iteration
+     - Run 10
+     - Run 07
+     - Run 10 time
+   * - 0
+     - 38,200
+     - 48,920
+     - 51 min
+   * - 1
+     - 8,667
+     - 9,322
+     - 52 min
+   * - 2
+     - 6,745
+     - 6,822
+     - 39 min
+   * - 3
+     - 204
+     - 182 (cap)
+     - 19 min
+   * - 4
+     - 10
+     - n/a
+     - 2 min
+   * - 5 to 20
+     - 2
+     - n/a
+     - 7 to 54 s each
+
+The router's peak was 46.2 GB (iteration 0 and 1), its whole run 2 h
+48 min. The antenna check found 0 net and 0 pin violations. The two
+markers that the last sixteen iterations could not clear
+(build/rmu/9_route_drc.rpt)::
+
+   violation type: Metal Spacing
+     srcs: inst:u_dc_array.gen_data\[0\].u_data_ram.u_macro net:u_dc_array.gen_data\[1\].u_data_ram.rdata\[0\]
+     bbox = (93.1600, 43.1040) - (93.1840, 43.1520) on Layer M4
+   violation type: Metal Spacing
+     srcs: inst:u_dc_array.gen_data\[2\].u_data_ram.u_macro net:u_dc_array.gen_data\[3\].u_data_ram.rdata\[0\]
+     bbox = (109.1880, 43.1040) - (109.2120, 43.1520) on Layer M4
+
+Both sit where a data SRAM abuts the one below it: the floorplan stacks
+each pair of ``fakeram_256x64`` macros with no gap (flow/floorplan.tcl,
+``dc_data_h`` 42.0 um, the macro's height), gen_data[0] at y = 1.104 to
+43.104 um and gen_data[1] from 43.104 um. The upper macro's lowest pin
+(``rdata[0]``) lies 0.048 um above its edge, within M4 spacing of the
+lower macro's M4 obstruction, so no route to that pin can clear it.
+Run 09's sign-off routing item read the first of the two among its 161
+markers (``Metal Spacing/M4 ... at 93.172 43.128 um``). The fix is a gap
+of at least one row between the stacked macros, which moves the floorplan
+and needs a rebuild from it; it was not made in this run.
+
+Post-route stage
+================
+
+From build/rmu/9_post.log (extraction of the routed database in its own
+stage, then the post-route stage of commit 45eee17)::
+
+   post: before repair, extracted
+   worst slack max -3.39
+   worst slack min 3.69
+   tns max -12.14
+   post: after the clock-tree swap
+   worst slack max 1.09
+   worst slack min 5.19
+   post: 3362 threshold swaps (clock 3339, setup 22, hold 0, slew 1), ...
+   post: after repair, extracted
+   worst slack max 10.50
+   worst slack min 5.19
+   tns max 0.00
+   tns min 0.00
+
+The flow's worst data-pin transition at SS with the modes' case analysis
+is 139.0 ps (``place36029/A``), and its count of pins over 150 ps is 0.
+The final stage (fill) and the GDS stage followed; the GDS picture:
+
+.. image:: img/run10_final_gds.png
+
+Own targets
+===========
+
+``make check-targets`` on run 10's final database (extracted again by the
+script, both corners)::
+
+   targets: slvt                     3.49%        <=25%          PASS
+   targets: utilization              55.92%       54.0-58.0%     PASS
+   targets: placed_cells             126342       118000-136000  PASS
+   targets: core_clk_insertion_ss    350.0ps      <=400ps        PASS
+   targets: core_clk_skew_ss         110.6ps      <=125ps        PASS
+   targets: core_clk_skew_ff         85.8ps       <=125ps        PASS
+   targets: fabric_clk_insertion_ss  126.7ps      <=400ps        PASS
+   targets: fabric_clk_skew_ss       42.6ps       <=100ps        PASS
+   targets: fabric_clk_skew_ff       29.2ps       <=100ps        PASS
+   targets: PASS
+
+Against run 09: core_clk insertion 406.4 -> 350.0 ps and skew 125.6 ->
+110.6 ps at SS. The placed count rose by 789; the route stage added 818
+buffers (800 for transition, 18 for hold), and the difference of 29 was
+not traced.
+
+The cells by unit on run 10's final database (``make pictures``) and the
+core clock tree:
+
+.. image:: img/run10_units_small.png
+
+.. image:: img/run10_clock_core_small.png
