@@ -105,6 +105,13 @@ Nothing is at SIGNOFF PASS. What passes in the sign-off runs:
 The items stand in signoff/pending with their figures, and the run record
 gives the tool lines and traces.
 
+After the release, run 10 (runs/run10_route.rst) routed stepping A with
+the raised cap and the repair without case analysis, and put the clock
+tree on SLVT in the post-route stage. Its sign-off run found lvs, drc and
+electrical clean and passed slack; its router left 2 markers at an
+abutting pair of data SRAMs, and the clock pins at TT still miss on nets
+that straddle macros. Run 10 is not a release.
+
 5 What is handed off
 ====================
 

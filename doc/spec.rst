@@ -571,7 +571,12 @@ run 09's global-route database the guides of the 206 non-leaf clock nets
 lie on M4 to M6 apart from the pin-access stacks, while those of the 3,135
 leaf nets lie mostly on M2 and M3 (38,578 and 25,239 guide boxes, against
 8,007 on M4 and 1,452 on M5). The leaf sizes must therefore be derived and
-estimated for M2 and M3 wire, not M5; this is open (run 10 record).
+estimated for M2 and M3 wire, not M5. The nets that miss the limit in run 10
+(leaf 199, leaf 591 and one branch net) each have loads on both sides of a
+macro, and their wire goes round the macro's end on M2 and M3; the sink
+clusters and the branch-net split measure distance on placement estimates,
+which do not see macros. A net whose loads straddle a macro needs the far
+group on a copy of its driver on that side. Both are open (run 10 record).
 
 Run 05 clustered 20 sinks over 40 um on ``BUFx8`` leaves and cut copies by
 count alone. Its sign-off run measured 858 of 20,644 clock pins over 60 ps at

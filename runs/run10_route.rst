@@ -239,3 +239,160 @@ core clock tree:
 .. image:: img/run10_units_small.png
 
 .. image:: img/run10_clock_core_small.png
+
+Sign-off run of stepping A
+==========================
+
+``make signoff-a SIGNOFF_A_JOBS=12`` (the sign-off tool with ``--record``
+and then the own checks), started at 06:17 UTC on run 10's final
+database, beside stepping B's ECO. Items as the tool printed them while
+the run went on (build/signoff/rmu; seconds from the run's start)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 87 s
+   PASS  bench        16 of 16 items passed, 151 s
+   PASS  coverage     3 of 3 items passed, 340 s
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  grid         7 of 7 items passed, 697 s
+   FAIL  lvs          7 of 8 items passed, 1075 s
+           fail pending/*: nothing fails under the pending row rmu:lvs: remove the row
+   PASS  crossings    6 of 6 items passed, 1324 s
+   PASS  placement    4 of 4 items passed, 1354 s
+   PASS  gatesim      24 of 24 items passed, 1489 s
+   PASS  rtl          6 of 6 items passed, 1699 s
+   PASS  mutants      2 of 2 items passed, 1775 s
+   FAIL  drc          3 of 4 items passed, 1855 s
+           fail pending/*: nothing fails under the pending row rmu:drc: remove the row
+   PASS  power        4 of 4 items passed, 3579 s
+   FAIL  electrical   13 of 14 items passed, 3956 s
+           fail pending/*: nothing fails under the pending row rmu:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 3960 s
+   PASS  slack        45 of 45 items passed, 3968 s
+   PASS  corners      11 of 11 items passed, 3970 s
+
+lvs, drc and electrical fail only on their own pending rows, which
+signoff/pending carried from run 09: their checks found nothing, so the
+rows go (run 09: 16 shorts, 6 M4 bends, two scan-enable trunk inputs at
+173.3 and 164.7 ps). drc ran its deck on 116 of the die's 578 windows, as
+in run 09. The worst slacks in the tool's timing reports
+(build/signoff/rmu/timing/MODE/CORNER/setup.rpt and hold.rpt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Run 09
+   * - func
+     - SS
+     - +10.5
+     - +23.3
+     - setup +7.3
+   * - func
+     - TT
+     - +201.0
+     - +12.5
+     -
+   * - func
+     - FF
+     - +272.9
+     - +5.2
+     - hold +5.0
+   * - shift
+     - SS
+     - +450.1
+     - +23.3
+     -
+   * - shift
+     - TT
+     - +696.2
+     - +12.5
+     -
+   * - shift
+     - FF
+     - +831.8
+     - +5.2
+     -
+
+The items routing, clocks, ir, sdc, constrained, exceptions and macros
+had not reported when this record was written (07:45 UTC); they are
+added when the run ends.
+
+Clock pins at TT (the flow's reading)
+=====================================
+
+``make clock-slews CLOCK_SLEWS_ODB=final.odb
+CLOCK_SLEWS_PARASITICS=build/rmu/9_post_before.spef`` (the route's
+extraction, TT alone)::
+
+   clock-slews: tt: 15 of 24384 clock pins over 60 ps, worst 128.2 ps at
+   u_pass_pipe.u_de.u_gate.u_icg_clone_42/CLK (clknet_leaf_199_core_clk)
+
+The 15 pins are on the same three nets as in run 09's trial:
+``clknet_leaf_199_core_clk`` (6 pins, 122.7 to 128.2 ps),
+``clknet_leaf_591_core_clk`` (5 pins, 79.1 to 80.9 ps) and
+``clknet_6_33__leaf_core_clk_split1_1`` (4 leaf-buffer inputs, 91.5 to
+98.1 ps). Each of them straddles a macro:
+
+- leaf 199: driver at (202.2, 118.0) with five loads beside it, and six
+  loads at x = 177.4 to 180.0 um, on the other side of the TLB macro
+  ``gen_bank[0].u_tlb_bank.u_way1_ram`` (x 183.3 to 200.1, y 110.7 to
+  132.3 um). Its guides run from the west group north along M3 to
+  y = 148.2 um, round the macro's north end and back: the macro blocks M1
+  to M4, and leaf nets are routed from M2 (see Clock wire layers).
+- leaf 591: driver at (128.0, 32.7) with nine loads, and five loads at
+  x = 103.7 to 105.8 um, west of the data SRAM column at x 109.2 to
+  125.9 um.
+- the branch net 6_33: driver at (202.2, 48.1), its four leaf buffers at
+  x = 175.0 to 180.2 um, west of ``gen_bank[3].u_tlb_bank.u_way1_ram``
+  (x 183.3 to 200.1, y 34.0 to 55.6 um).
+
+The tree stage's sink clusters (12 sinks within 25 um) and its net split
+(flow/split_clock_nets.tcl) measure distance on placement estimates,
+which do not see macros. A net whose loads lie on both sides of a macro
+needs the far group on a copy of its driver on that side. This is not
+made yet; it belongs in the tree stage and needs a new tree and route.
+
+Stepping B on run 10
+====================
+
+``make eco`` (eco/, unchanged since release 1.0) ran on run 10's
+post-route database beside stepping A's sign-off run, 06:17 to 07:09 UTC.
+From its stage logs (the flow's STA on OpenROAD's extraction, B's
+constraints with 10 ps hold uncertainty and the 110 ps data limit)::
+
+   measure: func  ss data slew over  1439 worst  145.3 ps, clock slew over     6 worst  128.8 ps, hold failing     0 worst    18.3 ps ..., setup failing     0 worst    10.5 ps
+   measure: func  ff data slew over   114 worst  139.1 ps, clock slew over     6 worst  133.0 ps, hold failing     0 worst     0.2 ps ...
+   slew: 0 added, 286 resized, 0 moved
+   route: no net to route; the router was not run
+   setup: func ss worst    11.7 ps (stepping A    10.5 ps),     0 endpoints failing (stepping A     0), PASS
+   report: func  ss data slew over   392 worst  145.3 ps, ...
+   report: func  tt data slew over    91 worst  139.0 ps, ...
+   report: func  ff data slew over   104 worst  139.1 ps, ..., hold failing     0 worst     0.2 ps ...
+   report: shift ff data slew over   104 worst  139.1 ps, ..., hold failing     0 worst     3.2 ps ...
+
+``make check-eco``::
+
+   eco: touched      286 0.21%              <=4.0%     PASS
+   eco: hold_area    2.74%                  <=10.0%    PASS (ECO's own 0.00%)
+   eco: fixed        0                      0          PASS (of 24004 macros, flops and clock cells, 1113 ports)
+   eco: PASS
+
+``make scan-shift-sim-b``: ``scan_shift: PASS``; ``make
+four-state-sim-b``: ``four_state: PASS``.
+
+Against run 09, stepping A now starts with half as many data pins over
+B's 110 ps (1,439 against 2,975; the route stage's transition repair
+reached the nets under case analysis), but the threshold swaps, which
+keep every wire, leave 392 (run 09: 284), worst 145.3 ps. Those drivers
+are already on the fastest threshold, so the rest need larger or added
+cells and the router on the routed database, which the ECO does not do
+yet. B's hold stays above zero under its 10 ps uncertainty (+0.2 ps at
+FF, func) with no hold cell. Stepping B's sign-off run was not made on
+run 10, because the session had no room for its four hours after
+stepping A's; its row in runs/signoff.csv stays run 09's.

@@ -20,6 +20,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 07     ad07798    route [#]_   -4.8        -0.02     -0.27      0         182       n/a         run07_clock_split.rst
 08     ad07798    GDS [#]_     +7.3        0         +2.2       0         182       n/a         run08_vt_post_route.rst
 09     ad07798    GDS [#]_     +7.3        0         +5.0       0         182       n/a         run09_release.rst
+10     ad07798    GDS [#]_     +10.5       0         +5.2       0         2         n/a         run10_route.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -57,6 +58,12 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    +7.3 ps and +0.05 ps). DRC is the router's count of run 07; the
    sign-off read 161 router markers, 6 M4 bends in drc and 16 shorts in
    lvs. The post-route section is in the run 08 record.
+.. [#] Run 07's global-route database routed again by the route stage of
+   commit d43c82e (transition repair without case analysis, hold repair,
+   router cap 20), post-route stage of commit 45eee17 (clock tree on
+   SLVT, then threshold swaps). Slack from the whole sign-off run's
+   timing reports (setup at SS, hold at FF). DRC is the router's count
+   after 21 iterations; the sign-off's drc and lvs found none.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

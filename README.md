@@ -11,31 +11,43 @@ Misses in either cache go to one table walker with a merging miss table and
 a walk cache. The unit is one flat ASAP7 block with 21 SRAM macros, clocked
 at 800 MHz, and sustains one line per core cycle on hits.
 
-![Cells by unit over the macros, run 07 routed database (runs 08 and 09 keep its wires and cells)](runs/img/run07_units_small.png)
+![Cells by unit over the macros, run 10 final database](runs/img/run10_units_small.png)
 
-The block is **not signed off**, in either stepping. Release 1.0 is
-commit a57009d: its `make signoff` (run 09, record
+The block is **not signed off**, in either stepping.
+
+Release 1.0 is commit a57009d: its `make signoff` (run 09, record
 runs/run09_release.rst, release note doc/release.rst) built both
 steppings and their views and ran both sign-off configurations with
-`--record`. Stepping A ended SIGNOFF FAIL with 23 items passed: slack
-(setup and hold in every mode and corner), structure, equivalence,
-power, IR drop, macros, grid and the function items pass; routing, drc
-and lvs fail on the detailed router's own markers (the route stage
-stopped it after four iterations with 182 left), clocks on 5 clock pins
-of one leaf net at TT, electrical on two scan-enable trunk inputs.
-Stepping B ended SIGNOFF FAIL with 24 items passed: slack passes under
-its 10 ps hold uncertainty (hold +0.05 ps, setup +7.3 ps), frozen passes,
-and it fails routing, drc, lvs and clocks as A (it keeps A's wires) and
-electrical on 290 data pins over its 110 ps limit. Every figure below names its run;
-the misses stand in signoff/pending.
+`--record`. Stepping A ended SIGNOFF FAIL with 23 items passed (routing,
+drc and lvs failed on the detailed router's markers, clocks on 5 clock
+pins at TT, electrical on two scan-enable trunk inputs); stepping B
+ended SIGNOFF FAIL with 24 items passed (electrical on 290 data pins
+over its 110 ps limit, and A's misses).
 
-The flow at the head of main differs from release 1.0 in its route
-stage (commit d43c82e): transition repair without the modes' case
-analysis, then hold repair, and the router's cap raised from 3 to 20
-iterations. It was judged at global route (trunk input under the limit,
-setup +20.5 ps, hold +10.0 ps) but has not been routed, so `make` at
-the head rebuilds from the route stage and none of its results exist
-yet.
+Run 10 (record runs/run10_route.rst) rebuilt stepping A from the route
+stage with the flow of commit 45eee17: the route stage repairs
+transition without the modes' case analysis and runs the detailed
+router to its end (38,200 markers after the first iteration, 2 from the
+fifth to the twenty-first), and the post-route stage puts the clock
+tree on SLVT cells before its timing swaps. Its whole sign-off run
+(`--record`, started 06:17 UTC) had, when this README was written,
+passed slack in all 45 items (setup +10.5 ps at SS, hold +5.2 ps at
+FF), power, structure, equivalence, grid, placement, crossings and the
+function items, and found nothing in lvs, drc and electrical (their run
+09 rows were still in signoff/pending, so the tool listed them as
+failing on those rows, which are now removed); routing, clocks, IR drop,
+sdc, constrained, exceptions and macros had not reported. The own
+targets check passes (core_clk insertion 350.0 ps, skew 110.6 ps at
+SS). Stepping B's ECO ran on run 10 and its own checks pass, but 392
+data pins stay over 110 ps, and B's sign-off was not run on run 10.
+
+Open causes found in run 10: the two router markers are M4 spacing
+where each pair of data SRAMs abuts (the floorplan at the head now puts
+a row between them: commit after this record, built only to the power
+grid), and the clock pins over 60 ps at TT are on three nets whose loads
+straddle a macro (not fixed). `make` at the head therefore rebuilds from
+the floorplan stage. Every figure below names its run; the misses stand
+in signoff/pending.
 
 ## RTL freeze
 
@@ -70,20 +82,20 @@ first estimate.
 | Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 09 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass; mutant 21 survives (listed below) | sign-off run of run 09 |
 | Synthesized cells | size check | 98,387 | sign-off run of run 09 |
-| Placed cells | plan 127,000 (118,000 to 136,000) | 125,553 | run 09, own targets check |
+| Placed cells | plan 127,000 (118,000 to 136,000) | 126,342 (run 09: 125,553) | run 10, own targets check |
 | Structure | pass | pass, 7 of 7 | sign-off run of run 09 |
-| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +7.3 ps at SS func (`setup_slack_ns` 0.007309); run 05: -100.5 ps | sign-off run of run 09 |
-| Hold, all modes and corners | WNS 0 | pass; worst +5.0 ps (`hold_slack_ns` 0.005049); run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 09 |
-| Utilization | 56% | 55.61% | run 09, own targets check |
+| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +10.5 ps at SS func (tool's setup.rpt); run 09: +7.3 ps; run 05: -100.5 ps | sign-off run of run 10 |
+| Hold, all modes and corners | WNS 0 | pass; worst +5.2 ps at FF (tool's hold.rpt); run 09: +5.0 ps; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 10 |
+| Utilization | 56% | 55.92% | run 10, own targets check |
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 09 |
-| SLVT share | at most 25% | 0.89% | run 09, own targets check |
-| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 406.4 ps, 125.6 ps (both over; FF skew 89.7 ps and fabric_clk pass); run 05: 460.1 ps, 176.8 ps | run 09, own targets check |
-| Clock transition at TT | 60 ps | 5 of 20,644 clock pins over, all on `clknet_leaf_199_core_clk`, worst 129.47 ps at gen_bank[2].u_tlb_bank.tl_set[0]_reg/CLK; run 05: 858, worst 194.3 ps | sign-off run of run 09 |
-| Router violations | 0 | 182 left at the route stage's cap of four iterations (run 07's route); the sign-off's routing item reads 15 of 19 rule items failing on them (Lef58EolKeepOut M2 60, Metal_Spacing M3 30, Short M2 16 and more) | route stage of run 07; sign-off run of run 09 |
-| DRC, LVS | none | drc: 6 M4.AUX.3 (M4 may not bend) at (283.33, 79.39 to 83.69) in 116 of 578 windows; lvs: 16 shorts (VDD and VSS to signal nets among them), all on the router's markers | sign-off run of run 09 |
+| SLVT share | at most 25% | 3.49% (clock tree on SLVT; run 09: 0.89%) | run 10, own targets check |
+| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 350.0 ps, 110.6 ps (pass; FF skew 85.8 ps, fabric_clk pass); run 09: 406.4 ps, 125.6 ps; run 05: 460.1 ps, 176.8 ps | run 10, own targets check |
+| Clock transition at TT | 60 ps | 5 of 20,644 clock pins over, all on `clknet_leaf_199_core_clk`, worst 129.47 ps at gen_bank[2].u_tlb_bank.tl_set[0]_reg/CLK; run 05: 858, worst 194.3 ps. Run 10, flow extraction: 15 pins on three nets that straddle macros, worst 128.2 ps on the same leaf | sign-off run of run 09; run 10 `make clock-slews` |
+| Router violations | 0 | 2 left after 21 iterations, both M4 spacing at an abutting pair of data SRAMs (run 09: 182 left at the cap of four iterations, 161 read by its sign-off); the routing item of run 10's sign-off had not reported | route stage of run 10 |
+| DRC, LVS | none | none found (drc on 116 of 578 windows); run 09: 6 M4 bends, 16 shorts, on the router's markers | sign-off run of run 10 |
 | Static IR drop | 3% | pass | sign-off run of run 09 |
-| Power | figure | 108.39 mW | sign-off run of run 09 |
-| Electrical (transition) | 150 ps data, 60 ps clock | 2 scan-enable trunk inputs over 150 ps at every corner and mode (173.3 and 164.7 ps at SS) | sign-off run of run 09 |
+| Power | figure | pass (figure in runs/signoff.csv when the run ends); run 09: 108.39 mW | sign-off run of run 10 |
+| Electrical (transition) | 150 ps data, 60 ps clock | none over; run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 10 |
 | Scan shift, four-state reset | pass | pass on run 09's final netlist | run 09 (`make scan-shift-sim`, `make four-state-sim`) |
 
 The bench prints the latency as the core edges from the fabric handshake to
@@ -106,35 +118,32 @@ spread the east pins over the whole edge, and its first routing left 12 of
 Also closed in run 09's whole sign-off run (release commit a57009d):
 setup and hold, removal included, in both modes at every corner (run 05:
 -100.5 ps setup, -14.2 ps hold, -118.1 ps removal), structure, equivalence,
-power, static IR drop, macros, grid and placement.
+power, static IR drop, macros, grid and placement. Closed by run 10
+(route and post-route stages of commit 45eee17): lvs and drc (nothing
+found; run 09 had 16 shorts and 6 M4 bends on the router's markers,
+which the route stage's cap of four iterations had left), electrical
+(the route stage's transition repair now runs without the modes' case
+analysis; run 09 had two scan-enable trunk inputs at 173.3 and
+164.7 ps), and the own clock bars (the post-route stage puts the tree on
+SLVT: core_clk 350.0 ps insertion, 110.6 ps skew at SS; run 09 406.4 ps
+and 125.6 ps).
 
 Open, each with its figure in signoff/pending or the run records:
 
-- Router markers (routing, drc, lvs). Run 07's route stage capped the
-  detailed router at iteration 3 and left 182 markers (44 shorts among
-  them); lvs's 16 shorts and drc's 6 M4 bends of run 09 are on them
-  (runs/run09_release.rst). A router run on a routed database starts its
-  schedule again rather than going on: run 06's route fix took 209
-  markers to 381, and every post-route attempt on a database changed by
-  a repair stood at millions of markers and crashed (runs 06 to 08). So
-  the post-route stage repairs by threshold swaps alone, and the fix is in
-  the route stage: the cap is now 20 (commit d43c82e), not yet routed.
-- Electrical: two scan-enable trunk inputs over 150 ps (173.3 and
-  164.7 ps at SS). Both modes hold scan_en and test_mode constant, and
-  the transition repair skips nets that a constant reaches (33 nets to
-  repair with the case analysis on run 07's global-route database, 590
-  without). The route stage now repairs without it, then repairs hold
-  (commit d43c82e; at global route: trunk under the limit, setup
-  +20.5 ps, hold +10.0 ps); not yet routed.
-- Clock pins at TT: all 5 pins over 60 ps are on one leaf net whose
-  routed wire loops 92 um (65 um on M3) for loads within 27 x 7 um, 16.5 ps
-  at its driver and up to 129.5 ps at its loads. 46% of the clock wire
-  lies on M2 and M3 although the clock layers are M4 to M7, and the
-  first global route already puts it there; the tree was sized on M5
-  estimates. Not fixed: the leaves must be sized for M3, or the routers
-  held to the clock layers (specification, section 9.3; run 09 record).
-- Clock insertion and skew over the own bars by 6.4 ps and 0.6 ps
-  (406.4 ps, 125.6 ps at SS, run 09), from the same wires.
+- Router markers (routing): run 10's router ended with 2 markers, both
+  M4 spacing at the upper pin of an abutting pair of data SRAMs (the
+  macro's lowest pin lies 0.048 um above its edge, within the 0.072 um
+  wide-M4 spacing of the lower macro's obstruction). The floorplan at
+  the head puts one row between the macros; it is built only to the
+  power grid. The sign-off's routing item of run 10 had not reported
+  when this was written.
+- Clock pins at TT: run 09's sign-off found 5 pins over 60 ps on one
+  leaf net, and run 10's route (flow extraction) has 15 pins on three
+  nets, worst 128.2 ps. Each of the three nets has loads on both sides
+  of a macro, and its wire goes round the macro's end on M2 and M3: the
+  global router holds only non-leaf clock nets to the clock layers (M4
+  to M7), and the tree stage's clusters and net split do not see
+  macros. Not fixed (specification, section 9.3; run 10 record).
 - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
   the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
   alone). It changes no output: the register then reloads on idle cycles
@@ -184,10 +193,17 @@ lvs and clocks with A's figures. B's scan shift and four-state
 simulations pass. B's views were built in the same run (Liberty arcs as
 A's).
 
-Open for stepping B: the 290 pins need larger or new drivers, so the
-router on a routed database, or an ECO on a route that has them from the
-start (the route stage's new repair without case analysis reaches the
-trunk input); the markers of A.
+Run 10 (runs/run10_route.rst): `make eco` on run 10's post-route
+database read 1,439 data pins over 110 ps at SS before its swaps and
+392 after them (286 drivers; 91 at TT, 104 at FF, worst 145.3 ps); hold
+stays above zero under the 10 ps uncertainty (+0.2 ps at FF) with no
+hold cell, setup +11.7 ps. `make check-eco` passes (286 touched, 0.21%;
+hold-buffer area 2.74%; nothing fixed moved), and B's scan shift and
+four-state simulations pass. B's sign-off was not run on run 10.
+
+Open for stepping B: the 392 pins are on drivers already at the fastest
+threshold, so they need larger or new cells and the router on the routed
+database, which the ECO does not yet do; and A's open items.
 
 ## Release
 
