@@ -152,6 +152,13 @@ estimate_parasitics -placement
 # trial on run 06's shift-stage database is in runs/run06_closure.rst.
 source flow/split_clock_nets.tcl
 split_clock_nets $cts_split_limit $cts_split_diameter 2 0.5
+
+# Loads behind a macro get a copy of their net's driver on their side
+# (run 10: every clock pin over 60 ps at TT was on a net whose wire went
+# round a macro). On run 07's global-route database this split 46 nets
+# below the trunk with 47 copies, leaf 199, leaf 591 and the branch net
+# 6_33 among them.
+split_macro_straddles 1.0
 detailed_placement
 estimate_parasitics -placement
 

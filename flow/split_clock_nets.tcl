@@ -213,3 +213,127 @@ proc split_clock_nets {limit_ps max_diameter_um passes {reach 0.5} {trunk_reach 
   puts "clocksplit: $split_nets nets split, $copies driver copies added"
   if {[llength $lone]} { puts "clocksplit: not split (one load): [join [lsort -unique $lone] { }]" }
 }
+
+# ----------------------------------------------------------------------
+# Clock nets whose loads lie behind a macro
+# ----------------------------------------------------------------------
+#
+# Distances above are measured on placement estimates, which do not see
+# macros, and the global router routes leaf nets from M2, where a macro
+# blocks M1 to M4. In run 10 the three clock nets over the 60 ps limit
+# at TT each had loads on both sides of a macro, and their wires went
+# round the macro's end (leaf 199: six loads 25 um west of its driver
+# across a TLB macro, wire up to y = 148 um and back). A load is behind
+# a macro when the macro, grown by a margin, spans the whole box between
+# the driver and the load across the line that joins them, so that every
+# Manhattan path inside that box crosses it. The loads behind one macro
+# on one side form a group, and each group gets a copy of the driver on
+# the same input net at the group's centre, as in split_clock_nets.
+#
+# split_macro_straddles margin_um trunk_pattern
+#   margin_um      the macro's box grows by this much on every side
+#   trunk_pattern  names of the trunk's buffers; a net that drives one is
+#                  left as it is
+
+proc macro_boxes {block margin} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
+}
+
+# The macro and side that stand between driver (x0 y0) and load (x y),
+# or "" when some Manhattan path in their box passes the macros
+proc blocking_macro {boxes x0 y0 x y} {
+  set xlo [expr {min($x0, $x)}]; set xhi [expr {max($x0, $x)}]
+  set ylo [expr {min($y0, $y)}]; set yhi [expr {max($y0, $y)}]
+  foreach box $boxes {
+    lassign $box name bx0 by0 bx1 by1
+    # Across x: the macro lies between them and spans the box's height
+    if {$bx0 > $xlo && $bx1 < $xhi && $by0 <= $ylo && $by1 >= $yhi} {
+      return [list $name [expr {$x < $x0 ? "west" : "east"}]]
+    }
+    # Across y
+    if {$by0 > $ylo && $by1 < $yhi && $bx0 <= $xlo && $bx1 >= $xhi} {
+      return [list $name [expr {$y < $y0 ? "south" : "north"}]]
+    }
+  }
+  return ""
+}
+
+proc split_macro_straddles {margin_um {trunk_pattern {clkbuf_[0-9]*}}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes [macro_boxes $block [expr {round($margin_um * $dbu)}]]
+  set copies 0
+  set split_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    # Trunk nets run on M4 to M7 and pass over the macros, and a copy on
+    # them would unbalance the upper tree, so only nets below the trunk
+    # (leaf nets and the last branch level) are split.
+    set trunk 0
+    foreach iterm [clock_net_loads $net] {
+      if {[string match $trunk_pattern [[$iterm getInst] getName]]} { set trunk 1; break }
+    }
+    if {$trunk} continue
+    lassign [$inst getLocation] x0 y0
+    set groups [dict create]
+    foreach iterm [clock_net_loads $net] {
+      lassign [iterm_xy $iterm] x y
+      set side [blocking_macro $boxes $x0 $y0 $x $y]
+      if {$side ne ""} { dict lappend groups $side $iterm }
+    }
+    if {![dict size $groups]} continue
+    set master [$inst getMaster]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+    }
+    if {$input eq ""} { error "clocksplit: [$inst getName] has no connected input" }
+    set in_net [$input getNet]
+    set in_pin [[$input getMTerm] getName]
+    set out_pin [[$driver getMTerm] getName]
+    set ndr [$net getNonDefaultRule]
+    set index 0
+    set names {}
+    dict for {side loads} $groups {
+      incr index
+      set sx 0; set sy 0
+      foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        incr sx $x; incr sy $y
+      }
+      set m [llength $loads]
+      set name "[$inst getName]_macro$index"
+      set copy [odb::dbInst_create $block $master $name]
+      if {$copy eq "NULL"} { error "clocksplit: instance $name exists" }
+      set copy_net [odb::dbNet_create $block "[$net getName]_macro$index"]
+      if {$copy_net eq "NULL"} { error "clocksplit: net [$net getName]_macro$index exists" }
+      $copy_net setSigType CLOCK
+      if {$ndr ne "NULL"} { $copy_net setNonDefaultRule $ndr }
+      [$copy findITerm $in_pin] connect $in_net
+      [$copy findITerm $out_pin] connect $copy_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {$sx / $m}] [expr {$sy / $m}]
+      $copy setPlacementStatus PLACED
+      incr copies
+      lappend names "$name ([lindex $side 1] of [lindex $side 0], $m loads)"
+    }
+    incr split_nets
+    puts "clocksplit: [$net getName]: [join $names {, }]"
+  }
+  global_connect
+  puts "clocksplit: $split_nets nets with loads behind a macro, $copies driver copies added"
+}
