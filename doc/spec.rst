@@ -466,9 +466,13 @@ Data flows from west to east, as sketched below.
     | cfg  |  84 um, south)  | slots  |  (2 x 4 bank pairs)   | tbl    |
     +------+-----------------+--------+-----------------------+--------+
 
-The descriptor cache is three columns of 84 um (the tag macro, data ways 0 and
-1, data ways 2 and 3), flush with the south edge, so a corridor of about 45 um
-stays free on the north side for the slot and fill buses. Each TLB bank is a
+The descriptor cache is three columns of about 84 um (the tag macro, data ways
+0 and 1, data ways 2 and 3), flush with the south edge, so a corridor of about
+45 um stays free on the north side for the slot and fill buses. The two data
+macros of a column stand one row (0.27 um) apart: each macro's M4 obstruction
+covers all of it and its lowest pin lies 0.048 um above its bottom edge, so
+abutted macros leave that pin within the 0.072 um spacing of wide M4 (run 10
+record). Each TLB bank is a
 pair of macros mirrored to face a shared channel that holds the bank's
 compare, valid and LRU flops. The bank pairs form two columns of four around
 the crossbar channel. Macro pins, all on one vertical edge in M4, face the

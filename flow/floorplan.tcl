@@ -66,6 +66,13 @@ set data_rams [macros_of fakeram_256x64]
 set dc_width  16.72
 set dc_data_h 42.0
 
+# The two data macros of a column stand one row apart. The macro's M4
+# obstruction covers all of it, and its lowest pin (rd_out[0]) lies
+# 0.048 um above its bottom edge, so abutted, that pin's access lay
+# within the kit's 0.072 um spacing of wide M4 to the lower macro's
+# obstruction: run 10's router ended with exactly these two markers.
+set dc_data_gap 0.27
+
 proc snap {value step} { expr {$step * round($value / $step)} }
 
 set x_tag   [snap [expr {$core_x0 + $dc_west * $core_width}] $site_width]
@@ -74,7 +81,7 @@ set x_data1 [snap [expr {$x_data0 + $dc_width + $dc_channel}] $site_width]
 
 place_macro -macro_name [lindex $tag_ram 0] -location [list $x_tag $core_y0] -orientation MY
 foreach {index x orient} [list 0 $x_data0 MY 1 $x_data0 MY 2 $x_data1 R0 3 $x_data1 R0] {
-  set y [expr {$core_y0 + ($index % 2) * $dc_data_h}]
+  set y [expr {$core_y0 + ($index % 2) * ($dc_data_h + $dc_data_gap)}]
   place_macro -macro_name [lindex $data_rams $index] -location [list $x $y] -orientation $orient
 }
 
