@@ -580,7 +580,9 @@ estimated for M2 and M3 wire, not M5. The nets that miss the limit in run 10
 macro, and their wire goes round the macro's end on M2 and M3; the sink
 clusters and the branch-net split measure distance on placement estimates,
 which do not see macros. A net whose loads straddle a macro needs the far
-group on a copy of its driver on that side. Both are open (run 10 record).
+group on a copy of its driver on that side; the tree stage makes such
+copies since commit c1c0260, not yet routed. The leaf sizing for M2 and M3
+is open (run 10 record).
 
 Run 05 clustered 20 sinks over 40 um on ``BUFx8`` leaves and cut copies by
 count alone. Its sign-off run measured 858 of 20,644 clock pins over 60 ps at

@@ -320,8 +320,17 @@ in run 09. The worst slacks in the tool's timing reports
      -
 
 The items routing, clocks, ir, sdc, constrained, exceptions and macros
-had not reported when this record was written (07:45 UTC); they are
+had not reported when this record was written (07:55 UTC); they are
 added when the run ends.
+
+The target's own checks were run by hand beside the tool (the target's
+shell was stopped, and the tool's process left running, so that a
+floorplan change committed meanwhile could not make ``check-floorplan``
+rebuild the placed database under it): ``make scan-shift-sim``
+``scan_shift: PASS`` (16 chains), ``make four-state-sim`` ``four_state:
+PASS``, ``make check-floorplan`` ``check: PASS``, ``make
+check-floorplan-bad`` ``check: FAIL, 1 failures`` (as it must), and
+``make check-targets`` PASS (above).
 
 Clock pins at TT (the flow's reading)
 =====================================
@@ -396,3 +405,26 @@ yet. B's hold stays above zero under its 10 ps uncertainty (+0.2 ps at
 FF, func) with no hold cell. Stepping B's sign-off run was not made on
 run 10, because the session had no room for its four hours after
 stepping A's; its row in runs/signoff.csv stays run 09's.
+
+Changes made from this run's findings
+=====================================
+
+Both are committed after run 10 and were not built through routing in
+this run, so ``make`` at the head rebuilds from the floorplan stage.
+
+- Floorplan (commit 268a413): the two data SRAMs of each
+  descriptor-cache column stand one row apart (upper macros at y =
+  43.392 um, gap 0.288 um). Built to the power grid in a scratch folder;
+  the stage passed and the macros sit where intended.
+- Tree stage (commit c1c0260, ``split_macro_straddles`` in
+  flow/split_clock_nets.tcl): a clock net below the trunk whose loads lie
+  behind a macro (the macro, grown by 1 um, spans the whole box between
+  the driver and the load across the line that joins them) gets a copy
+  of its driver at the centre of those loads. Run on run 07's
+  global-route database in a scratch session, it split 46 nets with 47
+  copies, leaf 199, leaf 591 and the branch net 6_33 among them, and the
+  placement legalized. The trunk nets are left alone: they run on M4 to
+  M7 over the macros. Whether the split clears the TT clock pins can
+  only be read after routing and extraction (the global-route estimate
+  of ``make clock-slews`` routes afresh and did not show leaf 199 in
+  run 07).

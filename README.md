@@ -41,12 +41,15 @@ targets check passes (core_clk insertion 350.0 ps, skew 110.6 ps at
 SS). Stepping B's ECO ran on run 10 and its own checks pass, but 392
 data pins stay over 110 ps, and B's sign-off was not run on run 10.
 
-Open causes found in run 10: the two router markers are M4 spacing
-where each pair of data SRAMs abuts (the floorplan at the head now puts
-a row between them: commit after this record, built only to the power
-grid), and the clock pins over 60 ps at TT are on three nets whose loads
-straddle a macro (not fixed). `make` at the head therefore rebuilds from
-the floorplan stage. Every figure below names its run; the misses stand
+Open causes found in run 10, with fixes committed after it and not yet
+routed: the two router markers are M4 spacing where each pair of data
+SRAMs abuts (commit 268a413 puts a row between them; built to the power
+grid), and the clock pins over 60 ps at TT are on three nets whose
+loads straddle a macro (commit c1c0260 gives such loads a copy of their
+driver on their side; tried on run 07's global-route database, 46 nets
+split). `make` at the head (268a413) therefore rebuilds from the
+floorplan stage, and the figures below are run 10's (flow of commit
+45eee17). Every figure below names its run; the misses stand
 in signoff/pending.
 
 ## RTL freeze
@@ -96,7 +99,7 @@ first estimate.
 | Static IR drop | 3% | pass | sign-off run of run 09 |
 | Power | figure | pass (figure in runs/signoff.csv when the run ends); run 09: 108.39 mW | sign-off run of run 10 |
 | Electrical (transition) | 150 ps data, 60 ps clock | none over; run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 10 |
-| Scan shift, four-state reset | pass | pass on run 09's final netlist | run 09 (`make scan-shift-sim`, `make four-state-sim`) |
+| Scan shift, four-state reset | pass | pass on run 10's final netlist | run 10 (`make scan-shift-sim`, `make four-state-sim`) |
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
@@ -134,8 +137,8 @@ Open, each with its figure in signoff/pending or the run records:
   M4 spacing at the upper pin of an abutting pair of data SRAMs (the
   macro's lowest pin lies 0.048 um above its edge, within the 0.072 um
   wide-M4 spacing of the lower macro's obstruction). The floorplan at
-  the head puts one row between the macros; it is built only to the
-  power grid. The sign-off's routing item of run 10 had not reported
+  the head (commit 268a413) puts one row between the macros; it is built
+  only to the power grid. The sign-off's routing item of run 10 had not reported
   when this was written.
 - Clock pins at TT: run 09's sign-off found 5 pins over 60 ps on one
   leaf net, and run 10's route (flow extraction) has 15 pins on three
@@ -143,7 +146,8 @@ Open, each with its figure in signoff/pending or the run records:
   of a macro, and its wire goes round the macro's end on M2 and M3: the
   global router holds only non-leaf clock nets to the clock layers (M4
   to M7), and the tree stage's clusters and net split do not see
-  macros. Not fixed (specification, section 9.3; run 10 record).
+  macros. Commit c1c0260 splits such nets in the tree stage; not yet
+  routed (specification, section 9.3; run 10 record).
 - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
   the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
   alone). It changes no output: the register then reloads on idle cycles
