@@ -319,9 +319,22 @@ in run 09. The worst slacks in the tool's timing reports
      - +5.2
      -
 
-The items routing, clocks, ir, sdc, constrained, exceptions and macros
-had not reported when this record was written (07:55 UTC); they are
-added when the run ends.
+Later items of the same run::
+
+   PASS  exceptions   3 of 3 items passed, 7586 s
+   PASS  constrained  19 of 19 items passed, 7586 s
+   PASS  sdc          23 of 23 items passed, 7588 s
+   PASS  ir           2 of 2 items passed, 8354 s
+   PASS  macros       15 of 15 items passed, 8355 s
+   OPEN  clocks       14 of 16 items passed, 7587 s
+           fail slew/func/TT: 127.71 ps (at most 60), gen_bank[2].u_tlb_bank.tl_set[0]_reg/CLK; 5 of 20644 pins over [open: ...]
+           fail slew/shift/TT: 127.71 ps (at most 60), gen_bank[2].u_tlb_bank.tl_set[0]_reg/CLK; 5 of 20644 pins over [open: ...]
+
+clocks is open on its pending row: 5 of 20,644 clock pins over 60 ps at
+TT, worst 127.71 ps on leaf 199 (run 09: 129.47 ps, the same 5 pins).
+The tool counts register and gate clock pins; the flow's reading above
+counts the leaf-buffer inputs of the branch net too. The routing item
+had not reported when this was written (08:45 UTC).
 
 The target's own checks were run by hand beside the tool (the target's
 shell was stopped, and the tool's process left running, so that a

@@ -35,8 +35,10 @@ passed slack in all 45 items (setup +10.5 ps at SS, hold +5.2 ps at
 FF), power, structure, equivalence, grid, placement, crossings and the
 function items, and found nothing in lvs, drc and electrical (their run
 09 rows were still in signoff/pending, so the tool listed them as
-failing on those rows, which are now removed); routing, clocks, IR drop,
-sdc, constrained, exceptions and macros had not reported. The own
+failing on those rows, which are now removed), passed IR drop, sdc,
+constrained, exceptions and macros, and left clocks open on its pending
+row (5 of 20,644 clock pins over 60 ps at TT, worst 127.71 ps, leaf 199);
+the routing item had not reported. The own
 targets check passes (core_clk insertion 350.0 ps, skew 110.6 ps at
 SS). Stepping B's ECO ran on run 10 and its own checks pass, but 392
 data pins stay over 110 ps, and B's sign-off was not run on run 10.
@@ -93,7 +95,8 @@ first estimate.
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 09 |
 | SLVT share | at most 25% | 3.49% (clock tree on SLVT; run 09: 0.89%) | run 10, own targets check |
 | Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 350.0 ps, 110.6 ps (pass; FF skew 85.8 ps, fabric_clk pass); run 09: 406.4 ps, 125.6 ps; run 05: 460.1 ps, 176.8 ps | run 10, own targets check |
-| Clock transition at TT | 60 ps | 5 of 20,644 clock pins over, all on `clknet_leaf_199_core_clk`, worst 129.47 ps at gen_bank[2].u_tlb_bank.tl_set[0]_reg/CLK; run 05: 858, worst 194.3 ps. Run 10, flow extraction: 15 pins on three nets that straddle macros, worst 128.2 ps on the same leaf | sign-off run of run 09; run 10 `make clock-slews` |
+| Clock transition at TT | 60 ps | 5 of 20,644 clock pins over, all on `clknet_leaf_199_core_clk`, worst 127.71 ps at gen_bank[2].u_tlb_bank.tl_set[0]_reg/CLK (run 09: 129.47 ps; run 05: 858, worst 194.3 ps); the flow's reading also counts 4 leaf-buffer inputs of a branch net and 5 pins of leaf 591 (worst 80.9 ps); all three nets straddle macros | sign-off run of run 10; `make clock-slews` |
+| Static IR drop, macros, sdc, constraints | pass | pass | sign-off run of run 10 |
 | Router violations | 0 | 2 left after 21 iterations, both M4 spacing at an abutting pair of data SRAMs (run 09: 182 left at the cap of four iterations, 161 read by its sign-off); the routing item of run 10's sign-off had not reported | route stage of run 10 |
 | DRC, LVS | none | none found (drc on 116 of 578 windows); run 09: 6 M4 bends, 16 shorts, on the router's markers | sign-off run of run 10 |
 | Static IR drop | 3% | pass | sign-off run of run 09 |
