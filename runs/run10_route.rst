@@ -333,8 +333,36 @@ Later items of the same run::
 clocks is open on its pending row: 5 of 20,644 clock pins over 60 ps at
 TT, worst 127.71 ps on leaf 199 (run 09: 129.47 ps, the same 5 pins).
 The tool counts register and gate clock pins; the flow's reading above
-counts the leaf-buffer inputs of the branch net too. The routing item
-had not reported when this was written (08:45 UTC).
+counts the leaf-buffer inputs of the branch net too.
+
+The run ended at 09:08 UTC (10,210 s)::
+
+   OPEN  routing      5 of 6 items passed, 10210 s
+           fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt:
+           inst:u_dc_array.gen_data[0].u_data_ram.u_macro and u_dc_array.gen_data[1].u_data_ram.rdata[0] at 93.172 43.128 um,
+           inst:u_dc_array.gen_data[2].u_data_ram.u_macro and u_dc_array.gen_data[3].u_data_ram.rdata[0] at 109.200 43.128 um [open: ...]
+   SIGNOFF FAIL rmu (not signed off): 23 passed; failed: drc, lvs, electrical;
+   open: routing, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off's routing item reads exactly the router's two markers (run
+09: 161). drc, lvs and electrical failed only on the run 09 rows that
+signoff/pending still held when the run started; with those rows gone,
+the misses of run 10 are routing (2 markers, fixed in the floorplan of
+commit 268a413, not yet built) and clocks (5 pins at TT, tree-stage
+split of commit c1c0260, not yet built). ``--record`` renewed stepping
+A's rows of runs/signoff.csv: power 110.39 mW (run 09: 108.39; leakage
+3.06 mW), setup slack 0.010498 ns, hold slack 0.005187 ns, cell area
+19,880.9 um2, wire 1,129,931 um; from report.json: IR drop 0.744%,
+clock latency 266.2 ps and skew 101.3 ps (the tool's own measures),
+port skew 58.6 ps, 126,342 placed cells, utilisation 55.92%.
+
+While the routing item ran, ``drt::check_drc`` on a 20 x 20 um box of
+the routed database (outside the repository, one thread) listed 9
+markers on router patches (for example an M3 Min Width on a 0.018 x
+0.009 um patch above a VIA34 of net ``_008861_`` at (17.217, 59.820)),
+and the routing item's partial tiles listed tens each; the item's final
+list holds only the two macro markers. Whether the patch markers are
+real was not settled here.
 
 The target's own checks were run by hand beside the tool (the target's
 shell was stopped, and the tool's process left running, so that a

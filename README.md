@@ -30,15 +30,14 @@ transition without the modes' case analysis and runs the detailed
 router to its end (38,200 markers after the first iteration, 2 from the
 fifth to the twenty-first), and the post-route stage puts the clock
 tree on SLVT cells before its timing swaps. Its whole sign-off run
-(`--record`, started 06:17 UTC) had, when this README was written,
-passed slack in all 45 items (setup +10.5 ps at SS, hold +5.2 ps at
-FF), power, structure, equivalence, grid, placement, crossings and the
-function items, and found nothing in lvs, drc and electrical (their run
-09 rows were still in signoff/pending, so the tool listed them as
-failing on those rows, which are now removed), passed IR drop, sdc,
-constrained, exceptions and macros, and left clocks open on its pending
-row (5 of 20,644 clock pins over 60 ps at TT, worst 127.71 ps, leaf 199);
-the routing item had not reported. The own
+(`--record`, 06:17 to 09:08 UTC) ended SIGNOFF FAIL with 23 items
+passed: slack in all 45 items (setup +10.5 ps at SS, hold +5.2 ps at
+FF), power (110.39 mW), IR drop (0.74%), structure, equivalence, grid,
+placement, crossings, sdc, constraints, macros and the function items.
+lvs, drc and electrical found nothing and failed only on their run 09
+rows, which signoff/pending still held at the start (now removed).
+Open: routing (exactly the router's 2 markers) and clocks (5 of 20,644
+clock pins over 60 ps at TT, worst 127.71 ps, leaf 199). The own
 targets check passes (core_clk insertion 350.0 ps, skew 110.6 ps at
 SS). Stepping B's ECO ran on run 10 and its own checks pass, but 392
 data pins stay over 110 ps, and B's sign-off was not run on run 10.
@@ -83,24 +82,24 @@ first estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 09 |
-| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 09 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass; mutant 21 survives (listed below) | sign-off run of run 09 |
-| Synthesized cells | size check | 98,387 | sign-off run of run 09 |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 10 |
+| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 10 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass; mutant 21 survives (listed below) | sign-off run of run 10 |
+| Synthesized cells | size check | 98,387 | sign-off run of run 10 |
 | Placed cells | plan 127,000 (118,000 to 136,000) | 126,342 (run 09: 125,553) | run 10, own targets check |
-| Structure | pass | pass, 7 of 7 | sign-off run of run 09 |
+| Structure | pass | pass, 7 of 7 | sign-off run of run 10 |
 | Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +10.5 ps at SS func (tool's setup.rpt); run 09: +7.3 ps; run 05: -100.5 ps | sign-off run of run 10 |
 | Hold, all modes and corners | WNS 0 | pass; worst +5.2 ps at FF (tool's hold.rpt); run 09: +5.0 ps; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 10 |
 | Utilization | 56% | 55.92% | run 10, own targets check |
-| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 09 |
+| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 10 |
 | SLVT share | at most 25% | 3.49% (clock tree on SLVT; run 09: 0.89%) | run 10, own targets check |
 | Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 350.0 ps, 110.6 ps (pass; FF skew 85.8 ps, fabric_clk pass); run 09: 406.4 ps, 125.6 ps; run 05: 460.1 ps, 176.8 ps | run 10, own targets check |
 | Clock transition at TT | 60 ps | 5 of 20,644 clock pins over, all on `clknet_leaf_199_core_clk`, worst 127.71 ps at gen_bank[2].u_tlb_bank.tl_set[0]_reg/CLK (run 09: 129.47 ps; run 05: 858, worst 194.3 ps); the flow's reading also counts 4 leaf-buffer inputs of a branch net and 5 pins of leaf 591 (worst 80.9 ps); all three nets straddle macros | sign-off run of run 10; `make clock-slews` |
-| Static IR drop, macros, sdc, constraints | pass | pass | sign-off run of run 10 |
-| Router violations | 0 | 2 left after 21 iterations, both M4 spacing at an abutting pair of data SRAMs (run 09: 182 left at the cap of four iterations, 161 read by its sign-off); the routing item of run 10's sign-off had not reported | route stage of run 10 |
+| Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 10 |
+| Router violations | 0 | 2 left after 21 iterations, both M4 spacing at an abutting pair of data SRAMs (run 09: 182 left at the cap of four iterations, 161 read by its sign-off); the sign-off's routing item reads the same 2 | route stage and sign-off run of run 10 |
 | DRC, LVS | none | none found (drc on 116 of 578 windows); run 09: 6 M4 bends, 16 shorts, on the router's markers | sign-off run of run 10 |
-| Static IR drop | 3% | pass | sign-off run of run 09 |
-| Power | figure | pass (figure in runs/signoff.csv when the run ends); run 09: 108.39 mW | sign-off run of run 10 |
+| Static IR drop | 3% | 0.74% | sign-off run of run 10 |
+| Power | figure | 110.39 mW (leakage 3.06 mW; run 09: 108.39 mW) | sign-off run of run 10 |
 | Electrical (transition) | 150 ps data, 60 ps clock | none over; run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 10 |
 | Scan shift, four-state reset | pass | pass on run 10's final netlist | run 10 (`make scan-shift-sim`, `make four-state-sim`) |
 
@@ -141,8 +140,8 @@ Open, each with its figure in signoff/pending or the run records:
   macro's lowest pin lies 0.048 um above its edge, within the 0.072 um
   wide-M4 spacing of the lower macro's obstruction). The floorplan at
   the head (commit 268a413) puts one row between the macros; it is built
-  only to the power grid. The sign-off's routing item of run 10 had not reported
-  when this was written.
+  only to the power grid. The sign-off's routing item of run 10 read
+  the same two markers.
 - Clock pins at TT: run 09's sign-off found 5 pins over 60 ps on one
   leaf net, and run 10's route (flow extraction) has 15 pins on three
   nets, worst 128.2 ps. Each of the three nets has loads on both sides
