@@ -469,3 +469,17 @@ this run, so ``make`` at the head rebuilds from the floorplan stage.
   only be read after routing and extraction (the global-route estimate
   of ``make clock-slews`` routes afresh and did not show leaf 199 in
   run 07).
+
+Next build (started)
+====================
+
+``make grt BUILD_DIR=build/next`` was started at 07:45 UTC in a separate
+worktree at the head's flow (commits 268a413 and c1c0260), so that the
+next route can start from its global-route database. By 09:25 UTC the
+floorplan, power grid, placement, scan, tree and shift stages had
+finished (tree stage: the macro split took 33 nets with 35 copies after
+the branch split's 37 nets and 70 copies; after repair, setup +9.26 ps
+and hold +5.23 ps on placement estimates, 0 clock pins over 60 ps at TT
+in the stage's report) and the global-route stage was running. Its
+stage databases carry content stamps, so a later build in build/rmu can
+take them over unchanged.
