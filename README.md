@@ -45,10 +45,11 @@ data pins stay over 110 ps, and B's sign-off was not run on run 10.
 Open causes found in run 10, with fixes committed after it and not yet
 routed: the two router markers are M4 spacing where each pair of data
 SRAMs abuts (commit 268a413 puts a row between them; built to the power
-grid), and the clock pins over 60 ps at TT are on three nets whose
-loads straddle a macro (commit c1c0260 gives such loads a copy of their
+grid), and the clock pins over 60 ps at TT are on nets whose loads
+straddle a macro (leaf 199 in the sign-off; three nets by the flow's
+reading) (commit c1c0260 gives such loads a copy of their
 driver on their side; tried on run 07's global-route database, 46 nets
-split). `make` at the head (268a413) therefore rebuilds from the
+split). `make` at the head (flow of commit 268a413) therefore rebuilds from the
 floorplan stage, and the figures below are run 10's (flow of commit
 45eee17). Every figure below names its run; the misses stand
 in signoff/pending.
