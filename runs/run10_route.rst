@@ -483,3 +483,29 @@ and hold +5.23 ps on placement estimates, 0 clock pins over 60 ps at TT
 in the stage's report) and the global-route stage was running. Its
 stage databases carry content stamps, so a later build in build/rmu can
 take them over unchanged.
+
+What was not checked
+====================
+
+- Stepping B's sign-off run was not made on run 10. B's pending rows for
+  routing and clocks carry A's run 10 figures, since B keeps A's wires
+  and clock tree (its ECO swapped 286 data drivers' thresholds and routed
+  nothing); B's drc and lvs rows were removed on the same ground (A's
+  drc and lvs of run 10 found nothing on those wires), which B's own
+  sign-off has not confirmed. B's sign-off hold at 10 ps uncertainty was
+  read only by the flow (+0.2 ps at FF).
+- The hand-off views (``make views``) were not built for run 10;
+  doc/integration.rst keeps run 09's pin map, clock arcs and IR drop.
+- drc ran its deck on 116 of the die's 578 windows, as the tool draws
+  them; the other windows were not checked.
+- The own checks of the ``signoff-a`` target were run by hand, one by
+  one, not by the target (see above); ``make signoff`` was not run from
+  a clean checkout for run 10.
+- The floorplan gap (commit 268a413) and the tree-stage macro split
+  (commit c1c0260) are not routed: whether they clear the two router
+  markers and the TT clock pins is not known.
+- Whether the router patch markers that ``drt::check_drc`` listed in a
+  probe box, and that the routing item's final list does not hold, are
+  real was not settled.
+- The leaf sizing for M2 and M3 wire (specification, section 9.3) was
+  not derived.

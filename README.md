@@ -206,7 +206,10 @@ database read 1,439 data pins over 110 ps at SS before its swaps and
 stays above zero under the 10 ps uncertainty (+0.2 ps at FF) with no
 hold cell, setup +11.7 ps. `make check-eco` passes (286 touched, 0.21%;
 hold-buffer area 2.74%; nothing fixed moved), and B's scan shift and
-four-state simulations pass. B's sign-off was not run on run 10.
+four-state simulations pass. B's sign-off was not run on run 10; B
+keeps A's wires and clock tree, so its pending rows for routing and
+clocks carry A's run 10 figures, and its drc and lvs rows went with A's
+(not confirmed by a B sign-off run).
 
 Open for stepping B: the 392 pins are on drivers already at the fastest
 threshold, so they need larger or new cells and the router on the routed
