@@ -55,10 +55,12 @@ eco-legal: eco-hold
 	  eco/legal.tcl $(ECO_COMMON) -- $(OPENROAD) eco/legal.tcl
 
 # The routed ECO takes the name of the flow's post-route database, so that
-# the flow's final stage reads it unchanged. In the trial on run 05 (2,316
-# touched nets) the router assigned tracks for the whole design and held
-# 33.8 GB at 20% of its first iteration with 4 threads; it was stopped
-# there, so this stage has not yet finished on any database.
+# the flow's final stage reads it unchanged. The detailed router walks the
+# whole design in its first iteration even when few nets changed: in the
+# trial on run 10 (2,271 nets, 4 threads) pin access took 29 minutes and
+# the first iteration stood at 10% with 0 violations after 5.5 minutes at
+# 18.3 GB, where it was stopped to free the memory for another run. This
+# stage has not yet finished on any database.
 eco-route: eco-legal
 	@test -f $(JEMALLOC) || { echo "eco-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
 	@$(ECO_ROUTE) $(STAGE) eco_7_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_6_legal.odb \

@@ -18,15 +18,140 @@ puts [report_limits slew func ss]
 # ----------------------------------------------------------------------
 
 # Each driver of a data pin over the limit goes to the fastest threshold,
-# which keeps its footprint, pins and wires. A larger cell or a buffer
-# needs the detailed router on the routed database, which stopped in
-# stepping A's post-route trials (flow/vt_swap.tcl), so a pin still over
-# after the swap is left as a miss in the stage's report.
+# which keeps its footprint, pins and wires.
 set vt_frozen 1
 source flow/vt_swap.tcl
 set vt_swaps {}
 vt_repair_slew ss {scan_en 0 test_mode 0} eco_3_slew_ss.rpt
+puts [report_limits slew func ss]
+
+# ----------------------------------------------------------------------
+# Larger drivers, then buffers
+# ----------------------------------------------------------------------
+
+# A pin still over the target after the swaps gets a larger driver of the
+# same function and threshold. A driver that has no larger size, or that
+# the ECO keeps (flops, macros, clock-tree cells), gets a buffer at its
+# output that takes over the net's loads. The target lies below the
+# limit, since the router lays the changed nets anew and the extracted
+# transition then moves by some ps. The changed nets' wires are destroyed
+# and routed again in the route step; until then the timer reads the old
+# extraction for a resized driver's net and pin capacitance alone for a
+# new net, so the passes judge the resized nets on their old wires.
+set slew_target  100
+set slew_passes  4
+set slew_buffer  BUFx4f_ASAP7_75t_SL
+
+# Drive strength from a cell name: x1p5 -> 1.5, xp67 -> 0.67, x6f -> 6
+proc drive_of {name} {
+  if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(SL|L|R)$} $name -> base drive fast vt]} { return "" }
+  set value [string map {p .} $drive]
+  if {[string index $value 0] eq "."} { set value 0$value }
+  return [list $base $value $fast $vt]
+}
+
+# The next larger cell of the same function and threshold with the same
+# signal pins, or NULL
+proc next_size {master} {
+  set own [drive_of [$master getName]]
+  if {$own eq ""} { return NULL }
+  lassign $own base drive fast vt
+  set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set best NULL
+  set best_key ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [drive_of [$candidate getName]]
+      if {$other eq ""} continue
+      lassign $other obase odrive ofast ovt
+      if {$obase ne $base || $ovt ne $vt} continue
+      set key [expr {$odrive + ($ofast eq "f" ? 0.01 : 0)}]
+      if {$key <= $drive + ($fast eq "f" ? 0.01 : 0)} continue
+      if {[lsort [lmap mterm [$candidate getMTerms] { $mterm getName }]] ne $pins} continue
+      if {$best_key eq "" || $key < $best_key} {
+        set best $candidate
+        set best_key $key
+      }
+    }
+  }
+  return $best
+}
+
+set resized 0
+set buffered 0
+set buffered_nets [dict create]
+set unfixed_ports {}
+set buffer_master [[ord::get_db] findMaster $slew_buffer]
+if {$buffer_master eq "NULL"} { error "slew: no master $slew_buffer" }
+dict for {port value} {scan_en 0 test_mode 0} { unset_case_analysis [get_ports $port] }
+set_max_transition $slew_target [current_design]
+
+for {set pass 1} {$pass <= $slew_passes} {incr pass} {
+  set drivers [dict create]
+  foreach row [check_violators -max_slew ss] {
+    lassign $row pin limit value slack
+    # Clock-path pins carry the 60 ps clock limit and stay as built
+    if {$limit < $slew_target - 0.5 || [on_clock_net $pin]} continue
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {![llength $net]} { error "slew: $pin has no net" }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      lappend unfixed_ports [get_full_name $net]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst eq "NULL"} { error "slew: no database instance for [get_full_name $driver]" }
+    dict set drivers [$inst getName] [list $inst [get_full_name $net]]
+  }
+  if {![dict size $drivers]} break
+  set changed 0
+  dict for {name entry} $drivers {
+    lassign $entry inst net_name
+    set larger [expr {[vt_kept $inst] ? "NULL" : [next_size [$inst getMaster]]}]
+    if {$larger ne "NULL"} {
+      $inst swapMaster $larger
+      incr resized
+      incr changed
+      continue
+    }
+    if {[dict exists $buffered_nets $net_name]} continue
+    set net [sta::sta_to_db_net [get_nets $net_name]]
+    if {$net eq "NULL"} { error "slew: no database net $net_name" }
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block $buffer_master eco_slew_buf_$buffered]
+    set new_net [odb::dbNet_create $block eco_slew_net_$buffered]
+    # The buffer drives the old net with its loads; the driver drives the
+    # new net to the buffer's input
+    set out_iterm NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} { set out_iterm $iterm }
+    }
+    if {$out_iterm eq "NULL"} { error "slew: $name drives no pin of $net_name" }
+    $out_iterm disconnect
+    $out_iterm connect $new_net
+    foreach iterm [$buffer getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT"} { $iterm connect $new_net } else { $iterm connect $net }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set buffered_nets $net_name 1
+    incr buffered
+    incr changed
+  }
+  puts "slew: pass $pass: [dict size $drivers] drivers over $slew_target ps, $changed changed"
+  if {!$changed} break
+}
+
+set_max_transition 110 [current_design]
+set left [llength [lsearch -all -not [lmap row [check_violators -max_slew ss] {
+  expr {[lindex $row 1] < 100 || [on_clock_net [lindex $row 0]] ? "clock" : "data"} }] clock]]
+dict for {port value} {scan_en 0 test_mode 0} { set_case_analysis $value [get_ports $port] }
+puts "slew: $resized drivers resized, $buffered buffers added; $left data pins over 110 ps at ss on the old wires"
+if {[llength $unfixed_ports]} { puts "slew: nets driven by a port, left as they are: [join [lsort -unique $unfixed_ports] {, }]" }
 
 puts [report_limits slew func ss]
+global_connect
 record_touched $before slew
 write_db $eco_dir/eco_3_slew.odb
