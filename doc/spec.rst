@@ -581,8 +581,46 @@ macro, and their wire goes round the macro's end on M2 and M3; the sink
 clusters and the branch-net split measure distance on placement estimates,
 which do not see macros. A net whose loads straddle a macro needs the far
 group on a copy of its driver on that side; the tree stage makes such
-copies since commit c1c0260, not yet routed. The leaf sizing for M2 and M3
-is open (run 10 record).
+copies since commit c1c0260, not yet routed.
+
+For the leaf wire on M2 and M3, the bound is the wire path from the leaf
+driver to its farthest sink rather than the load alone. The edge at that
+sink is about the root sum of squares of the driver's edge and 2.2 times
+the Elmore delay, and the Elmore delay is at most the path resistance
+times the net's whole capacitance (wire and pins). For 50 ps at the sink
+from a 16.5 ps driver edge, the path's resistance times the net's
+capacitance must stay under 21.5 ps. The kit's layer estimates, which the
+flow loads, give 46.2 ohm/um and 0.185 fF/um on M2, 36.3 ohm/um and
+0.154 fF/um on M3 and 19.3 ohm/um and 0.172 fF/um on M5; taking 41.3
+ohm/um for a path on M2 and M3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Leaf (70 um of wire at 0.17 fF/um)
+     - Net load
+     - Longest path, M5
+     - Longest path, M2 and M3
+   * - 12 flops (0.49 fF each)
+     - 17.8 fF
+     - 62 um
+     - 29 um
+   * - 12 ``ICGx5`` gate copies (2.27 fF each)
+     - 39.1 fF
+     - 28 um
+     - 13 um
+
+A cluster of at most 25 um keeps the path of a flop leaf near 29 um when
+its wire runs without a detour, so flop leaves hold on M2 and M3 with
+little margin, and a leaf whose path goes round a macro does not (leaf
+199 of run 09: about 60 um of its 92 um on M3, 21 fF, an Elmore bound of
+about 46 ps and an edge of about 100 ps by this estimate, 130 ps
+measured). A leaf of gate copies alone would need its sinks within about
+13 um on these layers. The bound takes every pin at the far end, so it
+overstates a leaf whose loads lie along its path; the measured transition
+at the typical corner after routing is the check (``make clock-slews``,
+run records).
 
 Run 05 clustered 20 sinks over 40 um on ``BUFx8`` leaves and cut copies by
 count alone. Its sign-off run measured 858 of 20,644 clock pins over 60 ps at
