@@ -1,0 +1,205 @@
+==================================================================
+Run 11: SRAM gap and macro-straddle split, rebuilt from floorplan
+==================================================================
+
+Run 11 rebuilds stepping A from the floorplan stage (RTL ad07798,
+synthesis unchanged and skipped on its content stamp) with the flow of
+commits 268a413 and c1c0260, the two fixes that run 10's findings gave:
+
+Floorplan (flow/floorplan.tcl, commit 268a413)
+  The two data SRAMs of each descriptor-cache column stand one row apart
+  (upper macros at y = 43.392 um, gap 0.288 um). Abutted, as in run 10,
+  the upper macro's lowest pin lay within the wide-M4 spacing of the
+  lower macro's obstruction: the router's last 2 markers.
+
+Tree stage (flow/split_clock_nets.tcl, ``split_macro_straddles``, commit c1c0260)
+  A clock net below the trunk whose loads lie behind a macro gets a copy
+  of its driver on their side. Run 10's clock pins over 60 ps at TT all
+  sat on three such nets, whose wire went round a macro's end on M2 and
+  M3.
+
+Every other flow file is as in run 10 (route stage of d43c82e,
+post-route stage of 45eee17).
+
+How the run was made
+====================
+
+The stages ran with ``make gds BUILD_DIR=build/next`` in a separate
+worktree at main's flow (the flow files equal those of commit d7f2ff9),
+so that main could change while the stages ran. Floorplan to the shift
+stage ran 07:42 to 09:00 UTC, the global-route stage 09:37 to 10:49 (a
+first attempt ended with the previous session), the route stage 10:49
+to 13:56, post-route, final and GDS to 14:14. The folder was then copied
+to build/rmu. The stages' content stamps hash the input paths as well as
+their contents, so the copied stamps did not match build/rmu: ``make
+gds`` in main ran the floorplan and power-grid stages again (the
+power-grid database came out byte for byte the same) and was stopped in
+placement. The build/next databases were put back and the stamps written
+again for build/rmu's paths by a helper that runs each stage's stamp
+computation without its command (outside the repository); ``make gds``
+then skipped every stage.
+
+Tree and global-route stages
+============================
+
+From build/rmu/7_cts.log and build/rmu/8_grt.log (placement estimates
+in the tree stage, global-route estimates after it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Reading
+     - Run 11
+     - Run 10 (run 07's stages)
+   * - Branch split (nets, copies)
+     - 37, 70
+     - as run 07
+   * - Macro-straddle split (nets, copies)
+     - 33, 35
+     - none
+   * - Tree stage after repair, setup / hold
+     - +9.26 ps / +5.23 ps
+     - see run 07
+   * - Global-route stage after repair, setup / hold
+     - +18.21 ps / +9.35 ps
+     - see run 07
+   * - Clock pins over 60 ps at TT, stage report
+     - 0
+     - 0
+
+Route stage
+===========
+
+From build/rmu/9_route.log::
+
+   [INFO RSZ-0034] Found 535 slew violations.
+   [INFO RSZ-0039] Resized 320 instances.
+   [INFO RSZ-0038] Inserted 760 buffers in 378 nets.
+   [INFO RSZ-0046] Found 6 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   route: before detailed routing
+   worst slack max 3.66
+   worst slack min 10.00
+
+.. list-table:: Detailed router, markers after each iteration
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Iteration
+     - Run 11
+     - Run 10
+     - Run 11 time
+   * - 0
+     - 50,309
+     - 51,123
+     - 51 min
+   * - 1
+     - 9,301
+     - 9,501
+     - 54 min
+   * - 2
+     - 7,116
+     - 7,288
+     - 41 min
+   * - 3
+     - 241
+     - 215
+     - 19 min
+   * - 4
+     - 2
+     - 10
+     - 2 min
+   * - 5
+     - 0
+     - 2 (to iteration 20)
+     - 2 s
+
+(The counts are the router's DRT-0199 lines after each iteration; run
+10's record gave the counts at the end of each iteration's progress
+lines, 38,200 / 8,667 / 6,745 / 204, for the same iterations.)
+
+The router ended with **0 markers** after six iterations, 2 h 47 min,
+peak 45.6 GB at 8 threads. The antenna check found 0 net and 0 pin
+violations. The gap between the stacked data SRAMs removed the two
+markers that run 10's router had kept through sixteen iterations.
+
+Post-route stage
+================
+
+From build/rmu/9_post.log (extraction of the routed database, then
+the post-route stage)::
+
+   post: before repair, extracted
+   worst slack max -16.99
+   worst slack min 4.51
+   tns max -175.92
+   post: after the clock-tree swap
+   worst slack max -17.00
+   worst slack min 6.26
+   post: 3401 threshold swaps (clock 3280, setup 121, hold 0, slew 0), ...
+   post: after repair, extracted
+   worst slack max 10.03
+   worst slack min 6.26
+   tns max 0.00
+   tns min 0.00
+
+Setup read +3.66 ps before detailed routing and -16.99 ps extracted
+(run 10: +20.50 and -3.39 ps). The 19 failing endpoints are the line
+slots' ``fwd_ppn[5]`` (17 slots) and ``fwd_ppn[10]`` registers and one
+``el_req_addr`` bit (the twenty worst in the log); their paths were not
+compared net by net with the global-route estimate in this run. The
+threshold swaps (121 for setup) brought setup to +10.03 ps at SS and hold
+to +6.26 ps at FF. The worst data-pin transition in the post-route log
+(SS) is 129.5 ps (limit 150).
+
+The GDS picture (build/rmu/final.png, written by the GDS stage):
+
+.. image:: img/run11_final_gds.png
+
+Own checks
+==========
+
+``make check-targets`` on run 11's final database::
+
+   targets: slvt                     3.36%        <=25%          PASS
+   targets: utilization              55.76%       54.0-58.0%     PASS
+   targets: placed_cells             125800       118000-136000  PASS
+   targets: core_clk_insertion_ss    335.8ps      <=400ps        PASS
+   targets: core_clk_skew_ss         97.8ps       <=125ps        PASS
+   targets: core_clk_skew_ff         78.7ps       <=125ps        PASS
+   targets: fabric_clk_insertion_ss  131.9ps      <=400ps        PASS
+   targets: fabric_clk_skew_ss       40.7ps       <=100ps        PASS
+   targets: fabric_clk_skew_ff       25.9ps       <=100ps        PASS
+   targets: PASS
+
+Against run 10: core_clk insertion 350.0 -> 335.8 ps and skew 110.6 ->
+97.8 ps at SS. ``make check-floorplan`` passes on the new floorplan, and
+``make check-floorplan-bad`` fails on its case (66 misplaced pins), as
+it must.
+
+Clock pins at TT (the flow's reading)
+=====================================
+
+``make clock-slews CLOCK_SLEWS_ODB=final.odb
+CLOCK_SLEWS_PARASITICS=build/rmu/9_post_before.spef`` (TT alone, the
+routed extraction)::
+
+   clock-slews: tt: 5 of 24329 clock pins over 60 ps, worst 63.3 ps at
+   u_line_slots.gen_slot\[8\].u_gate.u_icg_clone_33/CLK (clknet_leaf_453_core_clk)
+
+Run 10 by the same reading: 15 pins on three nets, worst 128.2 ps. The
+three straddling nets are gone; the five pins left sit on two leaves:
+
+- ``clknet_leaf_453_core_clk`` (driver at 177.8, 84.0 um): 13 loads
+  within 7 um and one gate copy (gen_slot[8]) 26 um east, at 63.3 ps;
+  the net carries 14.4 fF of wire and a 5.1 to 7.2 fF dummy load
+  (``CKINVDCx12``) from the tree builder's balancing.
+- ``clknet_leaf_475_core_clk`` (driver at 249.6, 80.2 um): four loads
+  (three gate copies and a flop) 22 to 26 um east of the driver at 61.7
+  to 62.4 ps; 8.4 fF of wire, a ``CKINVDCx14`` dummy load (5.8 to
+  8.4 fF), and a 57.7 ps edge at the leaf buffer's input.
+
+Both are leaves of gate copies with a path of 22 to 26 um, against the
+13 um that specification section 9.3 derives for such a leaf on M2 and
+M3; the cluster diameter (25 um) does not bound them.
