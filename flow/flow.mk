@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 PYTHON_EXE  ?= python3
 KLAYOUT     := klayout -zz
 
-.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
+.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix clock-eco final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
 
 # ----------------------------------------------------------------------
 # Stages
@@ -77,6 +77,16 @@ post-extract: route
 
 post-route: post-extract
 	@$(STAGE) 9_post $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_post_before.spef flow/post_route.tcl flow/vt_swap.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/post_route.tcl
+
+# Clock leaves whose sinks read over 58 ps at TT on the routed extraction
+# get a copy of their buffer beside the far loads, and the router routes
+# the changed nets on the routed database (flow/clock_eco.tcl). Outside
+# the chain until it has routed once: on run 11 it has run to the
+# incremental global route (2 leaves split, copies legalized 2.4 um at
+# most), not through the detailed router.
+clock-eco: post-route
+	@$(STAGE) 9_clock_eco $(BUILD_DIR)/9_clock_eco.odb $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_post_before.spef \
+	  flow/clock_eco.tcl flow/split_clock_nets.tcl flow/route_retry.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/clock_eco.tcl
 
 final: post-route
 	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
