@@ -25,35 +25,36 @@ ended SIGNOFF FAIL with 24 items passed (electrical on 290 data pins
 over its 110 ps limit, and A's misses).
 
 Run 10 (record runs/run10_route.rst) rebuilt stepping A from the route
-stage with the flow of commit 45eee17: the route stage repairs
-transition without the modes' case analysis and runs the detailed
-router to its end (38,200 markers after the first iteration, 2 from the
-fifth to the twenty-first), and the post-route stage puts the clock
-tree on SLVT cells before its timing swaps. Its whole sign-off run
+stage with the flow of commit 45eee17. Its whole sign-off run
 (`--record`, 06:17 to 09:08 UTC) ended SIGNOFF FAIL with 23 items
 passed: slack in all 45 items (setup +10.5 ps at SS, hold +5.2 ps at
 FF), power (110.39 mW), IR drop (0.74%), structure, equivalence, grid,
-placement, crossings, sdc, constraints, macros and the function items.
-lvs, drc and electrical found nothing and failed only on their run 09
-rows, which signoff/pending still held at the start (now removed).
-Open: routing (exactly the router's 2 markers) and clocks (5 of 20,644
-clock pins over 60 ps at TT, worst 127.71 ps, leaf 199). The own
-targets check passes (core_clk insertion 350.0 ps, skew 110.6 ps at
-SS). Stepping B's ECO ran on run 10 and its own checks pass, but 392
-data pins stay over 110 ps, and B's sign-off was not run on run 10.
+placement, crossings, sdc, constraints, macros and the function items;
+lvs, drc and electrical found nothing and failed only on stale rows of
+signoff/pending. Open: routing (the router's 2 markers, M4 spacing where
+two data SRAMs abut) and clocks (5 of 20,644 clock pins over 60 ps at
+TT, worst 127.71 ps, on a leaf whose loads straddle a TLB macro).
 
-Open causes found in run 10, with fixes committed after it and not yet
-routed: the two router markers are M4 spacing where each pair of data
-SRAMs abuts (commit 268a413 puts a row between them; built to the power
-grid), and the clock pins over 60 ps at TT are on nets whose loads
-straddle a macro (leaf 199 in the sign-off; three nets by the flow's
-reading) (commit c1c0260 gives such loads a copy of their
-driver on their side; tried on run 07's global-route database, 46 nets
-split). `make` at the head (flow of commit 268a413) therefore rebuilds from the
-floorplan stage, and the figures below are run 10's (flow of commit
-45eee17). Every figure below names its run; the misses stand
-in signoff/pending.
+Run 11 (record runs/run11_floorplan_gap.rst) rebuilt stepping A from the
+floorplan stage with the fixes for both: a row between the stacked data
+SRAMs (commit 268a413) and, in the tree stage, a driver copy for clock
+loads that lie behind a macro (commit c1c0260; 33 nets split). The
+detailed router ended with **0 markers** after six iterations (run 10: 2
+left after 21). The post-route stage ended at setup +10.03 ps (SS) and
+hold +6.26 ps (FF) on the extraction. The own targets pass (core_clk
+insertion 335.8 ps, skew 97.8 ps at SS). The flow's reading of the clock
+pins at TT on the routed extraction (`make clock-slews`) finds 5 of
+24,329 pins over 60 ps, worst 63.3 ps, on two leaves of gate copies
+whose far loads lie 22 to 26 um from the leaf buffer (run 10 by the
+same reading: 15 pins, worst 128.2 ps). A clock ECO stage on the routed
+database (`make clock-eco`, flow/clock_eco.tcl) splits exactly those two
+leaves; it has run on run 11 to the incremental global route, not yet
+through the detailed router. Run 11's whole sign-off run of stepping A
+(`--record`) started at 14:20 UTC; the items read so far are in the
+table below and the run record, and the rest are not yet known. `make`
+at the head (commit of this README) skips every stage of run 11.
 
+## RTL freeze
 ## RTL freeze
 
 The RTL was frozen at commit ad07798, whose last change opened each
@@ -87,22 +88,22 @@ first estimate.
 | Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 10 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass; mutant 21 survives (listed below) | sign-off run of run 10 |
 | Synthesized cells | size check | 98,387 | sign-off run of run 10 |
-| Placed cells | plan 127,000 (118,000 to 136,000) | 126,342 (run 09: 125,553) | run 10, own targets check |
+| Placed cells | plan 127,000 (118,000 to 136,000) | 125,800 (run 10: 126,342) | run 11, own targets check |
 | Structure | pass | pass, 7 of 7 | sign-off run of run 10 |
-| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +10.5 ps at SS func (tool's setup.rpt); run 09: +7.3 ps; run 05: -100.5 ps | sign-off run of run 10 |
-| Hold, all modes and corners | WNS 0 | pass; worst +5.2 ps at FF (tool's hold.rpt); run 09: +5.0 ps; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 10 |
-| Utilization | 56% | 55.92% | run 10, own targets check |
+| Setup, all modes and corners | WNS 0 | run 10: pass (slack 45 of 45 items), worst +10.5 ps at SS func (tool's setup.rpt); run 11: +10.03 ps at SS func by the post-route stage, sign-off reading not yet known; run 05: -100.5 ps | sign-off run of run 10; run 11 post-route stage |
+| Hold, all modes and corners | WNS 0 | run 10: pass, worst +5.2 ps at FF (tool's hold.rpt); run 11: +6.26 ps at FF func by the post-route stage, sign-off reading not yet known; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 10; run 11 post-route stage |
+| Utilization | 56% | 55.76% (run 10: 55.92%) | run 11, own targets check |
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 10 |
-| SLVT share | at most 25% | 3.49% (clock tree on SLVT; run 09: 0.89%) | run 10, own targets check |
-| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 350.0 ps, 110.6 ps (pass; FF skew 85.8 ps, fabric_clk pass); run 09: 406.4 ps, 125.6 ps; run 05: 460.1 ps, 176.8 ps | run 10, own targets check |
-| Clock transition at TT | 60 ps | 5 of 20,644 clock pins over, all on `clknet_leaf_199_core_clk`, worst 127.71 ps at gen_bank[2].u_tlb_bank.tl_set[0]_reg/CLK (run 09: 129.47 ps; run 05: 858, worst 194.3 ps); the flow's reading also counts 4 leaf-buffer inputs of a branch net and 5 pins of leaf 591 (worst 80.9 ps); all three nets straddle macros | sign-off run of run 10; `make clock-slews` |
+| SLVT share | at most 25% | 3.36% (clock tree on SLVT; run 10: 3.49%) | run 11, own targets check |
+| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 335.8 ps, 97.8 ps (pass; FF skew 78.7 ps, fabric_clk pass); run 10: 350.0 ps, 110.6 ps; run 05: 460.1 ps, 176.8 ps | run 11, own targets check |
+| Clock transition at TT | 60 ps | run 11 (flow reading on the routed extraction): 5 of 24,329 clock pins over, worst 63.3 ps at u_line_slots.gen_slot[8].u_gate.u_icg_clone_33/CLK, all on two gate-copy leaves (`clknet_leaf_453_core_clk`, `clknet_leaf_475_core_clk`); run 10: sign-off 5 of 20,644 over, worst 127.71 ps, flow reading 15 pins, worst 128.2 ps; run 05: 858, worst 194.3 ps | `make clock-slews` on run 11; sign-off run of run 10 |
 | Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 10 |
-| Router violations | 0 | 2 left after 21 iterations, both M4 spacing at an abutting pair of data SRAMs (run 09: 182 left at the cap of four iterations, 161 read by its sign-off); the sign-off's routing item reads the same 2 | route stage and sign-off run of run 10 |
-| DRC, LVS | none | none found (drc on 116 of 578 windows); run 09: 6 M4 bends, 16 shorts, on the router's markers | sign-off run of run 10 |
+| Router violations | 0 | 0 after 6 iterations (run 10: 2 left after 21, M4 spacing at an abutting pair of data SRAMs, which its sign-off's routing item read too) | route stage of run 11 |
+| DRC, LVS | none | run 11: lvs passes (7 of 7 items), drc not yet known; run 10: none found (drc on 116 of 578 windows) | sign-off runs of run 11 and run 10 |
 | Static IR drop | 3% | 0.74% | sign-off run of run 10 |
 | Power | figure | 110.39 mW (leakage 3.06 mW; run 09: 108.39 mW) | sign-off run of run 10 |
 | Electrical (transition) | 150 ps data, 60 ps clock | none over; run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 10 |
-| Scan shift, four-state reset | pass | pass on run 10's final netlist | run 10 (`make scan-shift-sim`, `make four-state-sim`) |
+| Scan shift, four-state reset | pass | pass on run 11's final netlist (16 chains, 0 errors) | run 11 (`make scan-shift-sim`, `make four-state-sim`) |
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
@@ -136,21 +137,17 @@ and 125.6 ps).
 
 Open, each with its figure in signoff/pending or the run records:
 
-- Router markers (routing): run 10's router ended with 2 markers, both
-  M4 spacing at the upper pin of an abutting pair of data SRAMs (the
-  macro's lowest pin lies 0.048 um above its edge, within the 0.072 um
-  wide-M4 spacing of the lower macro's obstruction). The floorplan at
-  the head (commit 268a413) puts one row between the macros; it is built
-  only to the power grid. The sign-off's routing item of run 10 read
-  the same two markers.
-- Clock pins at TT: run 09's sign-off found 5 pins over 60 ps on one
-  leaf net, and run 10's route (flow extraction) has 15 pins on three
-  nets, worst 128.2 ps. Each of the three nets has loads on both sides
-  of a macro, and its wire goes round the macro's end on M2 and M3: the
-  global router holds only non-leaf clock nets to the clock layers (M4
-  to M7), and the tree stage's clusters and net split do not see
-  macros. Commit c1c0260 splits such nets in the tree stage; not yet
-  routed (specification, section 9.3; run 10 record).
+- Router markers (routing): closed in the router by run 11 (0 markers;
+  the row between the stacked data SRAMs removed run 10's last 2). The
+  sign-off's routing item of run 11 is not yet known, and its pending row
+  was removed on the router's count.
+- Clock pins at TT (clocks): run 11's flow reading has 5 pins over 60 ps
+  (worst 63.3 ps) on two leaves of gate copies whose far loads lie 22 to
+  26 um from their buffer; specification section 9.3 derives 13 um for
+  such a leaf on M2 and M3, the layers that the global router gives leaf
+  nets. The macro-straddling nets of run 10 (up to 128 ps) are gone.
+  `make clock-eco` splits the two leaves on the routed database; it is
+  not yet routed. The sign-off's reading of run 11 is not yet known.
 - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
   the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
   alone). It changes no output: the register then reloads on idle cycles
@@ -247,6 +244,7 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make eco` | stepping B as an ECO on build/rmu/9_post.odb, to build/rmu_b/final.gds (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
 | `make views` | hand-off views of each stepping (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC), under build/views/ |
+| `make clock-eco` | the clock ECO on the routed database (flow/clock_eco.tcl): clock leaves with sinks over 58 ps at TT get a copy of their buffer beside the far loads, and the changed nets are routed again; outside the `make gds` chain until it has routed once |
 | `make clock-slews` | transition of every clock pin at one corner (`CLOCK_SLEWS_ODB`, `CLOCK_SLEWS_PARASITICS`, `CLOCK_SLEWS_CORNER`; default the global-route database at TT) |
 | `make pictures` | the unit and clock-tree pictures of a routed database (`PICTURE_ODB=...`) |
 | `make bench` | `signoff run signoff/rmu.toml --only lock,design,bench` |
@@ -256,7 +254,9 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make scan-shift-sim`, `make four-state-sim`, `make check-targets` | the project's own checks on the final netlist and database; each has a `-bad` target that must see it fail |
 
 Each flow stage saves a database in build/rmu/ and runs again only when the
-content of its inputs changes.
+content of its inputs changes. The stamp hashes each input's path with its
+content, so stage databases copied from another build folder (for example
+`BUILD_DIR=build/next`) run again under build/rmu.
 
 ## Layout of the repository
 
