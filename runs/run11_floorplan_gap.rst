@@ -203,3 +203,63 @@ three straddling nets are gone; the five pins left sit on two leaves:
 Both are leaves of gate copies with a path of 22 to 26 um, against the
 13 um that specification section 9.3 derives for such a leaf on M2 and
 M3; the cluster diameter (25 um) does not bound them.
+
+Clock ECO on the routed database (started)
+==========================================
+
+``make clock-eco`` (flow/clock_eco.tcl, commit 6cf4cc9) reads 9_post.odb
+with the routed extraction at TT alone and splits each clock net whose
+sinks (flops, gate copies, macros; not tree-buffer inputs) read over
+58 ps. On run 11, run by hand with ``CLOCK_ECO_NO_ROUTE=1`` (the stage's
+switch that stops before the detailed router)::
+
+   clock_eco: 2 clock nets with sinks over 58.0 ps at tt, worst 63.3 ps
+   clock_eco: clknet_leaf_453_core_clk: 1 of 14 loads to clkbuf_leaf_453_core_clk_eco (sinks over: 63.3 ps)
+   clock_eco: clknet_leaf_475_core_clk: 4 of 14 loads to clkbuf_leaf_475_core_clk_eco (sinks over: 62.4, 61.7, 61.8, 62.1 ps)
+   clock_eco: clkbuf_leaf_453_core_clk_eco placed at 204.552 88.830 um
+   clock_eco: clkbuf_leaf_475_core_clk_eco placed at 272.592 85.050 um
+
+Legalization with every other cell locked moved the two copies by 2.4 um
+at most, and the incremental global route of the changed nets finished.
+The detailed router was not run: with the sign-off run holding the
+machine, its whole-die first pass (see stepping B below) did not fit
+beside it. A first trial with a 55 ps target also took branch nets
+(buffer inputs at 55.6 to 58.5 ps), which is why the stage looks at
+sinks alone.
+
+Stepping B on run 11
+====================
+
+``make eco-legal eco-measure`` with the slew stage of commit 2272828
+(after the threshold swaps, drivers of data pins over 100 ps at SS get
+the next larger cell of their function and threshold; kept drivers and
+the largest ones get a buffer), two threads, beside the sign-off run.
+Stepping A's database against B's limits (eco_2_measure_func.rpt)::
+
+   measure: func  ss data slew over  1229 worst  145.1 ps, ... hold failing 0 worst 21.3 ps, setup ... worst 10.0 ps
+   measure: func  tt data slew over   145 worst  129.5 ps, ... hold failing 0 worst  4.5 ps
+   measure: func  ff data slew over   138 worst  131.3 ps, ... hold failing 1 worst -4.5 ps
+
+The ECO's steps (eco_3_slew.log to eco_6_legal.log)::
+
+   slew: func  ss data slew over   430 worst  134.4 ps   (after the threshold swaps)
+   slew: pass 1: 1004 drivers over 100 ps, 1004 changed
+   slew: pass 2: 79 drivers over 100 ps, 79 changed
+   slew: pass 3: 33 drivers over 100 ps, 33 changed
+   slew: pass 4: 21 drivers over 100 ps, 21 changed
+   slew: 877 drivers resized, 260 buffers added; 20 data pins over 110 ps at ss on the old wires
+   hold_func: func  ff ... hold failing 2 worst -4.5 ps -> 0 failing, worst 1.3 ps (4 threshold swaps)
+   hold_shift: shift ff ... hold failing 0 worst 1.3 ps
+   legal: 1014 changed instances free, 133438 locked ... 593 moved (max 7.7 um)
+
+The timer reads the resized drivers' nets on their old extraction and
+the new buffers' nets with pin capacitance alone until the router has
+laid them, so the 20 pins (worst 123.3 ps) and the FF count that the
+hold steps print (47 over 110 ps, worst 125.6 ps) are estimates. The
+route stage (``make eco-route``) was not run on run 11: in a trial on run
+10's database this session (2,271 nets, 4 threads) the router spent 29
+minutes in pin access and stood at 10% of its first iteration, 0
+violations, after 5.5 minutes at 18.3 GB, a pace of about an hour for
+the whole-die first iteration; it was stopped there to free memory for
+run 11's route stage. Stepping B therefore has no routed database on
+run 11, and its sign-off was not run.
