@@ -208,9 +208,26 @@ keeps A's wires and clock tree, so its pending rows for routing and
 clocks carry A's run 10 figures, and its drc and lvs rows went with A's
 (not confirmed by a B sign-off run).
 
-Open for stepping B: the 392 pins are on drivers already at the fastest
-threshold, so they need larger or new cells and the router on the routed
-database, which the ECO does not yet do; and A's open items.
+Run 11 (runs/run11_floorplan_gap.rst): the slew stage now goes past the
+threshold swaps. A driver of a data pin still over 100 ps at SS gets the
+next larger cell of its function and threshold, and a driver that the
+ECO keeps (flops, macros, clock cells) or that has no larger size gets
+a buffer that takes over its loads; every other cell stays locked while
+the changed ones legalize. On run 11's database: 1,229 data pins over
+110 ps at SS (145 at TT, 138 at FF; hold -4.5 ps at FF on one endpoint
+under the 10 ps uncertainty), 430 after the swaps, and 20 (worst
+123.3 ps) after 877 resizes and 260 buffers as the timer reads them
+before routing; hold +1.3 ps at FF after 4 swaps; legalization moved
+593 cells, 7.7 um at most. These cells need the detailed router on the
+routed database (`make eco-route`), which was not run on run 11: a
+trial on run 10's database spent 29 minutes in pin access and an hour's
+pace in the first whole-die iteration at 4 threads (18.3 GB at 10%,
+0 violations), and was stopped to free the machine. B therefore has no
+routed database or sign-off run on run 11.
+
+Open for stepping B: the route stage of the ECO on the routed database,
+then B's extraction, check-eco and sign-off on run 11; and A's open
+items.
 
 ## Release
 
