@@ -178,6 +178,14 @@ Against run 10: core_clk insertion 350.0 -> 335.8 ps and skew 110.6 ->
 ``make check-floorplan-bad`` fails on its case (66 misplaced pins), as
 it must.
 
+The cells by unit on run 11's final database (``make pictures``; the
+data SRAMs D0 to D3 now stand one row apart) and the core clock tree
+(857 buffers, 19,668 flops, 2,310 gate copies, 21 macro clock pins):
+
+.. image:: img/run11_units_small.png
+
+.. image:: img/run11_clock_core_small.png
+
 Clock pins at TT (the flow's reading)
 =====================================
 

@@ -11,7 +11,7 @@ Misses in either cache go to one table walker with a merging miss table and
 a walk cache. The unit is one flat ASAP7 block with 21 SRAM macros, clocked
 at 800 MHz, and sustains one line per core cycle on hits.
 
-![Cells by unit over the macros, run 10 final database](runs/img/run10_units_small.png)
+![Cells by unit over the macros, run 11 final database](runs/img/run11_units_small.png)
 
 The block is **not signed off**, in either stepping.
 
