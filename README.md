@@ -50,8 +50,12 @@ same reading: 15 pins, worst 128.2 ps). A clock ECO stage on the routed
 database (`make clock-eco`, flow/clock_eco.tcl) splits exactly those two
 leaves; it has run on run 11 to the incremental global route, not yet
 through the detailed router. Run 11's whole sign-off run of stepping A
-(`--record`) started at 14:20 UTC; the items read so far are in the
-table below and the run record, and the rest are not yet known. `make`
+(`--record`) started at 14:20 UTC. By 15:55 it had passed lock, size,
+design, structure, bench, equiv, coverage, lvs, gatesim, rtl, mutants,
+grid, drc, placement, crossings, power, electrical, parasitics, slack
+(45 of 45: setup +10.0 ps at SS, hold +0.6 ps at FF) and corners;
+routing, macros, ir, clocks, sdc, constraints and exceptions were still
+running. `make`
 at the head (commit of this README) skips every stage of run 11.
 
 ## RTL freeze
@@ -90,8 +94,8 @@ first estimate.
 | Synthesized cells | size check | 98,387 | sign-off run of run 10 |
 | Placed cells | plan 127,000 (118,000 to 136,000) | 125,800 (run 10: 126,342) | run 11, own targets check |
 | Structure | pass | pass, 7 of 7 | sign-off run of run 10 |
-| Setup, all modes and corners | WNS 0 | run 10: pass (slack 45 of 45 items), worst +10.5 ps at SS func (tool's setup.rpt); run 11: +10.03 ps at SS func by the post-route stage, sign-off reading not yet known; run 05: -100.5 ps | sign-off run of run 10; run 11 post-route stage |
-| Hold, all modes and corners | WNS 0 | run 10: pass, worst +5.2 ps at FF (tool's hold.rpt); run 11: +6.26 ps at FF func by the post-route stage, sign-off reading not yet known; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 10; run 11 post-route stage |
+| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +10.0 ps at SS func (tool's setup.rpt); run 10: +10.5 ps; run 05: -100.5 ps | sign-off run of run 11 |
+| Hold, all modes and corners | WNS 0 | pass; worst +0.6 ps at FF (scan_in[7] to a miss-table flop's scan input, both modes; tool's hold.rpt; the post-route stage read +6.26 ps); run 10: +5.2 ps; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 11 |
 | Utilization | 56% | 55.76% (run 10: 55.92%) | run 11, own targets check |
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 10 |
 | SLVT share | at most 25% | 3.36% (clock tree on SLVT; run 10: 3.49%) | run 11, own targets check |
@@ -99,10 +103,10 @@ first estimate.
 | Clock transition at TT | 60 ps | run 11 (flow reading on the routed extraction): 5 of 24,329 clock pins over, worst 63.3 ps at u_line_slots.gen_slot[8].u_gate.u_icg_clone_33/CLK, all on two gate-copy leaves (`clknet_leaf_453_core_clk`, `clknet_leaf_475_core_clk`); run 10: sign-off 5 of 20,644 over, worst 127.71 ps, flow reading 15 pins, worst 128.2 ps; run 05: 858, worst 194.3 ps | `make clock-slews` on run 11; sign-off run of run 10 |
 | Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 10 |
 | Router violations | 0 | 0 after 6 iterations (run 10: 2 left after 21, M4 spacing at an abutting pair of data SRAMs, which its sign-off's routing item read too) | route stage of run 11 |
-| DRC, LVS | none | run 11: lvs passes (7 of 7 items), drc not yet known; run 10: none found (drc on 116 of 578 windows) | sign-off runs of run 11 and run 10 |
+| DRC, LVS | none | none: drc 3 of 3 and lvs 7 of 7 items pass (run 10: none found, drc on 116 of 578 windows) | sign-off run of run 11 |
 | Static IR drop | 3% | 0.74% | sign-off run of run 10 |
-| Power | figure | 110.39 mW (leakage 3.06 mW; run 09: 108.39 mW) | sign-off run of run 10 |
-| Electrical (transition) | 150 ps data, 60 ps clock | none over; run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 10 |
+| Power | figure | item passes (4 of 4); the figure is in the run record once the run has ended; run 10: 110.39 mW (leakage 3.06 mW) | sign-off runs of run 11 and run 10 |
+| Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items); run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 11 |
 | Scan shift, four-state reset | pass | pass on run 11's final netlist (16 chains, 0 errors) | run 11 (`make scan-shift-sim`, `make four-state-sim`) |
 
 The bench prints the latency as the core edges from the fabric handshake to
