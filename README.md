@@ -103,7 +103,7 @@ first estimate.
 | Clock transition at TT | 60 ps | run 11 (flow reading on the routed extraction): 5 of 24,329 clock pins over, worst 63.3 ps at u_line_slots.gen_slot[8].u_gate.u_icg_clone_33/CLK, all on two gate-copy leaves (`clknet_leaf_453_core_clk`, `clknet_leaf_475_core_clk`); run 10: sign-off 5 of 20,644 over, worst 127.71 ps, flow reading 15 pins, worst 128.2 ps; run 05: 858, worst 194.3 ps | `make clock-slews` on run 11; sign-off run of run 10 |
 | Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 10 |
 | Router violations | 0 | 0 after 6 iterations (run 10: 2 left after 21, M4 spacing at an abutting pair of data SRAMs, which its sign-off's routing item read too) | route stage of run 11 |
-| DRC, LVS | none | none: drc 3 of 3 and lvs 7 of 7 items pass (run 10: none found, drc on 116 of 578 windows) | sign-off run of run 11 |
+| DRC, LVS | none | none: drc 3 of 3 items pass (the deck on 116 of the die's 578 windows, as the tool draws them) and lvs 7 of 7 (run 10: none found) | sign-off run of run 11 |
 | Static IR drop | 3% | 0.74% | sign-off run of run 10 |
 | Power | figure | item passes (4 of 4); the figure is in the run record once the run has ended; run 10: 110.39 mW (leakage 3.06 mW) | sign-off runs of run 11 and run 10 |
 | Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items); run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 11 |
