@@ -55,7 +55,11 @@ design, structure, bench, equiv, coverage, lvs, gatesim, rtl, mutants,
 grid, drc, placement, crossings, power, electrical, parasitics, slack
 (45 of 45: setup +10.0 ps at SS, hold +0.6 ps at FF) and corners;
 routing, macros, ir, clocks, sdc, constraints and exceptions were still
-running. `make`
+running (at 16:10 the routing item had read 2 of its 15 strips; run 10's
+took 2 h 50 min in all). runs/signoff.csv holds run 10's rows for rmu
+until a later commit names run 11's ending. Stepping A is therefore not
+signed off at this commit: clocks is expected to stay open on the 5 pins
+of the flow's reading, and the other running items are not known. `make`
 at the head (commit of this README) skips every stage of run 11.
 
 ## RTL freeze
