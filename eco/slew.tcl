@@ -39,7 +39,7 @@ puts [report_limits slew func ss]
 # extraction for a resized driver's net and pin capacitance alone for a
 # new net, so the passes judge the resized nets on their old wires.
 set slew_target  100
-set slew_passes  4
+set slew_passes  8
 set slew_buffer  BUFx4f_ASAP7_75t_SL
 
 # Drive strength from a cell name: x1p5 -> 1.5, xp67 -> 0.67, x6f -> 6

@@ -271,3 +271,10 @@ violations, after 5.5 minutes at 18.3 GB, a pace of about an hour for
 the whole-die first iteration; it was stopped there to free memory for
 run 11's route stage. Stepping B therefore has no routed database on
 run 11, and its sign-off was not run.
+
+With eight passes in place of four (commit after this record's B
+section; run in a scratch copy of the B folder, build/rmu_b_p8, on the
+same inputs), the passes changed 1004, 79, 33, 21, 15, 9, 7 and 4
+drivers, and the stage ended with 0 data pins over 110 ps at SS on the
+old-wire reading (903 resizes, 269 buffers; 269 added and 835 resized
+instances in its list). build/rmu_b still holds the four-pass result.
