@@ -226,7 +226,9 @@ the changed ones legalize. On run 11's database: 1,229 data pins over
 under the 10 ps uncertainty), 430 after the swaps, and 20 (worst
 123.3 ps) after 877 resizes and 260 buffers as the timer reads them
 before routing; hold +1.3 ps at FF after 4 swaps; legalization moved
-593 cells, 7.7 um at most. These cells need the detailed router on the
+593 cells, 7.7 um at most. With eight passes (the stage since commit
+d532e17; tried on the same inputs in a scratch folder) the count before
+routing is 0 (903 resizes, 269 buffers). These cells need the detailed router on the
 routed database (`make eco-route`), which was not run on run 11: a
 trial on run 10's database spent 29 minutes in pin access and an hour's
 pace in the first whole-die iteration at 4 threads (18.3 GB at 10%,
