@@ -56,7 +56,8 @@ grid, drc, placement, crossings, power, electrical, parasitics, slack
 (45 of 45: setup +10.0 ps at SS, hold +0.6 ps at FF) and corners;
 routing, macros, ir, clocks, sdc, constraints and exceptions were still
 running (at 16:10 the routing item had read 2 of its 15 strips; run 10's
-took 2 h 50 min in all). runs/signoff.csv holds run 10's rows for rmu
+took 2 h 50 min in all). At 16:44 sdc and macros had passed and clocks
+was open: 1 of 20,644 clock pins over 60 ps at TT (62.089 ps, leaf 475). runs/signoff.csv holds run 10's rows for rmu
 until a later commit names run 11's ending. Stepping A is therefore not
 signed off at this commit: clocks is expected to stay open on the 5 pins
 of the flow's reading, and the other running items are not known. `make`
@@ -104,7 +105,7 @@ first estimate.
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 10 |
 | SLVT share | at most 25% | 3.36% (clock tree on SLVT; run 10: 3.49%) | run 11, own targets check |
 | Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 335.8 ps, 97.8 ps (pass; FF skew 78.7 ps, fabric_clk pass); run 10: 350.0 ps, 110.6 ps; run 05: 460.1 ps, 176.8 ps | run 11, own targets check |
-| Clock transition at TT | 60 ps | run 11 (flow reading on the routed extraction): 5 of 24,329 clock pins over, worst 63.3 ps at u_line_slots.gen_slot[8].u_gate.u_icg_clone_33/CLK, all on two gate-copy leaves (`clknet_leaf_453_core_clk`, `clknet_leaf_475_core_clk`); run 10: sign-off 5 of 20,644 over, worst 127.71 ps, flow reading 15 pins, worst 128.2 ps; run 05: 858, worst 194.3 ps | `make clock-slews` on run 11; sign-off run of run 10 |
+| Clock transition at TT | 60 ps | 1 of 20,644 clock pins over, 62.089 ps at gen_bank[3].u_tlb_bank.tl_key[2]_reg/CLK (`clknet_leaf_475_core_clk`), both modes; the flow's reading (`make clock-slews`, which also counts gate-copy clock pins) has 5 of 24,329, worst 63.3 ps on `clknet_leaf_453_core_clk`; run 10: 5 of 20,644, worst 127.71 ps; run 05: 858, worst 194.3 ps | sign-off run of run 11 |
 | Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 10 |
 | Router violations | 0 | 0 after 6 iterations (run 10: 2 left after 21, M4 spacing at an abutting pair of data SRAMs, which its sign-off's routing item read too) | route stage of run 11 |
 | DRC, LVS | none | none: drc 3 of 3 items pass (the deck on 116 of the die's 578 windows, as the tool draws them) and lvs 7 of 7 (run 10: none found) | sign-off run of run 11 |
@@ -149,14 +150,14 @@ Open, each with its figure in signoff/pending or the run records:
   the row between the stacked data SRAMs removed run 10's last 2). The
   sign-off's routing item of run 11 is not yet known, and its pending row
   was removed on the router's count.
-- Clock pins at TT (clocks): run 11's flow reading has 5 pins over 60 ps
+- Clock pins at TT (clocks): run 11's sign-off reads 1 of 20,644 clock
+  pins over 60 ps (62.089 ps, leaf 475), and the flow's reading 5 pins
   (worst 63.3 ps) on two leaves of gate copies whose far loads lie 22 to
   26 um from their buffer; specification section 9.3 derives 13 um for
   such a leaf on M2 and M3, the layers that the global router gives leaf
   nets. The macro-straddling nets of run 10 (up to 128 ps) are gone.
   `make clock-eco` splits the two leaves on the routed database; it is
-  not yet routed. The sign-off's reading of run 11 is not yet known.
-- Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
+  not yet routed. - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
   the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
   alone). It changes no output: the register then reloads on idle cycles
   from a stage that holds its data, and the only bits that differ (the
