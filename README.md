@@ -148,8 +148,11 @@ Open, each with its figure in signoff/pending or the run records:
 
 - Router markers (routing): closed in the router by run 11 (0 markers;
   the row between the stacked data SRAMs removed run 10's last 2). The
-  sign-off's routing item of run 11 is not yet known, and its pending row
-  was removed on the router's count.
+  sign-off's routing item of run 11 is not yet known. Its pending row
+  was removed on the router's count after the run had started, and the
+  run reads signoff/pending at its start (its clocks item printed run 10's
+  row), so a routing item that finds nothing fails this run on the stale
+  row; the next run reads the file without it.
 - Clock pins at TT (clocks): run 11's sign-off reads 1 of 20,644 clock
   pins over 60 ps (62.089 ps, leaf 475), and the flow's reading 5 pins
   (worst 63.3 ps) on two leaves of gate copies whose far loads lie 22 to
