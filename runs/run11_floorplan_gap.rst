@@ -278,3 +278,47 @@ same inputs), the passes changed 1004, 79, 33, 21, 15, 9, 7 and 4
 drivers, and the stage ended with 0 data pins over 110 ps at SS on the
 old-wire reading (903 resizes, 269 buffers; 269 added and 835 resized
 instances in its list). build/rmu_b still holds the four-pass result.
+
+Sign-off run of stepping A (ended)
+==================================
+
+The tool's summary lines of run 11's whole sign-off run of stepping A
+(`signoff run signoff/rmu.toml -j 13 --record`, started 14:20 UTC),
+copied from its console output when the run ended at 17:05 UTC, without
+further reading::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  structure    7 of 7 items passed, 107 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 324 s
+   PASS  coverage     3 of 3 items passed, 347 s
+   PASS  lvs          7 of 7 items passed, 951 s
+   PASS  gatesim      24 of 24 items passed, 1333 s
+   PASS  rtl          6 of 6 items passed, 1384 s
+   PASS  mutants      2 of 2 items passed, 1578 s
+   PASS  grid         7 of 7 items passed, 1738 s
+   PASS  drc          3 of 3 items passed, 1806 s
+   PASS  placement    4 of 4 items passed, 2477 s
+   PASS  crossings    6 of 6 items passed, 2578 s
+   PASS  power        4 of 4 items passed, 3689 s
+   PASS  electrical   13 of 13 items passed, 4164 s
+   PASS  parasitics   3 of 3 items passed, 4172 s
+   PASS  slack        45 of 45 items passed, 4181 s
+   PASS  corners      11 of 11 items passed, 4184 s
+   PASS  exceptions   3 of 3 items passed, 8101 s
+   PASS  constrained  19 of 19 items passed, 8103 s
+   OPEN  clocks       14 of 16 items passed, 8103 s
+   PASS  sdc          23 of 23 items passed, 8104 s
+   PASS  macros       15 of 15 items passed, 8300 s
+   PASS  ir           2 of 2 items passed, 9123 s
+   FAIL  routing      6 of 7 items passed, 9873 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rmu (not signed off): 26 passed; failed: routing; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
