@@ -49,19 +49,22 @@ whose far loads lie 22 to 26 um from the leaf buffer (run 10 by the
 same reading: 15 pins, worst 128.2 ps). A clock ECO stage on the routed
 database (`make clock-eco`, flow/clock_eco.tcl) splits exactly those two
 leaves; it has run on run 11 to the incremental global route, not yet
-through the detailed router. Run 11's whole sign-off run of stepping A
-(`--record`) started at 14:20 UTC. By 15:55 it had passed lock, size,
-design, structure, bench, equiv, coverage, lvs, gatesim, rtl, mutants,
-grid, drc, placement, crossings, power, electrical, parasitics, slack
-(45 of 45: setup +10.0 ps at SS, hold +0.6 ps at FF) and corners;
-routing, macros, ir, clocks, sdc, constraints and exceptions were still
-running (at 16:10 the routing item had read 2 of its 15 strips; run 10's
-took 2 h 50 min in all). At 16:44 sdc and macros had passed and clocks
-was open: 1 of 20,644 clock pins over 60 ps at TT (62.089 ps, leaf 475). runs/signoff.csv holds run 10's rows for rmu
-until a later commit names run 11's ending. Stepping A is therefore not
-signed off at this commit: clocks is expected to stay open on the 5 pins
-of the flow's reading, and the other running items are not known. `make`
-at the head (commit of this README) skips every stage of run 11.
+through the detailed router. Run 11's whole sign-off run of stepping A (`--record`, 14:20 to 17:05
+UTC, runs/signoff.csv renewed for rmu) ended **SIGNOFF FAIL, 26 items
+passed**: slack 45 of 45 (setup +10.0 ps at SS, hold +0.6 ps at FF),
+drc, lvs, electrical, power (110.30 mW, leakage 3.06 mW), IR drop
+(0.75%), structure, equivalence, crossings, placement, grid, macros,
+sdc, constraints, exceptions, goals and the function items. clocks is
+open on **1 of 20,644 clock pins at TT, 62.089 ps** (limit 60) at
+gen_bank[3].u_tlb_bank.tl_key[2]_reg/CLK on leaf 475. routing failed
+only on its pending row: the tool's one failing line is "nothing fails
+under the pending row rmu:routing: remove the row" (the row was removed
+from signoff/pending after the run had started, and the run reads the
+file at its start); the router has 0 markers and the tool's drc 0
+violations. Stepping A is therefore not signed off at this commit; its
+one open miss is the TT clock pin, for which `make clock-eco` is
+written and not yet routed. `make` at the head skips every stage of
+run 11.
 
 ## RTL freeze
 ## RTL freeze
@@ -106,11 +109,11 @@ first estimate.
 | SLVT share | at most 25% | 3.36% (clock tree on SLVT; run 10: 3.49%) | run 11, own targets check |
 | Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 335.8 ps, 97.8 ps (pass; FF skew 78.7 ps, fabric_clk pass); run 10: 350.0 ps, 110.6 ps; run 05: 460.1 ps, 176.8 ps | run 11, own targets check |
 | Clock transition at TT | 60 ps | 1 of 20,644 clock pins over, 62.089 ps at gen_bank[3].u_tlb_bank.tl_key[2]_reg/CLK (`clknet_leaf_475_core_clk`), both modes; the flow's reading (`make clock-slews`, which also counts gate-copy clock pins) has 5 of 24,329, worst 63.3 ps on `clknet_leaf_453_core_clk`; run 10: 5 of 20,644, worst 127.71 ps; run 05: 858, worst 194.3 ps | sign-off run of run 11 |
-| Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 10 |
-| Router violations | 0 | 0 after 6 iterations (run 10: 2 left after 21, M4 spacing at an abutting pair of data SRAMs, which its sign-off's routing item read too) | route stage of run 11 |
+| Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 11 |
+| Router violations | 0 | 0 after 6 iterations; the sign-off's routing item found nothing and failed only on a stale pending row (run 10: 2 left after 21, M4 spacing at an abutting pair of data SRAMs) | route stage and sign-off run of run 11 |
 | DRC, LVS | none | none: drc 3 of 3 items pass (the deck on 116 of the die's 578 windows, as the tool draws them) and lvs 7 of 7 (run 10: none found) | sign-off run of run 11 |
-| Static IR drop | 3% | 0.74% | sign-off run of run 10 |
-| Power | figure | item passes (4 of 4); the figure is in the run record once the run has ended; run 10: 110.39 mW (leakage 3.06 mW) | sign-off runs of run 11 and run 10 |
+| Static IR drop | 3% | 0.75% (5.2 mV); run 10: 0.74% | sign-off run of run 11 |
+| Power | figure | 110.30 mW (leakage 3.06 mW, clock 18.49 mW, macros 74.08 mW); run 10: 110.39 mW | sign-off run of run 11 |
 | Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items); run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 11 |
 | Scan shift, four-state reset | pass | pass on run 11's final netlist (16 chains, 0 errors) | run 11 (`make scan-shift-sim`, `make four-state-sim`) |
 
@@ -146,13 +149,11 @@ and 125.6 ps).
 
 Open, each with its figure in signoff/pending or the run records:
 
-- Router markers (routing): closed in the router by run 11 (0 markers;
-  the row between the stacked data SRAMs removed run 10's last 2). The
-  sign-off's routing item of run 11 is not yet known. Its pending row
-  was removed on the router's count after the run had started, and the
-  run reads signoff/pending at its start (its clocks item printed run 10's
-  row), so a routing item that finds nothing fails this run on the stale
-  row; the next run reads the file without it.
+- Router markers (routing): closed by run 11 (router 0 markers; the row
+  between the stacked data SRAMs removed run 10's last 2). Run 11's
+  sign-off routing item found nothing and failed only on the stale
+  pending row, which the run had read at its start; the row is gone, and
+  no sign-off run has yet read the item without it.
 - Clock pins at TT (clocks): run 11's sign-off reads 1 of 20,644 clock
   pins over 60 ps (62.089 ps, leaf 475), and the flow's reading 5 pins
   (worst 63.3 ps) on two leaves of gate copies whose far loads lie 22 to
