@@ -96,16 +96,16 @@ first estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 10 |
-| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 10 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass; mutant 21 survives (listed below) | sign-off run of run 10 |
-| Synthesized cells | size check | 98,387 | sign-off run of run 10 |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 11 |
+| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 11 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (lines 100%, branches 98.9%, mutants 96.7%); mutant 21 survives (listed below) | sign-off run of run 11 |
+| Synthesized cells | size check | 98,387 | sign-off run of run 11 |
 | Placed cells | plan 127,000 (118,000 to 136,000) | 125,800 (run 10: 126,342) | run 11, own targets check |
-| Structure | pass | pass, 7 of 7 | sign-off run of run 10 |
+| Structure | pass | pass, 7 of 7 | sign-off run of run 11 |
 | Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +10.0 ps at SS func (tool's setup.rpt); run 10: +10.5 ps; run 05: -100.5 ps | sign-off run of run 11 |
 | Hold, all modes and corners | WNS 0 | pass; worst +0.6 ps at FF (scan_in[7] to a miss-table flop's scan input, both modes; tool's hold.rpt; the post-route stage read +6.26 ps); run 10: +5.2 ps; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 11 |
 | Utilization | 56% | 55.76% (run 10: 55.92%) | run 11, own targets check |
-| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 10 |
+| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 11 |
 | SLVT share | at most 25% | 3.36% (clock tree on SLVT; run 10: 3.49%) | run 11, own targets check |
 | Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 335.8 ps, 97.8 ps (pass; FF skew 78.7 ps, fabric_clk pass); run 10: 350.0 ps, 110.6 ps; run 05: 460.1 ps, 176.8 ps | run 11, own targets check |
 | Clock transition at TT | 60 ps | 1 of 20,644 clock pins over, 62.089 ps at gen_bank[3].u_tlb_bank.tl_key[2]_reg/CLK (`clknet_leaf_475_core_clk`), both modes; the flow's reading (`make clock-slews`, which also counts gate-copy clock pins) has 5 of 24,329, worst 63.3 ps on `clknet_leaf_453_core_clk`; run 10: 5 of 20,644, worst 127.71 ps; run 05: 858, worst 194.3 ps | sign-off run of run 11 |
