@@ -322,3 +322,30 @@ further reading::
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL rmu (not signed off): 26 passed; failed: routing; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Reading of the run: every item but two passed. routing failed on one
+line alone, ``fail pending/*: nothing fails under the pending row
+rmu:routing: remove the row``: the run read signoff/pending at its start,
+when the row was still there (it was removed at commit 3fa9e9e, after
+the start), and its own checks of the routed layout found nothing
+(figures: router_violations 0, drc_violations 0). clocks is open on one
+pin in both modes: 62.089 ps at TT at gen_bank[3].u_tlb_bank.tl_key[2]_reg/CLK
+(1 of 20,644; the tool counts register and macro clock pins, not the
+gate copies' clock inputs that the flow's reading adds). Figures from
+build/signoff/rmu/report.json: power 110.30 mW (leakage 3.06 mW), IR drop
+0.75% (5.2 mV), setup +10.0 ps (SS func), hold +0.6 ps (FF, both modes,
+scan_in[7] into u_miss_table.entry_page[284]_reg/SI), clock latency
+269.2 ps and skew 88.9 ps (SS), port skew 46.8 ps, 125,800 placed cells.
+
+What was not checked in run 11
+==============================
+
+- The clock ECO (``make clock-eco``) ran only to its incremental global
+  route; the detailed router, extraction and sign-off of the split leaves
+  were not run.
+- Stepping B was not routed (``make eco-route``), so there is no B
+  extraction, ``make check-eco``, B simulation or B sign-off on run 11.
+- The hand-off views (``make views``) were not built for run 11;
+  doc/integration.rst keeps run 09's figures.
+- drc ran its deck on 116 of the die's 578 windows, as the tool draws them.
+- ``make signoff`` was not run from a clean checkout for run 11.
