@@ -21,7 +21,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 08     ad07798    GDS [#]_     +7.3        0         +2.2       0         182       n/a         run08_vt_post_route.rst
 09     ad07798    GDS [#]_     +7.3        0         +5.0       0         182       n/a         run09_release.rst
 10     ad07798    GDS [#]_     +10.5       0         +5.2       0         2         n/a         run10_route.rst
-11     ad07798    GDS [#]_     +10.0       0         +6.3       0         0         n/a         run11_floorplan_gap.rst
+11     ad07798    GDS [#]_     +10.0       0         +0.6       0         0         n/a         run11_floorplan_gap.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -67,9 +67,10 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    after 21 iterations; the sign-off's drc and lvs found none.
 .. [#] Rebuilt from the floorplan with a row between the stacked data
    SRAMs (commit 268a413) and the tree stage's macro-straddle split
-   (commit c1c0260); route and post-route stages as run 10. Slack is the
-   post-route stage's extracted reading (setup at SS, hold at FF, func);
-   DRC is the router's count after 6 iterations.
+   (commit c1c0260); route and post-route stages as run 10. Slack from
+   the whole sign-off run (setup at SS, hold at FF; the post-route stage
+   read +10.03 and +6.26 ps). DRC is the router's count after 6
+   iterations; the sign-off's drc and lvs found none.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
