@@ -63,10 +63,14 @@ from signoff/pending after the run had started, and the run reads the
 file at its start); the router has 0 markers and the tool's drc 0
 violations. Stepping A is therefore not signed off at this commit; its
 one open miss is the TT clock pin, for which `make clock-eco` is
-written and not yet routed. `make` at the head skips every stage of
-run 11.
+written and not yet routed. Run 11's figures in this README come from
+build/rmu as the flow files of commit d7f2ff9 make it (the flow files
+are unchanged since commits 268a413 and c1c0260), and its sign-off run
+started with the checkout at commit d7f2ff9; stepping B's run 11
+figures come from the ECO stages of commit 2272828 and, for the
+eight-pass count, d532e17. `make` at the head (0b874c4 and later)
+skips every stage of run 11.
 
-## RTL freeze
 ## RTL freeze
 
 The RTL was frozen at commit ad07798, whose last change opened each
