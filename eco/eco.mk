@@ -4,7 +4,7 @@
 
 # Routed input of the ECO and the final database it is judged against
 ECO_FROM    ?= build/rmu
-ECO_INPUT   ?= $(ECO_FROM)/9_post.odb
+ECO_INPUT   ?= $(ECO_FROM)/9_clock_eco.odb
 ECO_START   ?= $(ECO_FROM)/final.odb
 ECO_DIR     ?= build/rmu_b
 ECO_THREADS ?= 4
@@ -67,7 +67,7 @@ eco-route: eco-legal
 	  eco/route.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
 
 eco-final: eco-route
-	@$(ECO_RUN) $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
+	@$(ECO_RUN) FINAL_INPUT=9_post.odb $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
 
 eco-gds: eco-final
 	@$(ECO_RUN) $(STAGE) eco_9_gds $(ECO_DIR)/final.gds $(ECO_DIR)/final.def flow/gds.sh scripts/gds_picture.py -- sh flow/gds.sh

@@ -18,7 +18,8 @@
 #                        are the clock pins of flops, gate copies and
 #                        macros, not the inputs of tree buffers
 #
-# Writes 9_clock_eco.odb; prints 'clock_eco: ...' lines. It fails when a
+# Writes 9_clock_eco.odb (the post-route database unchanged when no sink
+# is over the target); prints 'clock_eco: ...' lines. It fails when a
 # net to split has no buffer driver, when a copy cannot be placed, or
 # when the router stops.
 
@@ -59,6 +60,13 @@ foreach net [$block getNets] {
   }
 }
 puts [format "clock_eco: %d clock nets with sinks over %.1f ps at tt, worst %.1f ps" [dict size $over] $target_ps $worst]
+
+# Nothing to split: the post-route database goes on unchanged
+if {![dict size $over]} {
+  write_db $build_dir/9_clock_eco.odb
+  puts "clock_eco: no sink over the target, 9_post.odb written unchanged as 9_clock_eco.odb"
+  exit
+}
 
 # ----------------------------------------------------------------------
 # Split

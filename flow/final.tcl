@@ -2,8 +2,12 @@
 # final.tcl : fill, final database, DEF and netlist
 # ----------------------------------------------------------------------
 
+# FINAL_INPUT  routed database in the build folder: 9_clock_eco.odb for
+#              stepping A, 9_post.odb for stepping B's ECO
+
 source flow/load.tcl
-open_checkpoint 9_post.odb ss
+if {![info exists ::env(FINAL_INPUT)]} { error "final: FINAL_INPUT not set" }
+open_checkpoint $::env(FINAL_INPUT) ss
 
 # The filler placer fills each threshold's implant with its own cells
 # (DPL-0050 with the RVT fillers alone), so every threshold's fillers

@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 PYTHON_EXE  ?= python3
 KLAYOUT     := klayout -zz
 
-.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix clock-eco final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
+.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix clock-eco clock-eco-extract clock-slews-eco final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
 
 # ----------------------------------------------------------------------
 # Stages
@@ -80,16 +80,24 @@ post-route: post-extract
 
 # Clock leaves whose sinks read over 58 ps at TT on the routed extraction
 # get a copy of their buffer beside the far loads, and the router routes
-# the changed nets on the routed database (flow/clock_eco.tcl). Outside
-# the chain until it has routed once: on run 11 it has run to the
-# incremental global route (2 leaves split, copies legalized 2.4 um at
-# most), not through the detailed router.
+# the changed nets on the routed database (flow/clock_eco.tcl). With no
+# such sink the stage copies the post-route database unchanged.
 clock-eco: post-route
 	@$(STAGE) 9_clock_eco $(BUILD_DIR)/9_clock_eco.odb $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_post_before.spef \
 	  flow/clock_eco.tcl flow/split_clock_nets.tcl flow/route_retry.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/clock_eco.tcl
 
-final: post-route
-	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
+# Parasitics of the clock ECO's database, in a session of its own, for
+# the clock-pin reading after the ECO (make clock-slews-eco)
+clock-eco-extract: clock-eco
+	@$(STAGE) 9_clock_eco_extract $(BUILD_DIR)/9_clock_eco.spef $(BUILD_DIR)/9_clock_eco.odb flow/extract.tcl $(COMMON) -- \
+	  env CHECKPOINT=9_clock_eco.odb SPEF=9_clock_eco.spef $(OPENROAD) flow/extract.tcl
+
+clock-slews-eco: clock-eco-extract
+	$(MAKE) clock-slews CLOCK_SLEWS_ODB=9_clock_eco.odb CLOCK_SLEWS_PARASITICS=$(BUILD_DIR)/9_clock_eco.spef
+
+final: clock-eco
+	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_clock_eco.odb flow/final.tcl $(COMMON) -- \
+	  env FINAL_INPUT=9_clock_eco.odb $(OPENROAD) flow/final.tcl
 
 # The stream reads the cells' LEF paths relative to the DEF's folder, so
 # the layer technology file is generated there.

@@ -165,7 +165,8 @@ Open, each with its figure in signoff/pending or the run records:
   such a leaf on M2 and M3, the layers that the global router gives leaf
   nets. The macro-straddling nets of run 10 (up to 128 ps) are gone.
   `make clock-eco` splits the two leaves on the routed database; it is
-  not yet routed. - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
+  not yet routed.
+- Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
   the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
   alone). It changes no output: the register then reloads on idle cycles
   from a stage that holds its data, and the only bits that differ (the
@@ -277,10 +278,11 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutants items; synthesis, floorplan and power grid (whose stage runs check_power_grid on VDD and VSS); the constraint, macro and supply-pin checks of flow/ci_check.tcl in both modes on the power grid's database; and `signoff run --early` on the floorplan database, where the tool judges taps by the rows only, since no cell is placed yet. Global placement, scan stitching and the floorplan check of the placed database (`make check-floorplan`, `make check-floorplan-bad`) left CI to keep it under 20 minutes (with them, CI of commit 4cf2790 took 2,620 s) |
 | `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2; it peaks at about 43 GB at 8 threads) |
 | `make signoff` | both steppings: `make gds`, then side by side (`make -j 2 signoff-a signoff-b`, 8 and 6 sign-off jobs) stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets and floorplan checks (and the floorplan check's bad case), and `make eco`, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations; then `make views` (outside CI; run 09 took about five hours from a seeded build folder) |
-| `make eco` | stepping B as an ECO on build/rmu/9_post.odb, to build/rmu_b/final.gds (stages in eco/eco.mk) |
+| `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
 | `make views` | hand-off views of each stepping (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC), under build/views/ |
-| `make clock-eco` | the clock ECO on the routed database (flow/clock_eco.tcl): clock leaves with sinks over 58 ps at TT get a copy of their buffer beside the far loads, and the changed nets are routed again; outside the `make gds` chain until it has routed once |
+| `make clock-eco` | the clock ECO on the post-route database (flow/clock_eco.tcl), a stage of the `make gds` chain between post-route and final: clock leaves with sinks over 58 ps at TT on the routed extraction get a copy of their buffer beside the far loads, and the changed nets are routed again by the global and detailed routers; with no such sink it writes the post-route database unchanged |
+| `make clock-slews-eco` | the clock ECO's database extracted in a session of its own (`make clock-eco-extract`) and its clock pins read at TT |
 | `make clock-slews` | transition of every clock pin at one corner (`CLOCK_SLEWS_ODB`, `CLOCK_SLEWS_PARASITICS`, `CLOCK_SLEWS_CORNER`; default the global-route database at TT) |
 | `make pictures` | the unit and clock-tree pictures of a routed database (`PICTURE_ODB=...`) |
 | `make bench` | `signoff run signoff/rmu.toml --only lock,design,bench` |
