@@ -71,6 +71,20 @@ figures come from the ECO stages of commit 2272828 and, for the
 eight-pass count, d532e17. `make` at the head (0b874c4 and later)
 skips every stage of run 11.
 
+Run 12 (record runs/run12_clock_eco.rst) is run 11's routed database
+with the clock ECO stage routed (commit d47093f puts it in the `make
+gds` chain between post-route and final). It split the two leaves (1
+and 4 loads moved to copies legalized within 2.4 um); the detailed
+router took the changed nets from 102 markers to 0 in six iterations
+(44 min at 8 threads, 44.4 GB peak), with 0 antenna violations. On the
+new extraction the flow reads **0 of 24,331 clock pins over 60 ps at
+TT** (worst 58.5 ps, a macro-tree buffer input; the sign-off's pin of
+run 11 now reads 11.2 ps), setup +10.09 ps at SS and hold -0.80 ps at FF
+on the scan_in[7] path, which the same STA read at -1.93 ps on run 11
+where the sign-off read +0.6 ps. signoff/pending therefore holds no
+row of stepping A. The whole sign-off of run 12 (`make signoff` from a
+clean clone) is running at this commit; its figures are not in yet.
+
 ## RTL freeze
 
 The RTL was frozen at commit ad07798, whose last change opened each
