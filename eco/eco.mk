@@ -56,11 +56,12 @@ eco-legal: eco-hold
 
 # The routed ECO takes the name of the flow's post-route database, so that
 # the flow's final stage reads it unchanged. The detailed router walks the
-# whole design in its first iteration even when few nets changed: in the
-# trial on run 10 (2,271 nets, 4 threads) pin access took 29 minutes and
-# the first iteration stood at 10% with 0 violations after 5.5 minutes at
-# 18.3 GB, where it was stopped to free the memory for another run. This
-# stage has not yet finished on any database.
+# whole design in its first two iterations even when few nets changed
+# (run 12's clock ECO: 11 min pin access and 21 min an iteration at 8
+# threads, 44 GB peak). Run 12's first try of this stage, at 4 threads
+# beside stepping A's sign-off, had cleared every scan-enable net as well
+# and was stopped in its first iteration (17,350 markers at 80%, memory
+# up to 47 GB); the route script no longer clears them.
 eco-route: eco-legal
 	@test -f $(JEMALLOC) || { echo "eco-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
 	@$(ECO_ROUTE) $(STAGE) eco_7_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_6_legal.odb \

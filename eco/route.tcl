@@ -80,9 +80,13 @@ global_route -end_incremental -congestion_report_file $eco_dir/eco_7_congestion.
 
 # On a routed block the router can stop with DRT-1231 on a pin whose
 # own net's old wires block its access (run 06, scan-enable pins). The
-# retry destroys those wires, and the SE nets lose theirs beforehand.
+# retry destroys the wires of the named pins' nets and runs again. No net
+# loses its wires beforehand: run 12's first try cleared every net on an
+# SE pin first (2,032 nets beside the 2,193 touched ones), and the
+# router's first iteration stood at 17,350 markers at 80% with 47 GB in
+# use at 4 threads when it was stopped.
 source flow/route_retry.tcl
-route_with_retry $eco_dir/eco_7_route.log 6 {SE} \
+route_with_retry $eco_dir/eco_7_route.log 6 {} \
   -output_drc $eco_dir/eco_7_route_drc.rpt \
   -droute_end_iter 12 \
   -verbose 1
