@@ -128,3 +128,40 @@ layout (the 21 macros are empty cells in the GDS), no LVS deck (sign-off
 traces metal and vias to cell pins) and no antenna rules; the SRAMs are
 timed from typical views with a 10% derate. Mutant 21 survives (the
 README gives why no test separates it).
+
+6 Release 1.1: stepping A signed off
+====================================
+
+Release 1.1 is commit 90ff9a3 for stepping A. Its build is run 12
+(runs/run12_clock_eco.rst): run 11's routed database, rebuilt from the
+floorplan with the gap between the stacked data SRAMs and the tree
+stage's macro-straddle split, with the clock ECO stage that splits the
+two clock leaves whose gate-copy loads lay beyond the reach that
+specification section 9.3 derives.
+
+``make signoff`` ran once from a clean clone of commit 90ff9a3 (25
+December 2026, from 18:49 UTC), its build folder seeded with the build
+machine's stage databases; every stage of stepping A printed ``inputs
+unchanged, skipped``. Stepping A's branch ran in full:
+
+- ``signoff run signoff/rmu.toml -j 8 --record``: **SIGNOFF PASS rmu, 28
+  items passed** (not applicable: frozen, antenna, rebuilt, levels,
+  faults, record). Setup +10.087 ps at SS, hold +0.551 ps at FF, 0 of
+  20,644 clock pins over 60 ps at TT (worst 45.387 ps), router 0
+  violations, drc and lvs clean, power 110.30 mW, IR drop 0.747%.
+  runs/signoff.csv holds the recorded figures (commit a5d5f9d).
+- Own checks: scan shift PASS (16 chains), four-state reset PASS,
+  targets PASS (core_clk insertion 335.6 ps and skew 97.8 ps at SS,
+  SLVT 3.36%, 125,802 placed cells, 55.76%), floorplan PASS and its bad
+  case failing as it must.
+
+Stepping B is not part of release 1.1 and is not signed off. The
+target's stepping B branch ran B's ECO to legalization; its route stage,
+at 4 threads beside A's sign-off, was stopped in its first iteration
+with memory near the machine's limit, so B's sign-off and own checks
+did not run (the run 12 record gives the figures). For stepping B,
+release 1.0's state and the open items of the README stand.
+
+The views of stepping A were built by the same target's ``make views``
+step after both branches; the README and the run 12 record say which
+views were complete when these notes were written.

@@ -122,9 +122,144 @@ stage).
 Sign-off
 ========
 
-The whole sign-off of both steppings runs as ``make signoff`` from a
-clean clone of main, its build folder seeded with a copy of build/rmu;
-its figures follow in this record when it ends.
+``make signoff`` ran from a clean clone of commit 90ff9a3 (the commit
+that removed stepping A's last pending row), started at 18:49 UTC, with
+the clone's build folder seeded with a copy of build/rmu. Every stage
+of stepping A printed ``inputs unchanged, skipped``, so the databases are
+the ones that the committed inputs make. The target ran stepping A's
+branch (sign-off with ``-j 8`` and ``--record``, then the own checks)
+beside stepping B's (the ECO, then B's sign-off).
+
+Stepping A's sign-off run, 18:49 to 21:35 UTC, the tool's lines as the
+run printed them (the clone's make log; the ECO stages' lines that the
+other branch printed between them are left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 109 s
+           note: constant outputs that are listed: 18
+           note: unread inputs that are listed: 53
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 134 s
+   PASS  bench        16 of 16 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 350 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  placement    4 of 4 items passed, 359 s
+   PASS  coverage     3 of 3 items passed, 376 s
+           note: 11 points in constant functions, or in code that constants switch off, are not counted
+   PASS  grid         7 of 7 items passed, 491 s
+   PASS  crossings    6 of 6 items passed, 892 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  lvs          7 of 7 items passed, 1045 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram_256x128, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  rtl          6 of 6 items passed, 1892 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  gatesim      24 of 24 items passed, 1952 s
+   PASS  drc          3 of 3 items passed, 2736 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram_256x128, fakeram_256x64
+           note: the deck ran on 116 of the die's 578 windows; --seed draws others
+           note: 103634 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2799 s
+           note: all: set aside by rule, without proof, and redrawn: 17. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 21 (all): rtl/rmu_stage_reg.sv:30: '~rst_n' stuck at 1, in the logic of u_elem_gen.u_g2_reg.u_gate.enable
+   PASS  electrical   13 of 13 items passed, 3620 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 3624 s
+   PASS  slack        45 of 45 items passed, 3630 s
+           note: paths that touch fakeram7_128x64, fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 3631 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  macros       15 of 15 items passed, 3632 s
+   PASS  exceptions   3 of 3 items passed, 7226 s
+   PASS  constrained  19 of 19 items passed, 7227 s
+   PASS  clocks       16 of 16 items passed, 7229 s
+   PASS  sdc          23 of 23 items passed, 7231 s
+   PASS  power        4 of 4 items passed, 8117 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram7_128x64, fakeram_256x64, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 8802 s
+           note: static, with ideal supplies: VDD over its 16 pin shapes on M9; VSS over its 17 pin shapes on M9
+   PASS  routing      6 of 6 items passed, 9950 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_hit_lines_per_kcycle=1000 bench_hit_latency_cycles=8 synth_cells=98387 die_area_um2=54921 core_area_um2=53853 cell_area_um2=19791 wire_length_um=1.1174e+06 power_mw=110.3 period_ns=1.25 setup_slack_ns=0.010087 hold_slack_ns=0.000551 timed_endpoints=91212 exceptions=18 excepted_endpoints=318 max_delays_ns=2.25
+   SIGNOFF PASS rmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` renewed stepping A's rows of runs/signoff.csv (commit
+a5d5f9d): setup slack 0.010087 ns, hold slack 0.000551 ns, power
+110.296 mW, cell area 19,791.2 um2, wire 1,117,429 um. From the run's
+report.json and item texts:
+
+==========================================  ===================  ===================
+Figure (sign-off tool)                      Run 11               Run 12
+==========================================  ===================  ===================
+Verdict                                     SIGNOFF FAIL, 26     SIGNOFF PASS, 28
+Clock pins over 60 ps at TT                 1 of 20,644          0 of 20,644
+Worst clock pin at TT                       62.089 ps            45.387 ps
+Router violations                           0                    0
+Setup slack, SS func                        +10.0 ps             +10.087 ps
+Hold slack, FF func                         +0.59 ps             +0.551 ps
+Power (TT workload)                         110.30 mW            110.30 mW
+Leakage                                     3.06 mW              3.06 mW
+IR drop (VSS; VDD)                          0.75%                0.747%; 0.718%
+Clock latency, skew (core_clk SS)           269.2 ps, 88.9 ps    268.8 ps, 88.9 ps
+Port skew (report.json)                     46.8 ps              46.6 ps
+Placed cells, utilisation                   125,800, 55.76%      125,802, 55.76%
+==========================================  ===================  ===================
+
+The worst clock pin at TT is u_miss_table.desc_base[21]_reg/CLK; the
+pins of leaves 453 and 475 that the flow read over 60 ps are no longer
+near the limit. The hold slack is the path from scan_in[7] to
+u_miss_table.entry_page[284]_reg/SI, as in run 11: 0.55 ps is thin, and
+the input's budget follows the tree (the reference register's clock
+pin), so a change of the tree moves it.
+
+Stepping A's own checks, run by the target after the sign-off (the
+clone's make log and build/rmu/check_targets.log)::
+
+   scan_shift: PASS          (16 chains, 0 errors in flush, patterns, flops)
+   four_state: PASS
+   targets: slvt                     3.36%        <=25%          PASS
+   targets: utilization              55.76%       54.0-58.0%     PASS
+   targets: placed_cells             125802       118000-136000  PASS
+   targets: core_clk_insertion_ss    335.6ps      <=400ps        PASS
+   targets: core_clk_skew_ss         97.8ps       <=125ps        PASS
+   targets: core_clk_skew_ff         76.5ps       <=125ps        PASS
+   targets: fabric_clk_insertion_ss  132.1ps      <=400ps        PASS
+   targets: fabric_clk_skew_ss       40.7ps       <=100ps        PASS
+   targets: fabric_clk_skew_ff       25.9ps       <=100ps        PASS
+   targets: PASS
+   check: PASS                (make check-floorplan)
+   check: FAIL, 1 failures    (make check-floorplan-bad: 66 misplaced pins, as it must)
+
+.. image:: img/run12_units_small.png
+
+Cells by unit over the macros on run 12's final database (``make
+pictures``; full size runs/img/run12_units.png). The clock tree of
+core_clk (depth 10, 859 buffers, 19,668 flops, 2,310 gates, 21 macros):
+
+.. image:: img/run12_clock_core_small.png
+
+Stepping B's branch ran its ECO stages to legalization (slew stage: 900
+drivers resized, 269 buffers; hold: 4 threshold swaps, func FF hold
+-1.2 ps on 2 endpoints left; legal: 596 cells moved) and then its route
+stage at 4 threads beside A's sign-off. That stage had cleared the wires
+of every net on a scan-enable pin (2,032 nets) beside the 2,193 touched
+nets; its first router iteration stood at 7,649 markers at 30% and
+17,350 at 80%, its memory rose to 47 to 48 GB at each batch of workers
+(7.9 GB of swap in use), and it was stopped at 20:37 with B's branch,
+so that A's sign-off would not be starved. B's sign-off did not run.
+Commit 5dbba82 stops the route stage from clearing the scan-enable nets.
 
 What was not run or checked
 ===========================

@@ -22,7 +22,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 09     ad07798    GDS [#]_     +7.3        0         +5.0       0         182       n/a         run09_release.rst
 10     ad07798    GDS [#]_     +10.5       0         +5.2       0         2         n/a         run10_route.rst
 11     ad07798    GDS [#]_     +10.0       0         +0.6       0         0         n/a         run11_floorplan_gap.rst
-12     ad07798    GDS [#]_     +10.09      0         -0.80      0         0         n/a         run12_clock_eco.rst
+12     ad07798    GDS [#]_     +10.1       0         +0.55      0         0         n/a         run12_clock_eco.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -74,11 +74,11 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    iterations; the sign-off's drc and lvs found none.
 .. [#] Run 11's post-route database with the clock ECO stage (commit
    6cf4cc9, in the chain since d47093f): two clock leaves split, the
-   changed nets routed again (102 -> 0 router markers). Slack is the
-   flow's STA on the new extraction, one corner a session (setup at SS,
-   hold at FF on the scan_in[7] path, which the sign-off read at +0.6 ps
-   in run 11 where this STA read -1.93 ps); the sign-off figures replace
-   it when the run's whole sign-off ends.
+   changed nets routed again (102 -> 0 router markers). Slack from the
+   whole sign-off run of ``make signoff`` (setup at SS, hold at FF),
+   which ended SIGNOFF PASS for stepping A; the flow's own STA on the new
+   extraction read +10.09 and -0.80 ps. DRC is the router's count; the
+   sign-off's routing, drc and lvs found none.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

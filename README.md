@@ -11,79 +11,44 @@ Misses in either cache go to one table walker with a merging miss table and
 a walk cache. The unit is one flat ASAP7 block with 21 SRAM macros, clocked
 at 800 MHz, and sustains one line per core cycle on hits.
 
-![Cells by unit over the macros, run 11 final database](runs/img/run11_units_small.png)
+![Cells by unit over the macros, run 12 final database](runs/img/run12_units_small.png)
 
-The block is **not signed off**, in either stepping.
+**Stepping A is signed off**: `make signoff` from a clean clone of
+commit 90ff9a3 (run 12, record runs/run12_clock_eco.rst) gave **SIGNOFF
+PASS rmu, 28 items passed** (not applicable: frozen, antenna, rebuilt,
+levels, faults, record), with `--record` renewing stepping A's rows of
+runs/signoff.csv (commit a5d5f9d), and the target's own checks of
+stepping A passed (scan shift, 16 chains; four-state reset; targets;
+floorplan, and its bad case failing as it must). signoff/pending holds no
+row of stepping A. **Stepping B is not signed off**: its ECO has no
+routed database on run 12 and its sign-off has not run (see Stepping B).
 
-Release 1.0 is commit a57009d: its `make signoff` (run 09, record
-runs/run09_release.rst, release note doc/release.rst) built both
-steppings and their views and ran both sign-off configurations with
-`--record`. Stepping A ended SIGNOFF FAIL with 23 items passed (routing,
-drc and lvs failed on the detailed router's markers, clocks on 5 clock
-pins at TT, electrical on two scan-enable trunk inputs); stepping B
-ended SIGNOFF FAIL with 24 items passed (electrical on 290 data pins
-over its 110 ps limit, and A's misses).
+Run 12 is run 11's routed database with the clock ECO stage (commit
+6cf4cc9; in the `make gds` chain between post-route and final since
+commit d47093f). It split the two clock leaves whose gate-copy loads lay
+22 to 26 um from their buffer (1 and 4 loads moved to copies legalized
+within 2.4 um), and the detailed router took the changed nets from 102
+markers to 0 in six iterations (44 min at 8 threads, 44.4 GB peak).
+Sign-off figures of run 12 (18:49 to 21:35 UTC): setup +10.087 ps (SS
+func), hold +0.551 ps (FF, scan_in[7] to a miss-table flop's scan
+input), 0 of 20,644 clock pins over 60 ps at TT (worst 45.387 ps; run
+11: 1 pin at 62.089 ps), router 0 violations, drc and lvs clean, power
+110.30 mW, IR drop 0.747%. Every figure in this README marked run 12
+comes from that run or from the build folder it was seeded with, which
+`make` rebuilds from the committed files up to commit 90ff9a3 (later
+commits change stepping B's scripts and the docs, not stepping A's).
 
-Run 10 (record runs/run10_route.rst) rebuilt stepping A from the route
-stage with the flow of commit 45eee17. Its whole sign-off run
-(`--record`, 06:17 to 09:08 UTC) ended SIGNOFF FAIL with 23 items
-passed: slack in all 45 items (setup +10.5 ps at SS, hold +5.2 ps at
-FF), power (110.39 mW), IR drop (0.74%), structure, equivalence, grid,
-placement, crossings, sdc, constraints, macros and the function items;
-lvs, drc and electrical found nothing and failed only on stale rows of
-signoff/pending. Open: routing (the router's 2 markers, M4 spacing where
-two data SRAMs abut) and clocks (5 of 20,644 clock pins over 60 ps at
-TT, worst 127.71 ps, on a leaf whose loads straddle a TLB macro).
-
-Run 11 (record runs/run11_floorplan_gap.rst) rebuilt stepping A from the
-floorplan stage with the fixes for both: a row between the stacked data
-SRAMs (commit 268a413) and, in the tree stage, a driver copy for clock
-loads that lie behind a macro (commit c1c0260; 33 nets split). The
-detailed router ended with **0 markers** after six iterations (run 10: 2
-left after 21). The post-route stage ended at setup +10.03 ps (SS) and
-hold +6.26 ps (FF) on the extraction. The own targets pass (core_clk
-insertion 335.8 ps, skew 97.8 ps at SS). The flow's reading of the clock
-pins at TT on the routed extraction (`make clock-slews`) finds 5 of
-24,329 pins over 60 ps, worst 63.3 ps, on two leaves of gate copies
-whose far loads lie 22 to 26 um from the leaf buffer (run 10 by the
-same reading: 15 pins, worst 128.2 ps). A clock ECO stage on the routed
-database (`make clock-eco`, flow/clock_eco.tcl) splits exactly those two
-leaves; it has run on run 11 to the incremental global route, not yet
-through the detailed router. Run 11's whole sign-off run of stepping A (`--record`, 14:20 to 17:05
-UTC, runs/signoff.csv renewed for rmu) ended **SIGNOFF FAIL, 26 items
-passed**: slack 45 of 45 (setup +10.0 ps at SS, hold +0.6 ps at FF),
-drc, lvs, electrical, power (110.30 mW, leakage 3.06 mW), IR drop
-(0.75%), structure, equivalence, crossings, placement, grid, macros,
-sdc, constraints, exceptions, goals and the function items. clocks is
-open on **1 of 20,644 clock pins at TT, 62.089 ps** (limit 60) at
-gen_bank[3].u_tlb_bank.tl_key[2]_reg/CLK on leaf 475. routing failed
-only on its pending row: the tool's one failing line is "nothing fails
-under the pending row rmu:routing: remove the row" (the row was removed
-from signoff/pending after the run had started, and the run reads the
-file at its start); the router has 0 markers and the tool's drc 0
-violations. Stepping A is therefore not signed off at this commit; its
-one open miss is the TT clock pin, for which `make clock-eco` is
-written and not yet routed. Run 11's figures in this README come from
-build/rmu as the flow files of commit d7f2ff9 make it (the flow files
-are unchanged since commits 268a413 and c1c0260), and its sign-off run
-started with the checkout at commit d7f2ff9; stepping B's run 11
-figures come from the ECO stages of commit 2272828 and, for the
-eight-pass count, d532e17. `make` at the head (0b874c4 and later)
-skips every stage of run 11.
-
-Run 12 (record runs/run12_clock_eco.rst) is run 11's routed database
-with the clock ECO stage routed (commit d47093f puts it in the `make
-gds` chain between post-route and final). It split the two leaves (1
-and 4 loads moved to copies legalized within 2.4 um); the detailed
-router took the changed nets from 102 markers to 0 in six iterations
-(44 min at 8 threads, 44.4 GB peak), with 0 antenna violations. On the
-new extraction the flow reads **0 of 24,331 clock pins over 60 ps at
-TT** (worst 58.5 ps, a macro-tree buffer input; the sign-off's pin of
-run 11 now reads 11.2 ps), setup +10.09 ps at SS and hold -0.80 ps at FF
-on the scan_in[7] path, which the same STA read at -1.93 ps on run 11
-where the sign-off read +0.6 ps. signoff/pending therefore holds no
-row of stepping A. The whole sign-off of run 12 (`make signoff` from a
-clean clone) is running at this commit; its figures are not in yet.
+How stepping A got there, each step with its record in runs/: run 05's
+first whole sign-off failed on structure, routing, drc, lvs, slack,
+clocks and electrical (setup -100.5 ps, 858 clock pins over 60 ps at TT,
+18 router markers); runs 06 to 09 closed setup, hold, removal,
+structure and power (release 1.0, commit a57009d, run 09: stepping A
+SIGNOFF FAIL with 23 items passed, stepping B with 24); run 10 closed
+lvs, drc and electrical (route stage with transition repair without case
+analysis, clock tree on SLVT after routing); run 11 closed routing (a
+row between the stacked data SRAMs, commit 268a413; the tree stage's
+macro-straddle split, commit c1c0260; sign-off: 26 passed, open on one
+clock pin at 62.089 ps and a stale pending row); run 12 closed clocks.
 
 ## RTL freeze
 
@@ -114,26 +79,26 @@ first estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 11 |
-| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 11 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (lines 100%, branches 98.9%, mutants 96.7%); mutant 21 survives (listed below) | sign-off run of run 11 |
-| Synthesized cells | size check | 98,387 | sign-off run of run 11 |
-| Placed cells | plan 127,000 (118,000 to 136,000) | 125,800 (run 10: 126,342) | run 11, own targets check |
-| Structure | pass | pass, 7 of 7 | sign-off run of run 11 |
-| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +10.0 ps at SS func (tool's setup.rpt); run 10: +10.5 ps; run 05: -100.5 ps | sign-off run of run 11 |
-| Hold, all modes and corners | WNS 0 | pass; worst +0.6 ps at FF (scan_in[7] to a miss-table flop's scan input, both modes; tool's hold.rpt; the post-route stage read +6.26 ps); run 10: +5.2 ps; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 11 |
-| Utilization | 56% | 55.76% (run 10: 55.92%) | run 11, own targets check |
-| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 11 |
-| SLVT share | at most 25% | 3.36% (clock tree on SLVT; run 10: 3.49%) | run 11, own targets check |
-| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 335.8 ps, 97.8 ps (pass; FF skew 78.7 ps, fabric_clk pass); run 10: 350.0 ps, 110.6 ps; run 05: 460.1 ps, 176.8 ps | run 11, own targets check |
-| Clock transition at TT | 60 ps | 1 of 20,644 clock pins over, 62.089 ps at gen_bank[3].u_tlb_bank.tl_key[2]_reg/CLK (`clknet_leaf_475_core_clk`), both modes; the flow's reading (`make clock-slews`, which also counts gate-copy clock pins) has 5 of 24,329, worst 63.3 ps on `clknet_leaf_453_core_clk`; run 10: 5 of 20,644, worst 127.71 ps; run 05: 858, worst 194.3 ps | sign-off run of run 11 |
-| Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 11 |
-| Router violations | 0 | 0 after 6 iterations; the sign-off's routing item found nothing and failed only on a stale pending row (run 10: 2 left after 21, M4 spacing at an abutting pair of data SRAMs) | route stage and sign-off run of run 11 |
-| DRC, LVS | none | none: drc 3 of 3 items pass (the deck on 116 of the die's 578 windows, as the tool draws them) and lvs 7 of 7 (run 10: none found) | sign-off run of run 11 |
-| Static IR drop | 3% | 0.75% (5.2 mV); run 10: 0.74% | sign-off run of run 11 |
-| Power | figure | 110.30 mW (leakage 3.06 mW, clock 18.49 mW, macros 74.08 mW); run 10: 110.39 mW | sign-off run of run 11 |
-| Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items); run 09: 2 scan-enable trunk inputs over 150 ps (173.3 and 164.7 ps at SS) | sign-off run of run 11 |
-| Scan shift, four-state reset | pass | pass on run 11's final netlist (16 chains, 0 errors) | run 11 (`make scan-shift-sim`, `make four-state-sim`) |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 12 |
+| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 12 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (lines 100%, branches 98.9%, mutants 29 of 30 and 20 of 20); mutant 21 survives (listed below) | sign-off run of run 12 |
+| Synthesized cells | size check | 98,387 | sign-off run of run 12 |
+| Placed cells | plan 127,000 (118,000 to 136,000) | 125,802 (run 11: 125,800; run 10: 126,342) | run 12, own targets check |
+| Structure | pass | pass, 7 of 7 | sign-off run of run 12 |
+| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +10.087 ps at SS func (tool's setup.rpt); run 11: +10.0 ps; run 05: -100.5 ps | sign-off run of run 12 |
+| Hold, all modes and corners | WNS 0 | pass; worst +0.551 ps at FF (scan_in[7] to a miss-table flop's scan input; tool's hold.rpt); run 11: +0.6 ps; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 12 |
+| Utilization | 56% | 55.76% | run 12, own targets check |
+| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 12 |
+| SLVT share | at most 25% | 3.36% (clock tree on SLVT) | run 12, own targets check |
+| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 335.6 ps, 97.8 ps (pass; FF skew 76.5 ps; fabric_clk 132.1 ps, 40.7 ps, pass); run 11: 335.8 ps, 97.8 ps; run 05: 460.1 ps, 176.8 ps | run 12, own targets check |
+| Clock transition at TT | 60 ps | 0 of 20,644 clock pins over, worst 45.387 ps at u_miss_table.desc_base[21]_reg/CLK, both modes; the flow's reading (`make clock-slews-eco`, which also counts tree-buffer and gate-copy clock pins) 0 of 24,331, worst 58.5 ps at a macro-tree buffer input; run 11: 1 of 20,644, 62.089 ps; run 10: 5, worst 127.71 ps; run 05: 858, worst 194.3 ps | sign-off run of run 12 |
+| Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 12 |
+| Router violations | 0 | 0 (route stage after 6 iterations; clock ECO's router after 6 more); the sign-off's routing item 6 of 6 (0 opens, 0 shorts, 0 rule violations) | route and clock ECO stages, sign-off run of run 12 |
+| DRC, LVS | none | none: drc 3 of 3 items pass (the deck on 116 of the die's 578 windows, as the tool draws them) and lvs 7 of 7 | sign-off run of run 12 |
+| Static IR drop | 3% | 0.747% on VSS (5.23 mV), 0.718% on VDD; run 11: 0.75% | sign-off run of run 12 |
+| Power | figure | 110.30 mW (leakage 3.06 mW, clock 18.49 mW, macros 74.08 mW) | sign-off run of run 12 |
+| Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items); worst data pin 145.1 ps at SS | sign-off run of run 12 |
+| Scan shift, four-state reset | pass | pass on run 12's final netlist (16 chains, 0 errors) | run 12 (`make signoff`'s `make scan-shift-sim`, `make four-state-sim`) |
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
@@ -165,21 +130,26 @@ analysis; run 09 had two scan-enable trunk inputs at 173.3 and
 SLVT: core_clk 350.0 ps insertion, 110.6 ps skew at SS; run 09 406.4 ps
 and 125.6 ps).
 
-Open, each with its figure in signoff/pending or the run records:
+Closed by run 11 and run 12: routing (router 0 markers after the row
+between the stacked data SRAMs, commit 268a413; the sign-off's routing
+item 6 of 6 in run 12) and clocks (the tree stage's macro-straddle
+split, commit c1c0260, and the clock ECO of commits 6cf4cc9 and d47093f,
+which split the two leaves whose gate-copy loads lay 22 to 26 um from
+their buffer against the 13 um of specification section 9.3: 0 of
+20,644 clock pins over 60 ps at TT in run 12's sign-off, worst
+45.387 ps). Run 12's whole sign-off run is SIGNOFF PASS.
 
-- Router markers (routing): closed by run 11 (router 0 markers; the row
-  between the stacked data SRAMs removed run 10's last 2). Run 11's
-  sign-off routing item found nothing and failed only on the stale
-  pending row, which the run had read at its start; the row is gone, and
-  no sign-off run has yet read the item without it.
-- Clock pins at TT (clocks): run 11's sign-off reads 1 of 20,644 clock
-  pins over 60 ps (62.089 ps, leaf 475), and the flow's reading 5 pins
-  (worst 63.3 ps) on two leaves of gate copies whose far loads lie 22 to
-  26 um from their buffer; specification section 9.3 derives 13 um for
-  such a leaf on M2 and M3, the layers that the global router gives leaf
-  nets. The macro-straddling nets of run 10 (up to 128 ps) are gone.
-  `make clock-eco` splits the two leaves on the routed database; it is
-  not yet routed.
+Open or weak, with their figures in the run records (no row of
+stepping A is in signoff/pending):
+
+- Hold margin: the worst hold path at FF, scan_in[7] to
+  u_miss_table.entry_page[284]_reg/SI, passes by 0.551 ps. The input's
+  budget is taken from a register clock pin of the tree, so any change
+  of the tree moves it; the flow's own STA (one corner a session) reads
+  this path about 2.5 ps lower than the sign-off (run 12 record).
+- Clock-pin margin in the flow's reading: the worst of 24,331 clock pins
+  at TT is 58.5 ps (a macro-tree buffer input, which the sign-off's
+  20,644 pins leave out).
 - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
   the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
   alone). It changes no output: the register then reloads on idle cycles
@@ -259,11 +229,37 @@ pace in the first whole-die iteration at 4 threads (18.3 GB at 10%,
 0 violations), and was stopped to free the machine. B therefore has no
 routed database or sign-off run on run 11.
 
-Open for stepping B: the route stage of the ECO on the routed database,
-then B's extraction, check-eco and sign-off on run 11; and A's open
-items.
+Run 12 (runs/run12_clock_eco.rst): the ECO stages on run 12's routed
+database (after the clock ECO), in `make signoff`'s stepping B branch:
+1,228 data pins over 110 ps at SS before the ECO (144 at TT, 138 at FF;
+the FF and TT counts are close because the worst transitions are wire
+dominated and one set of RC rules serves every corner), 0 before
+routing after the eight-pass slew stage (900 resizes, 269 buffers);
+hold at FF in func -4.4 ps on 3 endpoints before, -1.2 ps on 2 after
+the hold stage's 4 threshold swaps (the stage adds no delay cell);
+setup +11.3 ps at SS; legalization moved 596 cells. The route stage ran
+beside stepping A's sign-off at 4 threads and was stopped in its first
+iteration (17,350 markers at 80%, memory up to 47 GB; it had also
+cleared every scan-enable net, which commit 5dbba82 stops). Rerun alone
+in build/rmu_b at 6 threads without that clearing, its first iteration
+ended at 15,384 markers (shorts, end-of-line keep-out and spacing on M2
+to M6 between the 2,193 rerouted nets and the wires left in place), and
+its later iterations are running at this commit. B's sign-off has not run
+on run 12.
+
+Open for stepping B: a routed database (the route stage's convergence
+on 2,193 nets is not known; the run 12 record gives the iteration
+counts as far as they went), the hold stage's last 2 endpoints at FF
+(-1.2 ps as the flow reads them; the stage swaps thresholds and adds no
+delay cell), then B's extraction, check-eco, simulations and sign-off.
 
 ## Release
+
+Release 1.1 is commit 90ff9a3 for stepping A (release note
+doc/release.rst, section 6): its `make signoff` from a clean clone
+(run 12) gave SIGNOFF PASS rmu with 28 items passed, and stepping A's
+own checks passed. Stepping B is not part of release 1.1: the target's
+B branch was stopped in the ECO's route stage (see Stepping B).
 
 Release 1.0 is commit a57009d, with the release note doc/release.rst.
 Its `make signoff` ran from a clean clone of that commit, whose build
