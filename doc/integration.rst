@@ -12,13 +12,16 @@ on the east edge. Its function and ports are given in the specification and
 the interface specification. These notes give what chip integration must
 provide and what it receives.
 
-The die is 330.21 x 166.32 um. Measured figures in these notes (pin
-positions, clock insertion delays and IR drop) come from run 09, the build
-of release 1.0: its final database of stepping A, the views that ``make
-views`` built from it, and its whole sign-off run. Stepping B keeps A's
-pins, clock trees and supply grid (the ECO swaps thresholds of data cells
-alone), so these figures hold for both steppings except the clock arcs,
-which the views of each stepping give.
+The die is 330.21 x 166.32 um. Measured figures in these notes come
+from run 12, the signed-off build of stepping A (release 1.1): the clock
+insertion delays from the views that ``make views`` built from its final
+database, and the IR drop from its whole sign-off run. The pin map is
+run 09's (release 1.0), and run 12's ``rmu_pins.rpt`` is the same file
+line for line. Stepping B keeps A's pins, clock trees and supply grid
+(its ECO changes data cells and the wires of their nets, not clock
+cells), so its views are expected to give the same clock arcs; no view
+of stepping B was built from run 12, since B has no routed database
+there.
 
 2 Clocks
 ========
@@ -54,7 +57,7 @@ In ``shift`` mode both pins carry the 100 MHz scan clocks (``scan_clk`` and
 
 The block's clock trees are built and routed, so the chip clock tree must
 balance their insertion delay against the partners' clocks. The insertion
-delays of run 09 (stepping A) are given in the following table, measured in ``func`` mode
+delays of run 12 (stepping A) are given in the following table, measured in ``func`` mode
 on its final database with the extracted parasitics of section 7. The mean is
 the average arrival of the rising edge at the block's registers. The minimum
 and maximum are the rising-edge clock-tree arcs of the Liberty model, which is
@@ -72,49 +75,50 @@ what a chip-level timer reads. The pin capacitance is the model's.
      - Pin cap. (fF)
    * - ``core_clk``
      - SS
-     - 282.7
-     - 226.1
-     - 357.4
-     - 12.6
+     - 241.1
+     - 190.2
+     - 291.6
+     - 13.1
    * - ``core_clk``
      - TT
-     - 218.1
-     - 175.5
-     - 281.5
-     - 12.8
+     - 192.8
+     - 151.7
+     - 236.8
+     - 13.3
    * - ``core_clk``
      - FF
-     - 181.6
-     - 146.9
-     - 238.7
-     - 13.0
+     - 167.7
+     - 131.4
+     - 209.1
+     - 13.6
    * - ``fabric_clk``
      - SS
-     - 108.1
-     - 64.3
-     - 121.1
-     - 6.7
+     - 94.5
+     - 60.4
+     - 106.0
+     - 7.1
    * - ``fabric_clk``
      - TT
-     - 82.1
-     - 49.3
-     - 92.2
-     - 6.9
+     - 74.9
+     - 49.9
+     - 84.4
+     - 7.3
    * - ``fabric_clk``
      - FF
-     - 67.9
-     - 41.3
-     - 76.5
-     - 7.2
+     - 65.0
+     - 45.0
+     - 74.0
+     - 7.6
 
-Stepping B's Liberty files give the same arcs and pin capacitances to the
-tenth of a picosecond, since its ECO changed no clock cell and no wire.
-The spread of ``core_clk`` (131 ps at SS) is the tree's skew, which is
-still over the specification's own bar of 125 ps at SS in the project's
-targets check (125.6 ps; insertion 406.4 ps against 400 ps). Sign-off
-extracts the layout with its own tools and measured a ``core_clk`` mean of
-312.0 ps at SS on the same database (``fabric_clk`` 128.3 ps), so the
-views' figures may be up to 30 ps early against sign-off's.
+The spread of ``core_clk`` (101 ps between the arcs at SS) is the
+tree's skew as the model gives it; the project's targets check reads
+97.8 ps of skew and 335.6 ps of insertion at SS, within the
+specification's own bars of 125 ps and 400 ps. Sign-off extracts the
+layout with its own tools and measured a ``core_clk`` mean of 268.8 ps at
+SS on the same database (``fabric_clk`` 113.7 ps), so the views' means
+are about 28 ps (core_clk) and 19 ps (fabric_clk) early against the
+sign-off's. In run 09 the views of stepping B gave A's arcs to the tenth
+of a picosecond; B's views of run 12 were not built.
 
 3 Resets and start-up
 =====================
@@ -290,9 +294,9 @@ The static IR drop inside the block is limited by the specification to 3% per
 rail, measured from the block's supply pins at the workload's power. The block
 is flat, so this is the whole of its share, and the drop of the chip grid down
 to the block's supply pins must be held within the chip's own share of its
-budget. The sign-off run of run 09 (release 1.0) measured the drop given in
+budget. The sign-off run of run 12 (release 1.1) measured the drop given in
 the following table, with ideal supplies on every M9 pin shape and
-108.39 mW of block power.
+110.30 mW of block power.
 
 .. list-table::
    :header-rows: 1
@@ -303,11 +307,11 @@ the following table, with ideal supplies on every M9 pin shape and
      - Limit
      - Worst point
    * - ``VDD``
-     - 0.71% (5.0 mV)
+     - 0.72% (5.03 mV)
      - 3%
      - ``gen_bank[2].u_tlb_bank.u_way0_ram.u_macro`` (160.964, 70.512)
    * - ``VSS``
-     - 0.74% (5.19 mV)
+     - 0.75% (5.23 mV)
      - 3%
      - ``gen_bank[5].u_tlb_bank.u_way0_ram.u_macro`` (230.408, 95.760)
 
