@@ -261,6 +261,28 @@ nets; its first router iteration stood at 7,649 markers at 30% and
 so that A's sign-off would not be starved. B's sign-off did not run.
 Commit 5dbba82 stops the route stage from clearing the scan-enable nets.
 
+The route stage was then run alone in build/rmu_b (the clone's ECO
+stages copied there, their stamps valid) with ``make eco-route
+ECO_THREADS=6`` from 20:38 UTC, without the scan-enable clearing
+(``route: 1024 touched instances, 2193 nets to route``). Pin access took
+about 18 minutes; iteration 0 ended at 15,384 markers in 39 min (peak
+39.7 GB), by type and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    678      0    277      0     24      0     19
+   EOL                  0    282      0    304      0    256      0     36      0     17      0
+   Metal Spacing        3    318      0    544      0    164      0     30      0     16      0
+   Recheck              1    426      0    393      0    354      0     74      0     10      0
+   Short                0   1890    135   2280     24   1680     31    265      0    115      0
+   eolKeepOut           0   1911      0   1286      0   1321      0    153      0     66      0
+
+Iteration 1 ended at 745. Iteration 2 stopped with ``[ERROR DRT-1231]
+Pin u_line_slots.gen_slot\[3\].fwd_vpn\[14\]_reg/SI does not have
+access point``, a flop that the ECO did not touch; the retry destroyed
+the wires of its net (net44436) and started the router again, from pin
+access, at about 22:15 UTC.
+
 What was not run or checked
 ===========================
 

@@ -243,8 +243,12 @@ iteration (17,350 markers at 80%, memory up to 47 GB; it had also
 cleared every scan-enable net, which commit 5dbba82 stops). Rerun alone
 in build/rmu_b at 6 threads without that clearing, its first iteration
 ended at 15,384 markers (shorts, end-of-line keep-out and spacing on M2
-to M6 between the 2,193 rerouted nets and the wires left in place), and
-its later iterations are running at this commit. B's sign-off has not run
+to M6 between the 2,193 rerouted nets and the wires left in place) and
+its second at 745; the third stopped with DRT-1231 (no access point) on
+u_line_slots.gen_slot[3].fwd_vpn[14]_reg/SI, a pin of an untouched
+flop, and the stage's retry cleared that pin's net and started the
+router again (pin access and the whole-die iterations anew), which is
+running at this commit. B's sign-off has not run
 on run 12.
 
 Open for stepping B: a routed database (the route stage's convergence
