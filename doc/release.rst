@@ -162,6 +162,8 @@ with memory near the machine's limit, so B's sign-off and own checks
 did not run (the run 12 record gives the figures). For stepping B,
 release 1.0's state and the open items of the README stand.
 
-The views of stepping A were built by the same target's ``make views``
-step after both branches; the README and the run 12 record say which
-views were complete when these notes were written.
+The same target's ``make views`` step built all ten views of stepping
+A (GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF, SDC of both modes;
+doc/integration.rst gives their clock figures) and stopped on stepping
+B's, which have no final database. The target ended with make's error
+status because stepping B's branch had failed.

@@ -283,8 +283,29 @@ access point``, a flop that the ECO did not touch; the retry destroyed
 the wires of its net (net44436) and started the router again, from pin
 access, at about 22:15 UTC.
 
+Views and the end of the target
+===============================
+
+After both branches, the target's ``make views`` built all ten views of
+stepping A under build/views/rmu in the clone (GDS, netlist, LEF with 16
+VDD and 17 VSS shapes, SPEF, Liberty at SS, TT and FF, each in a session
+of its own, and the SDC of both modes), 21:53 to 22:19 UTC. Mean
+register arrival of core_clk in the views: 241.1, 192.8 and 167.7 ps at
+SS, TT and FF (fabric_clk 94.5, 74.9, 65.0 ps); the Liberty clock-tree
+arcs of core_clk span 190.2 to 291.6 ps at SS. rmu_pins.rpt is the same
+file as run 09's. Stepping B's views stopped at once (``No rule to make
+target 'build/rmu_b/final.gds'``), and the target ended with ``make: ***
+[Makefile:49: signoff] Error 1``, as it must while a branch has failed.
+
 What was not run or checked
 ===========================
 
 - The clock ECO's effect on power and IR drop is not measured outside
   the sign-off.
+- Stepping B's branch of the target did not finish (its route stage was
+  stopped), so B's sign-off, check-eco, simulations and views did not
+  run in this target.
+- The hold margin of stepping A's worst path (0.551 ps) was not widened;
+  the flow's own STA reads that path about 2.5 ps lower than the
+  sign-off, so a flow-side repair there would act on a figure that the
+  sign-off does not share.
