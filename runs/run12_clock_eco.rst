@@ -283,6 +283,28 @@ access point``, a flop that the ECO did not touch; the retry destroyed
 the wires of its net (net44436) and started the router again, from pin
 access, at about 22:15 UTC.
 
+The second attempt ran to the stage's cap of twelve iterations and
+ended at 23:43 UTC (``route: attempt 2 finished``):
+
+=========  ==========
+Iteration  Markers
+=========  ==========
+0          15,875
+1          1,235
+2          881
+3          503
+4 to 12    488
+=========  ==========
+
+The 488 left (build/rmu_b/eco_7_route_drc.rpt): 187 Lef58EolKeepOut
+(132 on M2), 171 shorts (95 on M2, 66 on M3), 82 metal spacing, 34
+end-of-line spacing, 14 cut spacing; 109 of them name VDD or VSS, and
+most lie at x 250 to 350 um, y 50 to 150 um. The count did not move for
+eight iterations, so more iterations alone will not clear them. The
+cause was not traced; the supply markers point at cells that
+legalization or resizing put where the rails and the kept wires leave
+no clean access.
+
 Views and the end of the target
 ===============================
 

@@ -247,13 +247,19 @@ to M6 between the 2,193 rerouted nets and the wires left in place) and
 its second at 745; the third stopped with DRT-1231 (no access point) on
 u_line_slots.gen_slot[3].fwd_vpn[14]_reg/SI, a pin of an untouched
 flop, and the stage's retry cleared that pin's net and started the
-router again (pin access and the whole-die iterations anew), which is
-running at this commit. B's sign-off has not run
+router again. The second attempt went 15,875, 1,235, 881, 503 and then
+488 markers from its fifth to its twelfth and last iteration (23:43
+UTC): 171 shorts, 187 end-of-line keep-out, 82 metal spacing, mostly on
+M2 and M3, 109 of them against a VDD or VSS shape, most in the dense
+east half (x 250 to 350 um). So **B's routed database has 488 router
+markers**; its later stages (final, GDS, extraction and report) run on
+it, and B's sign-off would fail routing, drc and lvs on them. B's sign-off has not run
 on run 12.
 
-Open for stepping B: a routed database (the route stage's convergence
-on 2,193 nets is not known; the run 12 record gives the iteration
-counts as far as they went), the hold stage's last 2 endpoints at FF
+Open for stepping B: a clean routed database (run 12's route stage
+stalls at 488 markers after twelve iterations; cause not traced: the
+markers against supply shapes suggest that legalized or resized cells
+put pins where the rails and the kept wires leave no access), the hold stage's last 2 endpoints at FF
 (-1.2 ps as the flow reads them; the stage swaps thresholds and adds no
 delay cell), then B's extraction, check-eco, simulations and sign-off.
 
