@@ -305,6 +305,50 @@ cause was not traced; the supply markers point at cells that
 legalization or resizing put where the rails and the kept wires leave
 no clean access.
 
+The stages after the route (``make eco ECO_THREADS=8`` and ``make
+check-eco``, 23:44 to 23:59 UTC) ran on that database. The report on
+B's own extraction::
+
+   report: func  ss data slew over   208 worst  163.1 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    10.5 ps total       0.0 ps, setup failing     0 worst     5.3 ps
+   report: func  tt data slew over   142 worst  148.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     3.0 ps total       0.0 ps, setup failing     0 worst   204.4 ps
+   report: func  ff data slew over   131 worst  146.4 ps, clock slew over     0 worst    0.0 ps, hold failing     2 worst    -1.2 ps total      -1.6 ps, setup failing     0 worst   276.6 ps
+   report: shift ss data slew over   208 worst  163.1 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    23.7 ps total       0.0 ps, setup failing     0 worst   711.6 ps
+   report: shift tt data slew over   142 worst  148.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     9.0 ps total       0.0 ps, setup failing     0 worst   807.0 ps
+   report: shift ff data slew over   131 worst  146.4 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     1.4 ps total       0.0 ps, setup failing     0 worst   860.5 ps
+
+=====================================  ==============  =================  ==================
+Stepping B figure (flow)               A's database    B before routing   B routed, extracted
+=====================================  ==============  =================  ==================
+Data pins over 110 ps, SS / TT / FF    1,228/144/138   0 (SS, old wires)  208/142/131
+Worst data transition, SS              145.1 ps        under 110 ps       163.1 ps
+Hold, FF func (10 ps uncertainty)      -4.4 ps (3)     -1.2 ps (2)        -1.2 ps (2)
+Setup, SS func                         +10.1 ps        +11.3 ps           +5.3 ps
+Router markers                         0               n/a                488
+=====================================  ==============  =================  ==================
+
+The worst pins (163.1 ps, for example _166276_/A2 and _172986_/B) are
+loads of net25638, 39 pins, which the slew stage gave to a new
+BUFx4f_ASAP7_75t_SL (eco_slew_buf_260) in place of its kept driver.
+Before routing the timer read that net on stepping A's wire, and the
+routed wire of the rerouted net reads far slower; a BUFx4f is also small
+for 38 loads. How many of the 208 pins lie on the stage's buffered nets
+was not counted.
+
+``make check-eco``::
+
+   detail: stepping A 134194 instances; 269 added, 0 removed, 837 resized, 336 moved
+   eco: touched      1442 1.07%             <=4.0%     PASS
+   detail: standard-cell area 19844.5 um2, hold buffers 533.4 um2, of which the ECO added 0.0 um2
+   eco: hold_area    2.69%                  <=10.0%    PASS (ECO's own 0.00%)
+   eco: fixed        0                      0          PASS (of 23947 macros, flops and clock cells, 1113 ports)
+   eco: PASS
+
+B's four-state simulation on its final netlist: ``four_state: PASS``. Its
+scan-shift simulation and a partial B sign-off (``--only frozen, equiv,
+structure, slack, electrical, clocks, corners, parasitics``, its own
+--out) were started at 23:59 UTC; they had not ended when this record was
+written.
+
 Views and the end of the target
 ===============================
 

@@ -253,10 +253,23 @@ UTC): 171 shorts, 187 end-of-line keep-out, 82 metal spacing, mostly on
 M2 and M3, 109 of them against a VDD or VSS shape, most in the dense
 east half (x 250 to 350 um). So **B's routed database has 488 router
 markers**; its later stages (final, GDS, extraction and report) run on
-it, and B's sign-off would fail routing, drc and lvs on them. B's sign-off has not run
+it, and B's sign-off would fail routing, drc and lvs on them. On B's
+extraction after routing (`make eco-report`, the flow's STA): **208
+data pins over 110 ps at SS** (worst 163.1 ps; 142 at TT, 131 at FF),
+where the slew stage had estimated 0 on stepping A's parasitics; the
+worst pins are loads of one net of 38 loads that the slew stage gave to
+a BUFx4f (eco_slew_buf_260), whose routed wire reads slower than the
+old wire did. Hold at FF in func -1.2 ps on 2 endpoints, setup +5.3 ps
+at SS (func). `make check-eco` passes: 1,442 instances touched (1.07%,
+bar 4%), hold-buffer area 2.69% (the ECO's own 0.00%), 0 of 23,947
+macros, flops and clock cells and of 1,113 ports moved; B's four-state
+simulation passes. B's sign-off has not run
 on run 12.
 
-Open for stepping B: a clean routed database (run 12's route stage
+Open for stepping B: transitions after routing (the slew stage sizes
+its buffers and judges its result on the old wires; it needs buffers
+sized for their load and a reading with estimated wires for the nets it
+reroutes), a clean routed database (run 12's route stage
 stalls at 488 markers after twelve iterations; cause not traced: the
 markers against supply shapes suggest that legalized or resized cells
 put pins where the rails and the kept wires leave no access), the hold stage's last 2 endpoints at FF
