@@ -20,8 +20,9 @@ levels, faults, record), with `--record` renewing stepping A's rows of
 runs/signoff.csv (commit a5d5f9d), and the target's own checks of
 stepping A passed (scan shift, 16 chains; four-state reset; targets;
 floorplan, and its bad case failing as it must). signoff/pending holds no
-row of stepping A. **Stepping B is not signed off**: its ECO has no
-routed database on run 12 and its sign-off has not run (see Stepping B).
+row of stepping A. **Stepping B is not signed off**: its ECO's routed
+database of run 12 keeps 488 router markers and 208 data pins over its
+110 ps limit at SS, and its sign-off has not run (see Stepping B).
 
 Run 12 is run 11's routed database with the clock ECO stage (commit
 6cf4cc9; in the `make gds` chain between post-route and final since
@@ -282,7 +283,8 @@ Release 1.1 is commit 90ff9a3 for stepping A (release note
 doc/release.rst, section 6): its `make signoff` from a clean clone
 (run 12) gave SIGNOFF PASS rmu with 28 items passed, and stepping A's
 own checks passed. Stepping B is not part of release 1.1: the target's
-B branch was stopped in the ECO's route stage (see Stepping B).
+B branch was stopped in the ECO's route stage, and the stage's later run
+alone left 488 router markers (see Stepping B).
 
 Release 1.0 is commit a57009d, with the release note doc/release.rst.
 Its `make signoff` ran from a clean clone of that commit, whose build
