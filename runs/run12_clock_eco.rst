@@ -343,10 +343,18 @@ was not counted.
    eco: fixed        0                      0          PASS (of 23947 macros, flops and clock cells, 1113 ports)
    eco: PASS
 
-B's four-state simulation on its final netlist: ``four_state: PASS``. Its
-scan-shift simulation and a partial B sign-off (``--only frozen, equiv,
-structure, slack, electrical, clocks, corners, parasitics``, its own
---out) were started at 23:59 UTC; they had not ended when this record was
+B's simulations on its final netlist with stepping A's chains:
+``four_state: PASS`` and ``scan_shift: PASS`` (16 chains). A partial B
+sign-off (``signoff run signoff/rmu_b.toml --only frozen,equiv,structure,
+slack,electrical,clocks,corners,parasitics -j 10 --out
+build/signoff/rmu_b_part``, not a sign-off verdict, no ``--record``)
+started at 23:59 UTC; its first lines::
+
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  equiv        6 of 6 items passed, 158 s
+   PASS  frozen       5 of 5 items passed, 369 s
+
+Its timing and transition items had not ended when this record was
 written.
 
 Views and the end of the target

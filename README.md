@@ -264,7 +264,8 @@ old wire did. Hold at FF in func -1.2 ps on 2 endpoints, setup +5.3 ps
 at SS (func). `make check-eco` passes: 1,442 instances touched (1.07%,
 bar 4%), hold-buffer area 2.69% (the ECO's own 0.00%), 0 of 23,947
 macros, flops and clock cells and of 1,113 ports moved; B's four-state
-simulation passes. B's sign-off has not run
+and scan-shift simulations pass. A partial B sign-off run (`--only`,
+no verdict) passed frozen (5 of 5), equivalence and structure. B's sign-off has not run
 on run 12.
 
 Open for stepping B: transitions after routing (the slew stage sizes
