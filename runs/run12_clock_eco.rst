@@ -354,8 +354,32 @@ started at 23:59 UTC; its first lines::
    PASS  equiv        6 of 6 items passed, 158 s
    PASS  frozen       5 of 5 items passed, 369 s
 
-Its timing and transition items had not ended when this record was
-written.
+Then, at about 00:43 UTC::
+
+   OPEN  electrical   7 of 13 items passed, 2574 s
+           fail slew/func/SS: 208 pins over; worst _166276_/A2 0.1631 ns (at most 0.11), ...
+           fail slew/func/TT: 142 pins over; worst _166276_/A2 0.148 ns (at most 0.11), ...
+           fail slew/func/FF: 131 pins over; worst _166276_/A2 0.1464 ns (at most 0.11), ...
+   FAIL  parasitics   0 of 3 items passed, 2582 s
+           fail SS: 269 of 127468 loaded nets have no or partial parasitics (unrouted or open?): eco_slew_net_0, eco_slew_net_1, eco_slew_net_2, eco_slew_net_3, eco_slew_net_4 and 264 more
+   FAIL  slack        43 of 45 items passed, 2593 s
+           fail hold/func/FF: -0.001178 ns (at least 0), u_xbar_fwd.tl_pass[26]_reg/QN to rx_ppn[31]_reg/SI; 2 of 45101 endpoints miss, by 0.001622 ns in all
+           fail hold/shift/FF: -0.001178 ns (at least 0), u_xbar_fwd.tl_pass[26]_reg/QN to rx_ppn[31]_reg/SI; 2 of 45101 endpoints miss, by 0.001622 ns in all
+   PASS  corners      11 of 11 items passed, 2593 s
+
+(the electrical lines are cut here; the shift lines repeat the func
+figures). The tool's transition figures equal the flow's report. The
+parasitics item finds all 269 nets that the slew stage created between
+a kept driver and its new buffer (``eco_slew_net_N``) without
+parasitics: these nets were most likely not routed at all. The route
+stage marks a touched instance's nets for the incremental global router
+by moving the instance off its place and back; for nets created in an
+earlier session this evidently gave no routing, and the detailed
+router's marker count does not show an unrouted net. Not yet checked
+in the database; the sign-off's lvs and routing items (opens) were not
+in this partial run. The hold miss is the same 2 endpoints at -1.2 ps
+that the flow reads.
+
 
 Views and the end of the target
 ===============================

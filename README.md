@@ -265,10 +265,16 @@ at SS (func). `make check-eco` passes: 1,442 instances touched (1.07%,
 bar 4%), hold-buffer area 2.69% (the ECO's own 0.00%), 0 of 23,947
 macros, flops and clock cells and of 1,113 ports moved; B's four-state
 and scan-shift simulations pass. A partial B sign-off run (`--only`,
-no verdict) passed frozen (5 of 5), equivalence and structure. B's sign-off has not run
+no verdict) passed frozen (5 of 5), equivalence, structure and corners,
+and failed electrical (208 pins at SS, as the flow reads), slack (hold
+-1.178 ps at FF on 2 endpoints, into rx_ppn[31]_reg/SI) and parasitics:
+the 269 nets that the slew stage created between kept drivers and their
+new buffers (`eco_slew_net_N`) have no parasitics, most likely because
+the route stage never routed them (not yet checked in the database). B's sign-off has not run
 on run 12.
 
-Open for stepping B: transitions after routing (the slew stage sizes
+Open for stepping B: the 269 `eco_slew_net_N` nets without parasitics
+(route stage), transitions after routing (the slew stage sizes
 its buffers and judges its result on the old wires; it needs buffers
 sized for their load and a reading with estimated wires for the nets it
 reroutes), a clean routed database (run 12's route stage
