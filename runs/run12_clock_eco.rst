@@ -375,9 +375,11 @@ parasitics: these nets were most likely not routed at all. The route
 stage marks a touched instance's nets for the incremental global router
 by moving the instance off its place and back; for nets created in an
 earlier session this evidently gave no routing, and the detailed
-router's marker count does not show an unrouted net. Not yet checked
-in the database; the sign-off's lvs and routing items (opens) were not
-in this partial run. The hold miss is the same 2 endpoints at -1.2 ps
+router's marker count does not show an unrouted net. A read of
+build/rmu_b/9_post.odb (a script outside the repository) confirms it:
+``269 eco_slew nets, 0 with a wire`` (for example eco_slew_net_0 from
+u_pass_pipe.de_pass[113]_reg/QN to eco_slew_buf_0/A, 0.5 um apart). The
+sign-off's lvs and routing items (opens) were not in this partial run. The hold miss is the same 2 endpoints at -1.2 ps
 that the flow reads.
 
 

@@ -269,8 +269,9 @@ no verdict) passed frozen (5 of 5), equivalence, structure and corners,
 and failed electrical (208 pins at SS, as the flow reads), slack (hold
 -1.178 ps at FF on 2 endpoints, into rx_ppn[31]_reg/SI) and parasitics:
 the 269 nets that the slew stage created between kept drivers and their
-new buffers (`eco_slew_net_N`) have no parasitics, most likely because
-the route stage never routed them (not yet checked in the database). B's sign-off has not run
+new buffers (`eco_slew_net_N`) have no parasitics, because the route
+stage never routed them: none of the 269 has a wire in B's routed
+database (read after the run). B's sign-off has not run
 on run 12.
 
 Open for stepping B: the 269 `eco_slew_net_N` nets without parasitics
