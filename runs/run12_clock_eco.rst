@@ -334,6 +334,12 @@ routed wire of the rerouted net reads far slower; a BUFx4f is also small
 for 38 loads. How many of the 208 pins lie on the stage's buffered nets
 was not counted.
 
+.. image:: img/run12_b_final_gds.png
+
+The GDS picture of stepping B on run 12 (build/rmu_b/final.png, written
+by the ECO's GDS stage on the routed database with its 488 markers and
+269 unrouted nets).
+
 ``make check-eco``::
 
    detail: stepping A 134194 instances; 269 added, 0 removed, 837 resized, 336 moved

@@ -78,7 +78,9 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    whole sign-off run of ``make signoff`` (setup at SS, hold at FF),
    which ended SIGNOFF PASS for stepping A; the flow's own STA on the new
    extraction read +10.09 and -0.80 ps. DRC is the router's count; the
-   sign-off's routing, drc and lvs found none.
+   sign-off's routing, drc and lvs found none. Stepping B's ECO on this
+   database (same record) routed with 488 markers and left its 269 new
+   nets unrouted; B's hold -1.178 ps at FF in a partial sign-off.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
