@@ -274,6 +274,12 @@ stage never routed them: none of the 269 has a wire in B's routed
 database (read after the run). B's sign-off has not run
 on run 12.
 
+Stepping B's run 12 figures come from the ECO stages of commit 90ff9a3
+up to legalization (run in the release clone, copied to build/rmu_b)
+and the route stage of commit 5dbba82 and later stages run in
+build/rmu_b; signoff/pending holds B's rows for routing, electrical,
+slack, parasitics and lvs with these figures.
+
 Open for stepping B: the 269 `eco_slew_net_N` nets without parasitics
 (route stage), transitions after routing (the slew stage sizes
 its buffers and judges its result on the old wires; it needs buffers
