@@ -107,6 +107,17 @@ check-eco-bad:
 	  grep -Eq '^eco: fixed .* FAIL' $(ECO_DIR)/check_eco_bad.log && \
 	  grep -q '^eco: FAIL (touched, hold_area, fixed)$$' $(ECO_DIR)/check_eco_bad.log
 
+# The route step's guide check on a bad input: with the touched instances
+# left in place, the incremental global router routes none of the nets
+# that the repair steps made, and the step must stop before the detailed
+# router with every such net named.
+.PHONY: check-eco-route-bad
+check-eco-route-bad:
+	@test -f $(ECO_DIR)/eco_6_legal.odb || { echo "check-eco-route-bad: $(ECO_DIR)/eco_6_legal.odb missing (make eco-legal)"; exit 1; }
+	$(ECO_RUN) ECO_ROUTE_SHIFT=0 $(OPENROAD) eco/route.tcl > $(ECO_DIR)/check_eco_route_bad.log 2>&1; \
+	  status=$$?; grep -E '^route: ' $(ECO_DIR)/check_eco_route_bad.log; \
+	  test $$status -ne 0 && grep -Eq 'route: [0-9]+ nets without guides after global routing' $(ECO_DIR)/check_eco_route_bad.log
+
 # Scan shift and four-state reset on stepping B's netlist, with stepping
 # A's chains, which the ECO leaves as they are
 ECO_GATESIM := NETLIST=$(ECO_DIR)/final.v SCAN_CHAINS=$(ECO_FROM)/scan_chains.txt GATESIM_DIR=$(ECO_DIR)/gatesim

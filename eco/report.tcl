@@ -128,3 +128,66 @@ proc record_touched {before step} {
   close $channel
   puts "$step: $added added, $resized resized, $moved moved"
 }
+
+# ----------------------------------------------------------------------
+# Parasitics of reconnected nets
+# ----------------------------------------------------------------------
+
+# The timer drops the extracted parasitics of a net as soon as one of its
+# pins is disconnected or connected: run 12's slew step, which read the
+# buffered nets so, saw pin loads alone, left BUFx4f buffers on nets of
+# up to 39 loads, and the routed result had 208 pins over 110 ps at SS
+# (all on nets of 13 such buffers and one moved driver). So a step that
+# reconnects a net reads its extracted wire capacitance first and sets
+# it back as the net's wire load afterwards. A lumped wire load leaves
+# out the resistance that slows the far loads, which the steps' targets
+# keep a margin for.
+
+# The extracted wire capacitance of a net, in the libraries' unit (fF)
+proc net_wire_cap {net_name} {
+  with_output_to_variable report [list report_net -digits 4 $net_name]
+  if {![regexp {Wire capacitance: ([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $report -> low high]} {
+    error "eco: no wire capacitance for net $net_name in: [string range $report 0 200]"
+  }
+  return [expr {$high ne "" ? max($low, $high) : $low}]
+}
+
+# Wire capacitance of a net from one pin to a cell placed beside it; the
+# cell is about a placement row away once legalized
+set eco_stub_cap 0.5
+
+# Inserts a cell with one input and one output on a net: with drive set
+# the cell takes over every load of the net from its driver pin, else it
+# is put in front of the one load pin. Returns the new instance.
+proc insert_cell {master name net_name driver_iterm load_iterm place_inst} {
+  global eco_stub_cap
+  set block [ord::get_db_block]
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  if {$net eq "NULL"} { error "eco: no database net $net_name" }
+  set wire [net_wire_cap $net_name]
+  set cell [odb::dbInst_create $block $master $name]
+  if {$cell eq "NULL"} { error "eco: instance $name could not be made" }
+  set new_net [odb::dbNet_create $block ${name}_net]
+  if {$new_net eq "NULL"} { error "eco: net ${name}_net could not be made" }
+  set moved [expr {$driver_iterm ne "NULL" ? $driver_iterm : $load_iterm}]
+  $moved disconnect
+  $moved connect $new_net
+  foreach iterm [$cell getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set input [expr {[$mterm getIoType] eq "INPUT"}]
+    # Driver side: old driver -> new net -> cell -> old net -> loads.
+    # Load side: old net -> cell -> new net -> the load pin.
+    if {$driver_iterm ne "NULL"} {
+      $iterm connect [expr {$input ? $new_net : $net}]
+    } else {
+      $iterm connect [expr {$input ? $net : $new_net}]
+    }
+  }
+  lassign [$place_inst getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set_load $wire [get_nets $net_name]
+  set_load $eco_stub_cap [get_nets ${name}_net]
+  return $cell
+}

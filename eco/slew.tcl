@@ -32,15 +32,15 @@ puts [report_limits slew func ss]
 # A pin still over the target after the swaps gets a larger driver of the
 # same function and threshold. A driver that has no larger size, or that
 # the ECO keeps (flops, macros, clock-tree cells), gets a buffer at its
-# output that takes over the net's loads. The target lies below the
-# limit, since the router lays the changed nets anew and the extracted
-# transition then moves by some ps. The changed nets' wires are destroyed
-# and routed again in the route step; until then the timer reads the old
-# extraction for a resized driver's net and pin capacitance alone for a
-# new net, so the passes judge the resized nets on their old wires.
-set slew_target  100
-set slew_passes  8
-set slew_buffer  BUFx4f_ASAP7_75t_SL
+# output that takes over the net's loads, and the buffer is sized up in
+# the passes that follow. A resized driver keeps its net's extracted
+# parasitics; a buffered net keeps its extracted wire capacitance as a
+# lumped wire load (insert_cell). The router lays every changed net anew,
+# and a lumped load leaves out the wire resistance, so the target lies
+# 15 ps below the limit.
+set slew_target  95
+set slew_passes  16
+set slew_buffer  BUFx6f_ASAP7_75t_SL
 
 # Drive strength from a cell name: x1p5 -> 1.5, xp67 -> 0.67, x6f -> 6
 proc drive_of {name} {
@@ -117,25 +117,14 @@ for {set pass 1} {$pass <= $slew_passes} {incr pass} {
     if {[dict exists $buffered_nets $net_name]} continue
     set net [sta::sta_to_db_net [get_nets $net_name]]
     if {$net eq "NULL"} { error "slew: no database net $net_name" }
-    lassign [$inst getLocation] x y
-    set buffer [odb::dbInst_create $block $buffer_master eco_slew_buf_$buffered]
-    set new_net [odb::dbNet_create $block eco_slew_net_$buffered]
-    # The buffer drives the old net with its loads; the driver drives the
-    # new net to the buffer's input
     set out_iterm NULL
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} { set out_iterm $iterm }
     }
     if {$out_iterm eq "NULL"} { error "slew: $name drives no pin of $net_name" }
-    $out_iterm disconnect
-    $out_iterm connect $new_net
-    foreach iterm [$buffer getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      if {[$mterm getIoType] eq "INPUT"} { $iterm connect $new_net } else { $iterm connect $net }
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    # The buffer stands at the driver and drives the old net with its
+    # loads; the driver drives a new net to the buffer's input.
+    insert_cell $buffer_master eco_slew_buf_$buffered $net_name $out_iterm NULL $inst
     dict set buffered_nets $net_name 1
     incr buffered
     incr changed
@@ -148,7 +137,7 @@ set_max_transition 110 [current_design]
 set left [llength [lsearch -all -not [lmap row [check_violators -max_slew ss] {
   expr {[lindex $row 1] < 100 || [on_clock_net [lindex $row 0]] ? "clock" : "data"} }] clock]]
 dict for {port value} {scan_en 0 test_mode 0} { set_case_analysis $value [get_ports $port] }
-puts "slew: $resized drivers resized, $buffered buffers added; $left data pins over 110 ps at ss on the old wires"
+puts "slew: $resized drivers resized, $buffered buffers added; $left data pins over 110 ps at ss on the extracted wires"
 if {[llength $unfixed_ports]} { puts "slew: nets driven by a port, left as they are: [join [lsort -unique $unfixed_ports] {, }]" }
 
 puts [report_limits slew func ss]
