@@ -146,7 +146,8 @@ proc record_touched {before step} {
 # The extracted wire capacitance of a net, in the libraries' unit (fF)
 proc net_wire_cap {net_name} {
   with_output_to_variable report [list report_net -digits 4 $net_name]
-  if {![regexp {Wire capacitance: ([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $report -> low high]} {
+  set number {[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
+  if {![regexp "Wire capacitance: ($number)(?:-($number))?" $report -> low high]} {
     error "eco: no wire capacitance for net $net_name in: [string range $report 0 200]"
   }
   return [expr {$high ne "" ? max($low, $high) : $low}]
