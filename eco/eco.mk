@@ -110,13 +110,17 @@ check-eco-bad:
 # The route step's guide check on a bad input: with the touched instances
 # left in place, the incremental global router routes none of the nets
 # that the repair steps made, and the step must stop before the detailed
-# router with every such net named.
+# router with every such net named. It runs on a copy of the legalized
+# database in a folder of its own, so the ECO's reports stay as they are.
+ECO_ROUTE_BAD := $(ECO_DIR)/route_bad
+
 .PHONY: check-eco-route-bad
 check-eco-route-bad:
 	@test -f $(ECO_DIR)/eco_6_legal.odb || { echo "check-eco-route-bad: $(ECO_DIR)/eco_6_legal.odb missing (make eco-legal)"; exit 1; }
-	$(ECO_RUN) ECO_ROUTE_SHIFT=0 $(OPENROAD) eco/route.tcl > $(ECO_DIR)/check_eco_route_bad.log 2>&1; \
-	  status=$$?; grep -E '^route: ' $(ECO_DIR)/check_eco_route_bad.log; \
-	  test $$status -ne 0 && grep -Eq 'route: [0-9]+ nets without guides after global routing' $(ECO_DIR)/check_eco_route_bad.log
+	rm -rf $(ECO_ROUTE_BAD) && mkdir -p $(ECO_ROUTE_BAD) && cp $(ECO_DIR)/eco_6_legal.odb $(ECO_DIR)/touched_*.txt $(ECO_ROUTE_BAD)/
+	$(ECO_RUN) BUILD_DIR=$(ECO_ROUTE_BAD) ECO_DIR=$(ECO_ROUTE_BAD) ECO_ROUTE_SHIFT=0 $(OPENROAD) eco/route.tcl > $(ECO_ROUTE_BAD)/route.log 2>&1; \
+	  status=$$?; grep -E '^(route: |Error: )' $(ECO_ROUTE_BAD)/route.log; \
+	  test $$status -ne 0 && grep -Eq 'route: [0-9]+ nets without guides after global routing' $(ECO_ROUTE_BAD)/route.log
 
 # Scan shift and four-state reset on stepping B's netlist, with stepping
 # A's chains, which the ECO leaves as they are
