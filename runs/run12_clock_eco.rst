@@ -331,7 +331,9 @@ loads of net25638, 39 pins, which the slew stage gave to a new
 BUFx4f_ASAP7_75t_SL (eco_slew_buf_260) in place of its kept driver.
 Before routing the timer read that net on stepping A's wire, and the
 routed wire of the rerouted net reads far slower; a BUFx4f is also small
-for 38 loads. How many of the 208 pins lie on the stage's buffered nets
+for 38 loads. (Run 13's record corrects the first part: the timer drops
+a net's parasitics when one of its pins is reconnected, so the slew
+stage read that net on pin loads alone, with no wire at all.) How many of the 208 pins lie on the stage's buffered nets
 was not counted.
 
 .. image:: img/run12_b_final_gds.png

@@ -23,6 +23,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 10     ad07798    GDS [#]_     +10.5       0         +5.2       0         2         n/a         run10_route.rst
 11     ad07798    GDS [#]_     +10.0       0         +0.6       0         0         n/a         run11_floorplan_gap.rst
 12     ad07798    GDS [#]_     +10.1       0         +0.55      0         0         n/a         run12_clock_eco.rst
+13     ad07798    B ECO [#]_   +11.3       0         +2.5       n/a       n/a       n/a         run13_eco_b.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -81,6 +82,14 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    sign-off's routing, drc and lvs found none. Stepping B's ECO on this
    database (same record) routed with 488 markers and left its 269 new
    nets unrouted; B's hold -1.178 ps at FF in a partial sign-off.
+.. [#] Stepping B's ECO on run 12's routed database (ECO scripts of
+   commits 1c0a389 to 648cad9), before routing: slack is the ECO steps'
+   own STA on stepping A's extraction with lumped wire loads on the
+   changed nets (setup at SS func, hold at FF func under B's 10 ps
+   uncertainty). The route step's detailed router had not converged when
+   the record was written (8,657 markers after the first two iterations
+   of its third attempt); the incremental global router wrote no
+   congestion report.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

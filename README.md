@@ -21,8 +21,10 @@ runs/signoff.csv (commit a5d5f9d), and the target's own checks of
 stepping A passed (scan shift, 16 chains; four-state reset; targets;
 floorplan, and its bad case failing as it must). signoff/pending holds no
 row of stepping A. **Stepping B is not signed off**: its ECO's routed
-database of run 12 keeps 488 router markers and 208 data pins over its
-110 ps limit at SS, and its sign-off has not run (see Stepping B).
+database of run 12 keeps 488 router markers, 269 nets without a wire
+and 208 data pins over its 110 ps limit at SS; run 13's ECO, which
+routes every changed net and sizes its buffers on their wires, has not
+finished routing; B's sign-off has not run on either (see Stepping B).
 
 Run 12 is run 11's routed database with the clock ECO stage (commit
 6cf4cc9; in the `make gds` chain between post-route and final since
@@ -176,120 +178,98 @@ its own constraints (sdc/rmu_b_*.sdc, which differ from A's in those two
 values alone), its own sign-off configuration (signoff/rmu_b.toml) and its
 own checks (`make check-eco`, failing case `make check-eco-bad`).
 
-Status (run 09, the release build): the measure stage read run 09's
-post-route database against B's limits: 2,975 data pins over 110 ps at
-SS (worst 173.3 ps; 61 at TT, 62 at FF); hold passes at every corner in
-both modes under the 10 ps uncertainty (worst 0.0 ps at FF in func; run
-08 had 17 endpoints at -2.8 ps, which run 09's post-route hold swaps
-cleared), setup as A. The router cannot route changed nets on a routed
-database (see above), so the ECO repairs by threshold swaps alone and
-keeps macros, flops and clock-net drivers as stepping A has them: 347
-drivers went one threshold faster, which left 284 data pins over 110 ps
-at SS (46 at TT, 47 at FF). No cell was added or moved, so the route
-stage had no net to route. `make check-eco` passes: 347 instances
-touched (0.26%, bar 4%), hold-buffer area 2.75% (the ECO's own 0.00%),
-none of 24,004 macros, flops and clock cells and none of 1,113 ports
-changed.
+Stepping B's own bars are checks of the project (`make check-eco`, each
+seen to fail on `make check-eco-bad`): instances added, resized or moved
+at most 4% of stepping A's, hold-buffer area at most 10% of the cell
+area (the ECO's own share beside it), and every macro, pin, flop and
+clock-tree cell where stepping A has it.
 
-B's whole sign-off run (run 09): SIGNOFF FAIL, 24 passed; slack 45 of
-45 (hold +0.05 ps at FF, setup +7.3 ps at SS), frozen 5 of 5, structure,
-equivalence against A's synthesized netlist, power (108.40 mW) and IR
-pass; failed: electrical (290 data pins over 110 ps at SS, 52 at TT, 53
-at FF, worst the scan-enable trunk input at 173.3 ps), and routing, drc,
-lvs and clocks with A's figures. B's scan shift and four-state
-simulations pass. B's views were built in the same run (Liberty arcs as
-A's).
+### Stepping B, run 13 (current)
 
-Run 10 (runs/run10_route.rst): `make eco` on run 10's post-route
-database read 1,439 data pins over 110 ps at SS before its swaps and
-392 after them (286 drivers; 91 at TT, 104 at FF, worst 145.3 ps); hold
-stays above zero under the 10 ps uncertainty (+0.2 ps at FF) with no
-hold cell, setup +11.7 ps. `make check-eco` passes (286 touched, 0.21%;
-hold-buffer area 2.74%; nothing fixed moved), and B's scan shift and
-four-state simulations pass. B's sign-off was not run on run 10; B
-keeps A's wires and clock tree, so its pending rows for routing and
-clocks carry A's run 10 figures, and its drc and lvs rows went with A's
-(not confirmed by a B sign-off run).
+Run 13 (runs/run13_eco_b.rst; ECO scripts of commits 1c0a389 to
+648cad9, on run 12's routed database of stepping A) is the ECO after
+the fixes that run 12's misses asked for:
 
-Run 11 (runs/run11_floorplan_gap.rst): the slew stage now goes past the
-threshold swaps. A driver of a data pin still over 100 ps at SS gets the
-next larger cell of its function and threshold, and a driver that the
-ECO keeps (flops, macros, clock cells) or that has no larger size gets
-a buffer that takes over its loads; every other cell stays locked while
-the changed ones legalize. On run 11's database: 1,229 data pins over
-110 ps at SS (145 at TT, 138 at FF; hold -4.5 ps at FF on one endpoint
-under the 10 ps uncertainty), 430 after the swaps, and 20 (worst
-123.3 ps) after 877 resizes and 260 buffers as the timer reads them
-before routing; hold +1.3 ps at FF after 4 swaps; legalization moved
-593 cells, 7.7 um at most. With eight passes (the stage since commit
-d532e17; tried on the same inputs in a scratch folder) the count before
-routing is 0 (903 resizes, 269 buffers). These cells need the detailed router on the
-routed database (`make eco-route`), which was not run on run 11: a
-trial on run 10's database spent 29 minutes in pin access and an hour's
-pace in the first whole-die iteration at 4 threads (18.3 GB at 10%,
-0 violations), and was stopped to free the machine. B therefore has no
-routed database or sign-off run on run 11.
+- The route step routes every net of a touched instance anew: it moves
+  each touched instance 10 um aside before the incremental global
+  router's session and back inside it (run 12's 1-dbu move inside the
+  session changed no pin's routing cell, so all 269 nets that the slew
+  step made stayed without guides and without wires). The step now
+  fails on any signal net without guides or without a wire;
+  `make check-eco-route-bad` sees it stop with 514 such nets when the
+  instances stay in place.
+- The slew and hold steps keep a reconnected net's extracted wire
+  capacitance as a wire load (the timer drops a net's parasitics when a
+  pin is connected or disconnected, so run 12 sized 13 buffers on pin
+  loads, and 208 pins read over 110 ps after routing); the slew target
+  is 95 ps, for the wire resistance that a lumped load leaves out.
+- The hold step adds a delay cell (BUFx2 at R, named holdN) in front of
+  an endpoint that threshold swaps leave under its 2 ps margin (run 12:
+  -1.2 ps at FF on 2 endpoints).
 
-Run 12 (runs/run12_clock_eco.rst): the ECO stages on run 12's routed
-database (after the clock ECO), in `make signoff`'s stepping B branch:
-1,228 data pins over 110 ps at SS before the ECO (144 at TT, 138 at FF;
-the FF and TT counts are close because the worst transitions are wire
-dominated and one set of RC rules serves every corner), 0 before
-routing after the eight-pass slew stage (900 resizes, 269 buffers);
-hold at FF in func -4.4 ps on 3 endpoints before, -1.2 ps on 2 after
-the hold stage's 4 threshold swaps (the stage adds no delay cell);
-setup +11.3 ps at SS; legalization moved 596 cells. The route stage ran
-beside stepping A's sign-off at 4 threads and was stopped in its first
-iteration (17,350 markers at 80%, memory up to 47 GB; it had also
-cleared every scan-enable net, which commit 5dbba82 stops). Rerun alone
-in build/rmu_b at 6 threads without that clearing, its first iteration
-ended at 15,384 markers (shorts, end-of-line keep-out and spacing on M2
-to M6 between the 2,193 rerouted nets and the wires left in place) and
-its second at 745; the third stopped with DRT-1231 (no access point) on
-u_line_slots.gen_slot[3].fwd_vpn[14]_reg/SI, a pin of an untouched
-flop, and the stage's retry cleared that pin's net and started the
-router again. The second attempt went 15,875, 1,235, 881, 503 and then
-488 markers from its fifth to its twelfth and last iteration (23:43
-UTC): 171 shorts, 187 end-of-line keep-out, 82 metal spacing, mostly on
-M2 and M3, 109 of them against a VDD or VSS shape, most in the dense
-east half (x 250 to 350 um). So **B's routed database has 488 router
-markers**; its later stages (final, GDS, extraction and report) run on
-it, and B's sign-off would fail routing, drc and lvs on them. On B's
-extraction after routing (`make eco-report`, the flow's STA): **208
-data pins over 110 ps at SS** (worst 163.1 ps; 142 at TT, 131 at FF),
-where the slew stage had estimated 0 on stepping A's parasitics; the
-worst pins are loads of one net of 38 loads that the slew stage gave to
-a BUFx4f (eco_slew_buf_260), whose routed wire reads slower than the
-old wire did. Hold at FF in func -1.2 ps on 2 endpoints, setup +5.3 ps
-at SS (func). `make check-eco` passes: 1,442 instances touched (1.07%,
-bar 4%), hold-buffer area 2.69% (the ECO's own 0.00%), 0 of 23,947
-macros, flops and clock cells and of 1,113 ports moved; B's four-state
-and scan-shift simulations pass. A partial B sign-off run (`--only`,
-no verdict) passed frozen (5 of 5), equivalence, structure and corners,
-and failed electrical (208 pins at SS, as the flow reads), slack (hold
--1.178 ps at FF on 2 endpoints, into rx_ppn[31]_reg/SI) and parasitics:
-the 269 nets that the slew stage created between kept drivers and their
-new buffers (`eco_slew_net_N`) have no parasitics, because the route
-stage never routed them: none of the 269 has a wire in B's routed
-database (read after the run). B's sign-off has not run
-on run 12.
+| Figure (flow's STA) | Stepping A's database (run 12) | B run 12, routed | B run 13, before routing |
+|---|---|---|---|
+| Data pins over 110 ps, SS / TT / FF | 1,228 / 144 / 138 | 208 / 142 / 131 | 0 at SS (lumped wire loads on changed nets) |
+| Worst data transition, SS | 145.1 ps | 163.1 ps | under 95 ps on the same reading |
+| Hold, FF (10 ps uncertainty) | -4.4 ps func (3 endpoints) | -1.2 ps (2) | +2.5 ps func, +2.7 ps shift |
+| Setup, SS func | +10.1 ps | +5.3 ps | +11.3 ps |
+| Cells changed | - | 269 buffers, 837 resized, 336 moved | 503 buffers and 11 delay cells added, 1,509 resized (with 277 threshold swaps), 1,159 moved by legalization |
+| Nets to route | - | 2,193 (269 left without a wire) | 4,086, every one with guides |
+| Router markers | 0 | 488 after 12 iterations | not converging: three attempts, see below |
 
-Stepping B's run 12 figures come from the ECO stages of commit 90ff9a3
-up to legalization (run in the release clone, copied to build/rmu_b)
-and the route stage of commit 5dbba82 and later stages run in
-build/rmu_b; signoff/pending holds B's rows for routing, electrical,
-slack, parasitics and lvs with these figures.
+Stepping A's column is the measure step on run 12's routed database
+(commit 90ff9a3). B's run 12 column comes from the ECO steps of commit
+90ff9a3 up to legalization and the route step of commit 5dbba82, read
+on B's own extraction (`make eco-report`); B's run 13 column from the
+steps of commits 1c0a389 to 648cad9 before routing, on stepping A's
+extraction.
 
-Open for stepping B: the 269 `eco_slew_net_N` nets without parasitics
-(route stage), transitions after routing (the slew stage sizes
-its buffers and judges its result on the old wires; it needs buffers
-sized for their load and a reading with estimated wires for the nets it
-reroutes), a clean routed database (run 12's route stage
-stalls at 488 markers after twelve iterations; cause not traced: the
-markers against supply shapes suggest that legalized or resized cells
-put pins where the rails and the kept wires leave no access), the hold stage's last 2 endpoints at FF
-(-1.2 ps as the flow reads them; the stage swaps thresholds and adds no
-delay cell), then B's extraction, check-eco, simulations and sign-off.
+Run 13 is not routed: the detailed router stopped twice with DRT-1231
+(no access point) on pins of flops that the ECO did not touch, each
+time at the start of its third iteration, and the step's retry started
+it again from pin access (about 75 minutes an attempt at 8 threads).
+Its iteration counts rose from attempt to attempt (after iteration 1:
+2,890, 5,772 and 8,657 markers, against run 12's 1,235), and the third
+attempt was still running when this README was written; its later
+stages, `make check-eco`, B's simulations and B's sign-off have not run
+on run 13. The 95 ps target reached 1,926 drivers, against 424 pins
+over the 110 ps limit after the threshold swaps, so the ECO is twice run
+12's size, and every changed net has new global routes where run 12
+reused stepping A's guides.
+
+### Stepping B before run 13
+
+Run 09 (release 1.0) repaired by threshold swaps alone: 347 swaps left
+284 data pins over 110 ps at SS; B's whole sign-off run failed
+electrical (290 pins at SS, worst 173.3 ps) and routing, drc, lvs and
+clocks with stepping A's figures of that time, and passed 24 items
+(slack with hold +0.05 ps at FF and setup +7.3 ps, frozen, structure,
+equivalence, power 108.40 mW, IR among them); `make check-eco` passed
+(347 touched, 0.26%; hold-buffer area 2.75%); B's scan-shift and
+four-state simulations passed, and B's views were built. Run 10 did the
+same on run 10's database (392 pins left). Run 11 added resizing and
+buffers (877 resizes and 260 buffers at a 100 ps target) and did not
+route them. Run 12 (runs/run12_clock_eco.rst) routed them: the route
+step stalled at 488 router markers after twelve iterations, none of the
+269 new nets had a wire, `make check-eco` passed (1,442 touched,
+1.07%; hold-buffer area 2.69%, the ECO's own 0.00%; nothing fixed
+moved), B's four-state and scan-shift simulations passed, and a partial
+B sign-off (`--only`, no verdict) failed electrical (208 pins at SS,
+worst 163.1 ps), slack (hold -1.178 ps at FF, 2 endpoints) and
+parasitics (the 269 nets), and passed frozen (5 of 5), equivalence,
+structure and corners.
+
+### Open for stepping B
+
+- A routed database: a smaller ECO (a slew target nearer the limit),
+  new global routes only for nets that are new or whose pins changed
+  their routing cell, and the nets of pins without access points
+  cleared before the router starts, so that DRT-1231 does not restart
+  it (run 13 record, section Next).
+- Then, on B's own extraction: transitions against 110 ps, hold under
+  the 10 ps uncertainty, setup; `make check-eco`; B's simulations; B's
+  whole sign-off; B's views; and `make signoff` with both steppings from
+  a clean checkout, which has not run since release 1.1's build.
 
 ## Release
 
@@ -306,9 +286,9 @@ folder was seeded with the machine's stage databases: every stage from
 synthesis to the GDS compared the content stamps of its inputs, printed
 `inputs unchanged, skipped`, and was not rerun (a rebuild from synthesis
 takes about five hours to the routed database). Stepping B's ECO, both
-sign-off runs, the own checks and the views ran in full. The README's
-figures for both steppings are that run's (run 09). Neither stepping is
-at SIGNOFF PASS; the release goes on from the best routed databases, and
+sign-off runs, the own checks and the views ran in full. Release 1.0's
+figures for both steppings are that run's (run 09 record). Neither
+stepping was at SIGNOFF PASS; the release goes on from the best routed databases, and
 the misses above stand in signoff/pending. The views are built by
 `make views` and are not committed; doc/integration.rst gives their
 figures from this run. The views were started by hand in the same clone
