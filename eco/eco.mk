@@ -133,3 +133,20 @@ scan-shift-sim-b:
 
 four-state-sim-b:
 	$(MAKE) four-state-sim $(ECO_GATESIM)
+
+# Where the ECO changed cells, drawn from its legalized database (or
+# ECO_PICTURE_ODB) and its touched lists
+ECO_PICTURE_ODB ?= $(ECO_DIR)/eco_6_legal.odb
+ECO_PICTURE_DIR ?= $(ECO_DIR)/pictures
+
+.PHONY: eco-picture
+eco-picture:
+	@test -f $(ECO_PICTURE_ODB) || { echo "eco-picture: $(ECO_PICTURE_ODB) is missing"; exit 1; }
+	@mkdir -p $(ECO_PICTURE_DIR)
+	@rm -f $(ECO_PICTURE_DIR)/eco_cells.png $(ECO_PICTURE_DIR)/eco_cells_small.png
+	env THREADS=1 PICTURE_ODB=$(ECO_PICTURE_ODB) PICTURE_DUMP=$(ECO_PICTURE_DIR)/cells.dump \
+	  $(OPENROAD) scripts/unit_boxes.tcl > $(ECO_PICTURE_DIR)/pictures.log 2>&1 || { tail -20 $(ECO_PICTURE_DIR)/pictures.log; exit 1; }
+	env PICTURE_DUMP=$(ECO_PICTURE_DIR)/cells.dump PICTURE_DIR=$(ECO_PICTURE_DIR) ECO_DIR=$(ECO_DIR) PICTURE_TITLE="$(ECO_PICTURE_ODB)" \
+	  $(KLAYOUT) -r scripts/eco_picture.py >> $(ECO_PICTURE_DIR)/pictures.log 2>&1 || { tail -20 $(ECO_PICTURE_DIR)/pictures.log; exit 1; }
+	@grep -E '^(eco|picture): ' $(ECO_PICTURE_DIR)/pictures.log
+	@test -s $(ECO_PICTURE_DIR)/eco_cells.png && test -s $(ECO_PICTURE_DIR)/eco_cells_small.png || { echo "eco-picture: picture missing"; exit 1; }

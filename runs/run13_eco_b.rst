@@ -131,9 +131,11 @@ Attempt   Pin access, iterations 0 / 1   Markers              End
 2         about 03:28 to 04:40 UTC       42,225 / 5,772       DRT-1231 at the start of
                                                               iteration 2, SI of
                                                               u_line_slots.gen_slot[6].desc_known_reg
-3         04:43 to about 05:56 UTC       45,113 / 8,657      iteration 2 passed its start
-                                                              without DRT-1231 (running at
-                                                              this record)
+3         04:43 to about 05:56 UTC       45,113 / 8,657      DRT-1231 at about 70% of
+                                                              iteration 2 (06:00 UTC), SI of
+                                                              u_line_slots.gen_slot[3].fwd_vpn[14]_reg,
+                                                              the pin of run 12's first stop;
+                                                              the run was stopped here
 ========  =============================  ===================  ===========================
 
 Peak memory 44.1 GB in iteration 0. Each stop costs the whole attempt:
@@ -154,27 +156,38 @@ stepping A's guides.
 Each attempt starts from the wires that the one before left, and its
 first iterations end higher than the attempt before (iteration 1:
 2,890, 5,772, 8,657), so the restarts themselves add work: the router
-is not converging on this ECO. The pins that DRT-1231 named lie in the
+is not converging on this ECO, and the step was stopped at 06:00 UTC
+when the third attempt met DRT-1231 as well (a fourth would have
+started from pin access again). The pins that DRT-1231 named lie in the
 dense line-slot rows; a read of the legalized database around them (a
 script outside the repository) found one resized buffer 0.6 um from
 one of the three flops and no moved cell beside the other two, so the
 ECO's legalization is not shown to be the cause.
 
-State of the run at this record
-===============================
+State of the run
+================
 
-At 06:00 UTC the route step's third attempt was in its third iteration
-(8,046 markers at 60%); the later steps (final, GDS, extraction and
-report), ``make check-eco``, B's simulations and B's sign-off had not run
-on run 13. build/rmu_b holds the ECO steps of run 13 up to legalization
-and, until the route step ends, run 12's routed and final databases.
+The route step was stopped in its third attempt, so run 13 has no
+routed database: build/rmu_b holds the ECO steps of run 13 up to
+legalization (eco_6_legal.odb) and run 12's routed and final databases
+(9_post.odb, final.odb), whose stamps no longer match the steps' inputs,
+so ``make eco`` starts again from the route step.
 
-What the run has shown so far:
+.. image:: img/run13_eco_cells_small.png
+
+The cells that run 13's ECO changed, on its legalized database (``make
+eco-picture``, scripts/eco_picture.py; full size
+runs/img/run13_eco_cells.png): 514 added (503 slew buffers, 11 hold
+cells), 1,478 resized, 35 threshold-swapped only; each drawn with a
+1.5 um ring so that it shows. They lie all over the die, thickest where
+the line slots and the TLB banks' logic are, and along the east edge.
+
+What the run has shown:
 
 - Every net on a touched instance has guides after global routing
   (``route: every routable net has guides``), the run 12 miss that made
-  269 nets open; whether the router gives each a wire is checked by the
-  step when it ends.
+  269 nets open. Whether the detailed router gives each a wire is checked
+  by the step when it ends, which it did not reach.
 - Before routing, with the reconnected nets read on their extracted
   wire loads: 0 data pins over 110 ps at SS, hold at FF +2.5 ps (func)
   and +2.7 ps (shift) under the 10 ps uncertainty, setup +11.3 ps at

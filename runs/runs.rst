@@ -86,9 +86,9 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    commits 1c0a389 to 648cad9), before routing: slack is the ECO steps'
    own STA on stepping A's extraction with lumped wire loads on the
    changed nets (setup at SS func, hold at FF func under B's 10 ps
-   uncertainty). The route step's detailed router had not converged when
-   the record was written (8,657 markers after the first two iterations
-   of its third attempt); the incremental global router wrote no
+   uncertainty). The route step's detailed router did not converge and
+   was stopped in its third attempt (8,657 markers after its first two
+   iterations, then DRT-1231); the incremental global router wrote no
    congestion report.
 
 Area is the standard-cell area without taps, fill and macros. DRC is

@@ -23,8 +23,9 @@ floorplan, and its bad case failing as it must). signoff/pending holds no
 row of stepping A. **Stepping B is not signed off**: its ECO's routed
 database of run 12 keeps 488 router markers, 269 nets without a wire
 and 208 data pins over its 110 ps limit at SS; run 13's ECO, which
-routes every changed net and sizes its buffers on their wires, has not
-finished routing; B's sign-off has not run on either (see Stepping B).
+routes every changed net and sizes its buffers on their wires, did not
+converge in the detailed router and was stopped; B's sign-off has not
+run on either (see Stepping B).
 
 Run 12 is run 11's routed database with the clock ECO stage (commit
 6cf4cc9; in the `make gds` chain between post-route and final since
@@ -215,7 +216,7 @@ the fixes that run 12's misses asked for:
 | Setup, SS func | +10.1 ps | +5.3 ps | +11.3 ps |
 | Cells changed | - | 269 buffers, 837 resized, 336 moved | 503 buffers and 11 delay cells added, 1,509 resized (with 277 threshold swaps), 1,159 moved by legalization |
 | Nets to route | - | 2,193 (269 left without a wire) | 4,086, every one with guides |
-| Router markers | 0 | 488 after 12 iterations | not converging: three attempts, see below |
+| Router markers | 0 | 488 after 12 iterations | not converging: stopped in its third attempt, see below |
 
 Stepping A's column is the measure step on run 12's routed database
 (commit 90ff9a3). B's run 12 column comes from the ECO steps of commit
@@ -224,15 +225,14 @@ on B's own extraction (`make eco-report`); B's run 13 column from the
 steps of commits 1c0a389 to 648cad9 before routing, on stepping A's
 extraction.
 
-Run 13 is not routed: the detailed router stopped twice with DRT-1231
-(no access point) on pins of flops that the ECO did not touch, each
-time at the start of its third iteration, and the step's retry started
-it again from pin access (about 75 minutes an attempt at 8 threads).
-Its iteration counts rose from attempt to attempt (after iteration 1:
-2,890, 5,772 and 8,657 markers, against run 12's 1,235), and the third
-attempt was still running when this README was written; its later
-stages, `make check-eco`, B's simulations and B's sign-off have not run
-on run 13. The 95 ps target reached 1,926 drivers, against 424 pins
+Run 13 is not routed: the detailed router stopped three times with
+DRT-1231 (no access point) on scan pins of line-slot flops that the ECO
+did not touch, each time in its third iteration, and the step's retry
+started it again from pin access (about 75 minutes an attempt at 8
+threads). Its counts rose from attempt to attempt (after iteration 1:
+2,890, 5,772 and 8,657 markers, against run 12's 1,235), so the step was
+stopped at the third stop. Its later stages, `make check-eco`, B's
+simulations and B's sign-off have not run on run 13. The 95 ps target reached 1,926 drivers, against 424 pins
 over the 110 ps limit after the threshold swaps, so the ECO is twice run
 12's size, and every changed net has new global routes where run 12
 reused stepping A's guides.
