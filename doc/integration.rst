@@ -20,8 +20,9 @@ run 09's (release 1.0), and run 12's ``rmu_pins.rpt`` is the same file
 line for line. Stepping B keeps A's pins, clock trees and supply grid
 (its ECO changes data cells and the wires of their nets, not clock
 cells), so its views are expected to give the same clock arcs; no view
-of stepping B was built from run 12, since B has no routed database
-there.
+of stepping B was built from runs 12 or 13: run 12's routed database of
+B kept 488 router markers and 269 nets without a wire, and run 13's
+route step did not converge (README, Stepping B).
 
 2 Clocks
 ========
