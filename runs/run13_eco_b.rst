@@ -216,6 +216,13 @@ Next
 - New global routes only where a pin changed its routing cell or a net
   is new, keeping stepping A's guides for the nets of cells resized in
   place, as run 12 did (1,235 markers after iteration 1 there).
-- The DRT-1231 restarts: clearing the nets of pins that have no access
-  point before the router starts (the detailed router's own pin access,
-  run once, would name them) would save an attempt each.
+- The DRT-1231 restarts. They cannot be foreseen from a pin-access run:
+  the detailed router's ``pin_access`` alone on run 13's legalized
+  database (8 threads, about 20 minutes; a script outside the
+  repository) gave every one of 482,748 signal pins a preferred access
+  point, the four pins that stopped the router included. The stops come
+  inside the third iteration, once the router has ripped up nets around
+  its markers, so the next step is to read what blocks those pins then
+  (the router's own debug output on one of them), or to clear the nets
+  of scan pins in the marker regions of iteration 1 before the third
+  iteration starts.

@@ -263,9 +263,10 @@ structure and corners.
 
 - A routed database: a smaller ECO (a slew target nearer the limit),
   new global routes only for nets that are new or whose pins changed
-  their routing cell, and the nets of pins without access points
-  cleared before the router starts, so that DRT-1231 does not restart
-  it (run 13 record, section Next).
+  their routing cell, and a way past the DRT-1231 stops in the third
+  iteration, which a pin-access run on the legalized database does not
+  foresee (every pin had an access point there; run 13 record, section
+  Next).
 - Then, on B's own extraction: transitions against 110 ps, hold under
   the 10 ps uncertainty, setup; `make check-eco`; B's simulations; B's
   whole sign-off; B's views; and `make signoff` with both steppings from
