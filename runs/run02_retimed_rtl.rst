@@ -17,22 +17,22 @@ Result
 The figures below compare the two runs, both at SS in ``func`` with ideal
 clocks, OCV, uncertainty, scan flops and clock gates included.
 
-=========================  ==============  ==============
-Figure                     Run 01          Run 02
-=========================  ==============  ==============
-Synthesized cells          97,955          98,328
-Flops                      20,455          20,636
-Placed cells               115,125         113,290
-Cell area (um2)            17,897.1        17,498.4
-Utilization                56.78%          56.34%
-Core (um)                  314.66 x 157.41 313.69 x 156.87
-SLVT share                 0.88%           0.02%
-Setup WNS (ps)             -287.3          +23.4
-Setup TNS (ns)             -601.8          0.0
-Hold WNS at FF (ps)        -0.3            +1.8
-Global-route overflow      0               0
-Wire length (um)           1,522,169       1,357,684
-=========================  ==============  ==============
+=========================  ================  ================
+Figure                     Run 01            Run 02
+=========================  ================  ================
+Synthesized cells          97,955            98,328
+Flops                      20,455            20,636
+Placed cells               115,125           113,290
+Cell area (um2)            17,897.1          17,498.4
+Utilization                56.78%            56.34%
+Core (um)                  314.66 x 157.41   313.69 x 156.87
+SLVT share                 0.88%             0.02%
+Setup WNS (ps)             -287.3            +23.4
+Setup TNS (ns)             -601.8            0.0
+Hold WNS at FF (ps)        -0.3              +1.8
+Global-route overflow      0                 0
+Wire length (um)           1,522,169         1,357,684
+=========================  ================  ================
 
 Report lines::
 

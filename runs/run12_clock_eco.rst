@@ -7,8 +7,7 @@ with the clock ECO stage routed, then the final and GDS stages again.
 Nothing before the post-route stage ran: every earlier stage printed
 ``inputs unchanged, skipped``.
 
-Clock ECO (flow/clock_eco.tcl, commit 6cf4cc9; in the ``make gds`` chain
-since commit d47093f)
+Clock ECO (flow/clock_eco.tcl, commit 6cf4cc9; in the ``make gds`` chain since commit d47093f)
   The stage reads the post-route database with the routed extraction at
   TT alone. Each clock net with a sink (a flop, gate copy or macro clock
   pin) over 58 ps gets a copy of its leaf buffer at the centre of the
@@ -58,15 +57,15 @@ leaf, of which 1 and 4 moved to the copies.)
 
 Detailed router on the routed database (8 threads, jemalloc):
 
-========================  ============  ==========  =========
-Step                      Violations    Elapsed     Peak
-========================  ============  ==========  =========
-Pin access                              11 min 40 s 3.9 GB
-Iteration 0               102           21 min 44 s 44.4 GB
+========================  ============  ============  =========
+Step                      Violations    Elapsed       Peak
+========================  ============  ============  =========
+Pin access                              11 min 40 s   3.9 GB
+Iteration 0               102           21 min 44 s   44.4 GB
 Iteration 1               16            21 min 10 s
 Iterations 2 to 5         15, 2, 2, 0   1 min 21 s
-Whole router                            44 min 17 s 44.4 GB
-========================  ============  ==========  =========
+Whole router                            44 min 17 s   44.4 GB
+========================  ============  ============  =========
 
 The router walks the whole die in iterations 0 and 1 even though two
 leaves changed; the later iterations visit only the marker regions.

@@ -120,23 +120,21 @@ routable net has guides``: the incremental global router routed every
 net on a touched instance, the 514 new ones with the rest. The detailed
 router:
 
-========  =============================  ===================  ===========================
-Attempt   Pin access, iterations 0 / 1   Markers              End
-========  =============================  ===================  ===========================
-1         02:07 to about 03:20 UTC       39,350 / 2,890       DRT-1231 at the start of
-                                                              iteration 2 on two untouched
-                                                              flops' pins (SE of
-                                                              u_line_slots.gen_slot[25].fwd_vpn[6]_reg,
-                                                              SI of ...gen_slot[7].wait_entry[3]_reg)
-2         about 03:28 to 04:40 UTC       42,225 / 5,772       DRT-1231 at the start of
-                                                              iteration 2, SI of
-                                                              u_line_slots.gen_slot[6].desc_known_reg
-3         04:43 to about 05:56 UTC       45,113 / 8,657      DRT-1231 at about 70% of
-                                                              iteration 2 (06:00 UTC), SI of
-                                                              u_line_slots.gen_slot[3].fwd_vpn[14]_reg,
-                                                              the pin of run 12's first stop;
-                                                              the run was stopped here
-========  =============================  ===================  ===========================
+=======  ==========================  ===============  ====================================
+Attempt  Pin access to iteration 1   Markers 0 / 1    End
+=======  ==========================  ===============  ====================================
+1        02:07 to about 03:20 UTC    39,350 / 2,890   DRT-1231 at the start of iteration 2
+2        about 03:28 to 04:40 UTC    42,225 / 5,772   DRT-1231 at the start of iteration 2
+3        04:43 to about 05:56 UTC    45,113 / 8,657   DRT-1231 at about 70% of iteration 2
+                                                      (06:00 UTC); the run was stopped
+=======  ==========================  ===============  ====================================
+
+The pins that stopped it: attempt 1, SE of
+u_line_slots.gen_slot[25].fwd_vpn[6]_reg and SI of
+u_line_slots.gen_slot[7].wait_entry[3]_reg; attempt 2, SI of
+u_line_slots.gen_slot[6].desc_known_reg; attempt 3, SI of
+u_line_slots.gen_slot[3].fwd_vpn[14]_reg, the pin of run 12's first
+stop.
 
 Peak memory 44.1 GB in iteration 0. Each stop costs the whole attempt:
 the retry destroys the named pins' nets' wires and starts the router
