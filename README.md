@@ -214,7 +214,7 @@ the fixes that run 12's misses asked for:
 | Worst data transition, SS | 145.1 ps | 163.1 ps | under 95 ps on the same reading |
 | Hold, FF (10 ps uncertainty) | -4.4 ps func (3 endpoints) | -1.2 ps (2) | +2.5 ps func, +2.7 ps shift |
 | Setup, SS func | +10.1 ps | +5.3 ps | +11.3 ps |
-| Cells changed | - | 269 buffers, 837 resized, 336 moved | 503 buffers and 11 delay cells added, 1,509 resized (with 277 threshold swaps), 1,159 moved by legalization |
+| Cells changed | - | 269 buffers, 837 resized, 336 moved | 503 buffers and 11 delay cells added, 1,513 resized or threshold-swapped (1,478 and 35); legalization moved 1,159 of these 2,027 cells |
 | Nets to route | - | 2,193 (269 left without a wire) | 4,086, every one with guides |
 | Router markers | 0 | 488 after 12 iterations | not converging: stopped in its third attempt, see below |
 
@@ -232,8 +232,8 @@ started it again from pin access (about 75 minutes an attempt at 8
 threads). Its counts rose from attempt to attempt (after iteration 1:
 2,890, 5,772 and 8,657 markers, against run 12's 1,235), so the step was
 stopped at the third stop. Its later stages, `make check-eco`, B's
-simulations and B's sign-off have not run on run 13. The 95 ps target reached 1,926 drivers, against 424 pins
-over the 110 ps limit after the threshold swaps, so the ECO is twice run
+simulations and B's sign-off have not run on run 13. The 95 ps
+target reached 1,926 drivers, against 424 pins over the 110 ps limit after the threshold swaps, so the ECO is twice run
 12's size, and every changed net has new global routes where run 12
 reused stepping A's guides.
 
