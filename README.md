@@ -214,7 +214,7 @@ the fixes that run 12's misses asked for:
 | Worst data transition, SS | 145.1 ps | 163.1 ps | under 95 ps on the same reading |
 | Hold, FF (10 ps uncertainty) | -4.4 ps func (3 endpoints) | -1.2 ps (2) | +2.5 ps func, +2.7 ps shift |
 | Setup, SS func | +10.1 ps | +5.3 ps | +11.3 ps |
-| Cells changed | - | 269 buffers, 837 resized, 336 moved | 503 buffers and 11 delay cells added, 1,513 resized or threshold-swapped (1,478 and 35); legalization moved 1,159 of these 2,027 cells |
+| Cells changed | - | 269 buffers, 837 resized, 336 moved | 503 buffers and 11 delay cells added, 1,513 resized or threshold-swapped (1,478 and 35); legalization freed 1,992 of these 2,027 cells and moved 1,159 |
 | Nets to route | - | 2,193 (269 left without a wire) | 4,086, every one with guides |
 | Router markers | 0 | 488 after 12 iterations | not converging: stopped in its third attempt, see below |
 
