@@ -210,7 +210,14 @@ Next
 ====
 
 - A smaller ECO: the slew step's 95 ps target reached 1,926 drivers,
-  against 424 pins over the 110 ps limit after the threshold swaps.
+  against 424 pins over the 110 ps limit after the threshold swaps. The
+  same step with its target at 100 and 105 ps (copies of eco/slew.tcl
+  with that one line changed, run outside the repository on the same
+  input, 06:33 to 06:42 UTC): 1,003 and 427 drivers in the first pass,
+  900 and 365 resize steps, 269 and 132 buffers, 1,103 and 578 cells
+  touched, 0 data pins over 110 ps at SS on the same reading at either
+  target. A 105 ps target leaves 5 ps for the wire resistance that the
+  lumped loads leave out, which only a routed run can judge.
 - New global routes only where a pin changed its routing cell or a net
   is new, keeping stepping A's guides for the nets of cells resized in
   place, as run 12 did (1,235 markers after iteration 1 there).
