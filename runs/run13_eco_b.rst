@@ -162,6 +162,36 @@ script outside the repository) found one resized buffer 0.6 um from
 one of the three flops and no moved cell beside the other two, so the
 ECO's legalization is not shown to be the cause.
 
+Before and after
+================
+
+The ECO steps' own STA (func; SS for transitions and setup, FF for
+hold under B's 10 ps uncertainty). Stepping A's column is the measure
+step on its routed database; run 13's is the steps' reading before
+routing, on stepping A's extraction with lumped wire loads on the
+changed nets; run 12's B column is B's own extraction after routing
+(runs/run12_clock_eco.rst).
+
+=====================================  =============  ================  ===================
+Figure                                 Stepping A     B run 12, routed  B run 13, unrouted
+=====================================  =============  ================  ===================
+Data pins over 110 ps, SS / TT / FF    1,228/144/138  208/142/131       0 at SS
+Worst data transition, SS              145.1 ps       163.1 ps          under 95 ps
+Hold, FF func                          -4.4 ps (3)    -1.2 ps (2)       +2.5 ps
+Hold, FF shift                         +1.3 ps        +1.4 ps           +2.7 ps
+Setup, SS func                         +10.1 ps       +5.3 ps           +11.3 ps
+Cells added                            0              269               514
+Cells resized or swapped               0              837               1,513
+Nets without a wire                    0              269               not routed
+Router markers                         0              488               not converged
+=====================================  =============  ================  ===================
+
+Not checked on run 13: ``make check-eco`` (touched share, hold-buffer
+area, fixed cells), B's extraction, simulations and sign-off, since no
+routed database exists. By the touched lists, 2,027 instances were
+added, resized or swapped (about 1.5% of stepping A's 134,194), and the
+hold step added 11 BUFx2 cells.
+
 State of the run
 ================
 
