@@ -115,18 +115,117 @@ puts "route: every routable net has guides"
 # Detailed route
 # ----------------------------------------------------------------------
 
-# On a routed block the router can stop with DRT-1231 on a pin whose
-# own net's old wires block its access (run 06, scan-enable pins). The
-# retry destroys the wires of the named pins' nets and runs again. No net
-# loses its wires beforehand: run 12's first try cleared every net on an
-# SE pin first (2,032 nets beside the 2,193 touched ones), and the
-# router's first iteration stood at 17,350 markers at 80% with 47 GB in
-# use at 4 threads when it was stopped.
+# On a routed block the router can stop with DRT-1231 (a pin without an
+# access point) on pins of flops that the ECO did not touch, at the start
+# of its third iteration. Run 12 stopped so on
+# u_line_slots.gen_slot[3].fwd_vpn[14]_reg/SI; run 13 on four SI and SE
+# pins of line-slot flops, that one among them, all within 40 um of each
+# other (three within 4 um), and each retry that cleared only the named
+# pin's net stopped on a neighbour. So after a stop the retry destroys the
+# wires of the named pins' nets and of the nets on the scan-in pin of
+# every flop within ECO_ROUTE_CLEAR_UM (default 4 um) of a named pin;
+# scan-in nets are two-pin nets between neighbouring flops. Scan-enable
+# leaf nets are cleared only where named: run 12's first try cleared every
+# net on an SE pin (2,032 nets) and its first iteration stood at 17,350
+# markers at 80%, 47 GB in use, when it was stopped. Each attempt starts
+# from pin access again (run 13: about 70 minutes to the stop).
 source flow/route_retry.tcl
-route_with_retry $eco_dir/eco_7_route.log 6 {} \
-  -output_drc $eco_dir/eco_7_route_drc.rpt \
-  -droute_end_iter 12 \
-  -verbose 1
+set clear_um [expr {[info exists ::env(ECO_ROUTE_CLEAR_UM)] ? $::env(ECO_ROUTE_CLEAR_UM) : 4}]
+set route_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+
+proc pin_iterm {block pin} {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set term [string range $pin [expr {$slash + 1}] end]
+  # The database keeps the escapes of the names as the log prints them
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+  if {$inst eq "NULL"} { error "route: DRT-1231 names $pin, and no instance $inst_name exists" }
+  set iterm [$inst findITerm $term]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route: DRT-1231 names $pin, which has no net" }
+  return $iterm
+}
+
+# Nets to clear for the pins named by DRT-1231: each named pin's net, and
+# the net on the SI pin of each flop whose outline lies within the radius
+# of the named pin's instance
+proc access_clear_nets {block pins radius_dbu} {
+  set nets [dict create]
+  set boxes {}
+  foreach pin $pins {
+    set iterm [pin_iterm $block $pin]
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    set box [[$iterm getInst] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $radius_dbu}] [expr {[$box yMin] - $radius_dbu}] \
+                        [expr {[$box xMax] + $radius_dbu}] [expr {[$box yMax] + $radius_dbu}]]
+  }
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        dict set nets [[$si getNet] getName] [$si getNet]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# The pins that stopped runs 12 and 13 are handled before the first
+# attempt as after a stop, since each stop costs an attempt.
+set seen_1231 {
+  u_line_slots.gen_slot\[3\].fwd_vpn\[14\]_reg/SI
+  u_line_slots.gen_slot\[6\].desc_known_reg/SI
+  u_line_slots.gen_slot\[7\].wait_entry\[3\]_reg/SI
+  u_line_slots.gen_slot\[25\].fwd_vpn\[6\]_reg/SE
+}
+set handled [dict create]
+set cleared 0
+set seen_pins {}
+# A list element loses its backslashes; the log prints them
+foreach pin $seen_1231 { lappend seen_pins $pin; dict set handled [string map {[ \\[ ] \\]} $pin] 1 }
+dict for {name net} [access_clear_nets $block $seen_pins [expr {round($clear_um * 1000)}]] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "route: before the first attempt: wires of $cleared nets destroyed around the [llength $seen_pins] pins of DRT-1231 in runs 12 and 13"
+
+for {set attempt 1} {1} {incr attempt} {
+  set started [clock seconds]
+  set failed [catch {
+    detailed_route -output_drc $eco_dir/eco_7_route_drc.rpt -droute_end_iter 12 -verbose 1
+  } message]
+  set minutes [expr {([clock seconds] - $started) / 60}]
+  if {!$failed} {
+    puts "route: attempt $attempt finished after $minutes min"
+    break
+  }
+  puts "route: attempt $attempt stopped after $minutes min: [lindex [split $message \n] 0]"
+  if {![string match *DRT-1231* $message]} { error $message }
+  if {$attempt >= $route_attempts} { error "route: $route_attempts attempts stopped on DRT-1231" }
+  set log $eco_dir/eco_7_route.log
+  if {![file exists $log]} { error "route: log $log is missing, so the pin of DRT-1231 is unknown" }
+  set pins {}
+  foreach pin [access_errors $log] {
+    if {![dict exists $handled $pin]} { lappend pins $pin; dict set handled $pin 1 }
+  }
+  if {![llength $pins]} { error "route: DRT-1231 named no pin that an earlier retry had not handled" }
+  set cleared 0
+  dict for {name net} [access_clear_nets $block $pins [expr {round($clear_um * 1000)}]] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "route: attempt $attempt: DRT-1231 on [join $pins {, }]; wires of $cleared nets destroyed (named pins' nets and scan-in nets within $clear_um um)"
+  if {!$cleared} { error "route: DRT-1231 names no pin with a routed net or neighbour that was not already cleared" }
+}
 
 # A net left without a wire by the router fails the step.
 set open_nets {}

@@ -37,8 +37,11 @@ puts [report_limits slew func ss]
 # parasitics; a buffered net keeps its extracted wire capacitance as a
 # lumped wire load (insert_cell). The router lays every changed net anew,
 # and a lumped load leaves out the wire resistance, so the target lies
-# 15 ps below the limit.
-set slew_target  95
+# 5 ps below the limit. Run 13's target of 95 ps reached 1,926 drivers
+# and touched 2,027 cells, and its detailed route did not converge; on the
+# same input a target of 105 ps touched 578 cells (132 buffers, 446 resized)
+# and also left no data pin over 110 ps.
+set slew_target  105
 set slew_passes  16
 set slew_buffer  BUFx6f_ASAP7_75t_SL
 
