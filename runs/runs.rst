@@ -24,6 +24,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 11     ad07798    GDS [#]_     +10.0       0         +0.6       0         0         n/a         run11_floorplan_gap.rst
 12     ad07798    GDS [#]_     +10.1       0         +0.55      0         0         n/a         run12_clock_eco.rst
 13     ad07798    B ECO [#]_   +11.3       0         +2.5       n/a       n/a       n/a         run13_eco_b.rst
+14     ad07798    B GDS [#]_   -2.0        -0.004    +2.8       n/a       0         n/a         run14_eco_b.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -90,6 +91,11 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    was stopped in its third attempt (8,657 markers after its first two
    iterations, then DRT-1231); the incremental global router wrote no
    congestion report.
+.. [#] Stepping B's ECO of commit c1f744b on run 12's routed database,
+   routed (router markers 0, every net wired) and extracted: slack is the
+   ECO's report step on B's own extraction (setup at SS func, 2 endpoints;
+   hold at FF func under the 10 ps uncertainty); 204 data pins over
+   110 ps at SS. B's whole sign-off on it ran in the release build.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

@@ -74,7 +74,7 @@ if len(found) != len(kinds):
     fail(f"{len(kinds) - len(found)} touched instances are not in {dump}")
 
 styles = [
-    ("added", 0xd62728, "added (buffers, delay cells)"),
+    ("added", 0xd62728, "added"),
     ("resized", 0xff9f1c, "resized"),
     ("swapped", 0x2ca02c, "threshold swapped"),
     ("moved", 0x1f77b4, "moved only"),
