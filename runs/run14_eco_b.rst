@@ -144,6 +144,16 @@ The causes, as read:
   step resized, and place28100, whose net it changed): the setup step
   read +8.9 ps on the lumped loads.
 
+A placement estimate does not foresee them: on the same routed
+database, ``estimate_parasitics -placement`` with the flow's layer
+settings in place of B's extraction (a script outside the repository,
+09:20 UTC) read 0 data pins over 110 ps at SS; the four worst pins of
+the extracted reading read 73.0, 83.6, 84.9 and 93.1 ps (rise) there,
+against 132.3, 132.2, 128.4 and 127.5 ps extracted. So a slew step that
+judged its new nets on estimated wires instead of lumped loads would
+still have passed them; only the routed and extracted nets show the
+miss.
+
 Checks
 ======
 
@@ -201,3 +211,18 @@ What was not run or checked here
   extraction; the sign-off extracts and times by itself.
 - The slew step's repair at TT and FF and its reading of wire
   resistance were not changed in this run (see the causes above).
+
+Next
+====
+
+- A second round on B's own routed and extracted database: the slew
+  and setup steps read the routed nets' real RC there (the only reading
+  that showed these misses), at SS, TT and FF, and give a long net's
+  far loads a buffer of their own near them rather than a larger
+  driver; legalize and route those nets again. Each route costs about
+  an hour at 8 threads (its first two iterations walk the whole die).
+- Keep stepping A's guides and wires for the nets of cells resized in
+  place, where the new cell's pins allow it: the route step's move of
+  every touched instance reroutes those nets too, and a rerouted net
+  need not keep the RC that the slew step read (47 of the 204 pins hang
+  on drivers resized in place).
