@@ -14,18 +14,20 @@ at 800 MHz, and sustains one line per core cycle on hits.
 ![Cells by unit over the macros, run 12 final database](runs/img/run12_units_small.png)
 
 **Stepping A is signed off**: `make signoff` from a clean clone of
-commit 90ff9a3 (run 12, record runs/run12_clock_eco.rst) gave **SIGNOFF
-PASS rmu, 28 items passed** (not applicable: frozen, antenna, rebuilt,
-levels, faults, record), with `--record` renewing stepping A's rows of
-runs/signoff.csv (commit a5d5f9d), and the target's own checks of
-stepping A passed (scan shift, 16 chains; four-state reset; targets;
-floorplan, and its bad case failing as it must). signoff/pending holds no
-row of stepping A. **Stepping B is not signed off**: its ECO's routed
-database of run 12 keeps 488 router markers, 269 nets without a wire
-and 208 data pins over its 110 ps limit at SS; run 13's ECO, which
-routes every changed net and sizes its buffers on their wires, did not
-converge in the detailed router and was stopped; B's sign-off has not
-run on either (see Stepping B).
+commit 5bf4b8c (release 1.2, 26 December 2026) gave **SIGNOFF PASS rmu,
+28 items passed** (not applicable: frozen, antenna, rebuilt, levels,
+faults, record), as release 1.1 did from commit 90ff9a3 (run 12, record
+runs/run12_clock_eco.rst); stepping A's own checks passed (scan shift,
+16 chains; four-state reset; targets; floorplan, and its bad case
+failing as it must). signoff/pending holds no row of stepping A.
+**Stepping B is not signed off**: the same `make signoff` gave
+**SIGNOFF OPEN rmu_b, 27 items passed, open: slack and electrical**, on
+run 14's ECO (record runs/run14_eco_b.rst), which routed to 0 router
+markers with every net wired; B misses its 110 ps data-transition limit
+on 204 pins at SS (worst 132.3 ps), 101 at TT and 109 at FF, and setup
+by 1.961 ps at SS on 2 endpoints. Its own checks passed (see Stepping
+B). `--record` wrote both steppings' rows of runs/signoff.csv (stepping
+A's unchanged).
 
 Run 12 is run 11's routed database with the clock ECO stage (commit
 6cf4cc9; in the `make gds` chain between post-route and final since
@@ -185,59 +187,82 @@ at most 4% of stepping A's, hold-buffer area at most 10% of the cell
 area (the ECO's own share beside it), and every macro, pin, flop and
 clock-tree cell where stepping A has it.
 
-### Stepping B, run 13 (current)
+### Stepping B, run 14 (current)
 
-Run 13 (runs/run13_eco_b.rst; ECO scripts of commits 1c0a389 to
-648cad9, on run 12's routed database of stepping A) is the ECO after
-the fixes that run 12's misses asked for:
+Run 14 (runs/run14_eco_b.rst; ECO scripts of commit c1f744b, on run
+12's routed database of stepping A) is the first stepping B since run
+09 that routes clean. Its slew step aims at 105 ps (run 13: 95 ps,
+2,027 cells touched, router not converging), and its route step clears
+the scan-in nets within 4 um of each pin that stops the detailed router
+with DRT-1231, and of the four pins that stopped runs 12 and 13 before
+its first attempt. The router finished in one attempt: 10,610 markers
+after iteration 0, then 550, 332, 10, 1 and 0 (67 minutes at 8
+threads); every net has a wire; no antenna violation. B's sign-off run
+is release 1.2's `make signoff` from a clean clone of commit 5bf4b8c
+(build folder seeded with run 14's ECO steps, which printed `inputs
+unchanged, skipped`).
 
-- The route step routes every net of a touched instance anew: it moves
-  each touched instance 10 um aside before the incremental global
-  router's session and back inside it (run 12's 1-dbu move inside the
-  session changed no pin's routing cell, so all 269 nets that the slew
-  step made stayed without guides and without wires). The step now
-  fails on any signal net without guides or without a wire;
-  `make check-eco-route-bad` sees it stop with 514 such nets when the
-  instances stay in place.
-- The slew and hold steps keep a reconnected net's extracted wire
-  capacitance as a wire load (the timer drops a net's parasitics when a
-  pin is connected or disconnected, so run 12 sized 13 buffers on pin
-  loads, and 208 pins read over 110 ps after routing); the slew target
-  is 95 ps, for the wire resistance that a lumped load leaves out.
-- The hold step adds a delay cell (BUFx2 at R, named holdN) in front of
-  an endpoint that threshold swaps leave under its 2 ps margin (run 12:
-  -1.2 ps at FF on 2 endpoints).
-
-| Figure (flow's STA) | Stepping A's database (run 12) | B run 12, routed | B run 13, before routing |
+| Target (stepping B) | Limit | Measured | Run |
 |---|---|---|---|
-| Data pins over 110 ps, SS / TT / FF | 1,228 / 144 / 138 | 208 / 142 / 131 | 0 at SS (lumped wire loads on changed nets) |
-| Worst data transition, SS | 145.1 ps | 163.1 ps | under 95 ps on the same reading |
-| Hold, FF (10 ps uncertainty) | -4.4 ps func (3 endpoints) | -1.2 ps (2) | +2.5 ps func, +2.7 ps shift |
-| Setup, SS func | +10.1 ps | +5.3 ps | +11.3 ps |
-| Cells changed | - | 269 buffers, 837 resized, 336 moved | 503 buffers and 11 delay cells added, 1,513 resized or threshold-swapped (1,478 and 35); legalization freed 1,992 of these 2,027 cells and moved 1,159 |
-| Nets to route | - | 2,193 (269 left without a wire) | 4,086, every one with guides |
-| Router markers | 0 | 488 after 12 iterations | not converging: stopped in its third attempt, see below |
+| Verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 items passed; open: slack, electrical | sign-off run of release 1.2 |
+| Data transition, every mode and corner | 110 ps | **miss**: 204 pins over at SS (worst 132.3 ps at _167485_/A2), 101 at TT (128.2 ps), 109 at FF (131.7 ps), in both modes | sign-off run of release 1.2 |
+| Setup, every mode and corner | WNS 0 | **miss**: -1.961 ps at SS func, 2 of 45,114 endpoints (search_page[29]_reg to u_line_slots.gen_slot[22].desc[38]_reg); other corners and shift pass | sign-off run of release 1.2 |
+| Hold, every mode and corner, 10 ps uncertainty | WNS 0 | +2.767 ps at FF (u_line_slots.gen_slot[7].pending[1]_reg to gen_slot[6].line[29]_reg/SI), +8.6 ps TT, +17.1 ps SS | sign-off run of release 1.2 |
+| Frozen logic, pins, pin order, outline, clock tree | no change from A | 5 of 5 pass | sign-off run of release 1.2 |
+| Equivalence with A's synthesized netlist | equal | 487 of 487 outputs, 20,644 registers | sign-off run of release 1.2 |
+| Routing, drc, lvs, parasitics | clean | 0 opens, 0 shorts, 0 rule violations; drc 3 of 3; lvs 7 of 7; 0 of 127,342 loaded nets without parasitics | sign-off run of release 1.2 |
+| Clocks | 60 ps at TT; port skew | 16 of 16 pass (worst clock pin 45.385 ps at TT) | sign-off run of release 1.2 |
+| Power, IR drop | figure; 3% | 110.32 mW; 0.747% VSS, 0.719% VDD | sign-off run of release 1.2 |
+| Instances added, resized or moved (own check) | at most 4% of A's | 721 of 134,194 (0.54%; a cell both resized and moved counts twice) | `make check-eco`, release 1.2 |
+| Hold-buffer area (own check) | at most 10% of cell area | 2.70% (the ECO's own 0.00%: 11 BUFx2 delay cells, 0.8 um2) | `make check-eco`, release 1.2 |
+| Macros, pins, flops, clock-tree cells at A's place (own check) | 0 moved | 0 of 23,947 cells and 1,113 ports | `make check-eco`, release 1.2 |
+| Scan shift, four-state reset on B's netlist | pass | pass: scan shift, 16 chains with stepping A's chain order, 0 errors; four-state reset PASS | release 1.2 (`make scan-shift-sim-b`, `make four-state-sim-b`) |
 
-Stepping A's column is the measure step on run 12's routed database
-(commit 90ff9a3). B's run 12 column comes from the ECO steps of commit
-90ff9a3 up to legalization and the route step of commit 5dbba82, read
-on B's own extraction (`make eco-report`); B's run 13 column from the
-steps of commits 1c0a389 to 648cad9 before routing, on stepping A's
-extraction.
+Stepping A's database against B's limits, the ECO's reading before
+routing and its report after routing, in the flow's STA (func; SS for
+transitions and setup, FF for hold):
 
-Run 13 is not routed: the detailed router stopped three times with
-DRT-1231 (no access point) on scan pins of line-slot flops that the ECO
-did not touch, each time in its third iteration, and the step's retry
-started it again from pin access (about 75 minutes an attempt at 8
-threads). Its counts rose from attempt to attempt (after iteration 1:
-2,890, 5,772 and 8,657 markers, against run 12's 1,235), so the step was
-stopped at the third stop. Its later stages, `make check-eco`, B's
-simulations and B's sign-off have not run on run 13. The 95 ps
-target reached 1,926 drivers, against 424 pins over the 110 ps limit after the threshold swaps, so the ECO is twice run
-12's size, and every changed net has new global routes where run 12
-reused stepping A's guides.
+| Figure (flow's STA) | Stepping A's database (run 12) | B run 14, before routing | B run 14, routed |
+|---|---|---|---|
+| Data pins over 110 ps, SS / TT / FF | 1,228 / 144 / 138 | 0 at SS (lumped loads on changed nets) | 204 / 101 / 108 |
+| Worst data transition, SS | 145.1 ps | under 105 ps | 132.3 ps |
+| Hold, FF, 10 ps uncertainty | -4.4 ps func (3 endpoints), +1.3 ps shift | +2.8 ps func, +2.7 ps shift | +2.8 ps func, +2.6 ps shift |
+| Setup, SS func | +10.1 ps | +8.9 ps | -2.0 ps (2 endpoints) |
+| Cells changed | - | 143 added (132 buffers, 11 delay cells), 303 resized, 146 threshold-swapped; legalization moved 268 (3.4 um at most) | the same |
+| Router markers, nets without a wire | 0, 0 | - | 0, 0 |
 
-### Stepping B before run 13
+The causes of the two misses, as run 14's record reads them: the slew
+step judges SS alone and reads a net that it reconnects on a lumped
+wire load, which leaves out the wire's resistance. After routing, two
+of its new buffers (38 and 33 loads) carry 59 of the 204 pins at SS;
+the rest hang on drivers that it resized (121 pins) or did not touch
+(24), on nets that the route step laid anew; the pins over at TT and FF
+are far loads of long nets behind strong buffers, which stepping A's
+database already has (138 at FF) and the step does not reach. A
+placement estimate on the same routed database reads none of the 204
+(worst pins 73 to 93 ps against 127 to 132 ps extracted), so only the
+routed, extracted database shows them. The setup miss runs through a
+cell that the step resized and one whose net it changed; the setup
+step had read +8.9 ps on the lumped loads.
+
+![Cells that run 14's ECO changed](runs/img/run14_eco_cells_small.png)
+
+### Stepping B before run 14
+
+Run 13 (runs/run13_eco_b.rst) fixed the two causes that run 12 showed:
+the route step moves each touched instance 10 um aside before the
+incremental global router's session and back inside it, so that every
+net on it gets new guides (run 12's 1-dbu move left all 269 nets that
+the slew step made without guides and without wires), and fails on any
+signal net without guides or without a wire (`make check-eco-route-bad`
+sees it stop with 514 such nets when the instances stay in place); the
+slew and hold steps keep a reconnected net's extracted wire capacitance
+as a wire load, since the timer drops a net's parasitics when a pin is
+reconnected; and the hold step adds a delay cell where threshold swaps
+fall short. Its slew target of 95 ps touched 2,027 cells, and the
+detailed router stopped three times on DRT-1231 at scan pins of
+line-slot flops that the ECO did not touch (markers after iteration 1:
+2,890, 5,772, 8,657); the step was stopped.
 
 Run 09 (release 1.0) repaired by threshold swaps alone: 347 swaps left
 284 data pins over 110 ps at SS; B's whole sign-off run failed
@@ -261,18 +286,28 @@ structure and corners.
 
 ### Open for stepping B
 
-- A routed database: a smaller ECO (a slew target nearer the limit),
-  new global routes only for nets that are new or whose pins changed
-  their routing cell, and a way past the DRT-1231 stops in the third
-  iteration, which a pin-access run on the legalized database does not
-  foresee (every pin had an access point there; run 13 record, section
-  Next).
-- Then, on B's own extraction: transitions against 110 ps, hold under
-  the 10 ps uncertainty, setup; `make check-eco`; B's simulations; B's
-  whole sign-off; B's views; and `make signoff` with both steppings from
-  a clean checkout, which has not run since release 1.1's build.
+- Electrical (data transitions over 110 ps at SS, TT and FF) and setup
+  (-1.961 ps at SS), both in signoff/pending. Next: a second ECO round
+  on B's own routed and extracted database, at all three corners, with
+  far loads of long nets given a buffer near them rather than a larger
+  driver; and stepping A's guides and wires kept for nets of cells
+  resized in place. Each further route costs about an hour at 8 threads,
+  and B's whole sign-off about 2 h 50 min.
+- The DRT-1231 stops: run 14 had none, with the smaller ECO and the
+  clearing around the four known pins together, so which of the two
+  avoided them is not known.
 
 ## Release
+
+Release 1.2 is commit 5bf4b8c, with both steppings (release note
+doc/release.rst, section 7): its `make signoff` from a clean clone, build
+folder seeded with the build machine's stage databases (every stage of A
+and every ECO step of B printed `inputs unchanged, skipped`), ran both
+sign-off runs side by side from 09:04 to 11:53 UTC on 26 December 2026
+(stepping B's routing item was the last, 10,149 s), then the own checks
+and the views. Stepping A: SIGNOFF PASS, 28 items passed. Stepping B:
+SIGNOFF OPEN, 27 items passed, open on slack and electrical. The README's
+figures marked release 1.2 are that run's.
 
 Release 1.1 is commit 90ff9a3 for stepping A (release note
 doc/release.rst, section 6): its `make signoff` from a clean clone
