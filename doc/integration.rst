@@ -19,10 +19,10 @@ database, and the IR drop from its whole sign-off run. The pin map is
 run 09's (release 1.0), and run 12's ``rmu_pins.rpt`` is the same file
 line for line. Stepping B keeps A's pins, clock trees and supply grid
 (its ECO changes data cells and the wires of their nets, not clock
-cells), so its views are expected to give the same clock arcs; no view
-of stepping B was built from runs 12 or 13: run 12's routed database of
-B kept 488 router markers and 269 nets without a wire, and run 13's
-route step did not converge (README, Stepping B).
+cells). Its views were built by release 1.2's ``make views`` from run
+14's final database: its pin map is A's line for line, and its clock
+arcs lie within 1.2 ps of A's (section 2.2). Stepping B is not signed
+off (two items open, README, Stepping B).
 
 2 Clocks
 ========
@@ -119,7 +119,14 @@ layout with its own tools and measured a ``core_clk`` mean of 268.8 ps at
 SS on the same database (``fabric_clk`` 113.7 ps), so the views' means
 are about 28 ps (core_clk) and 19 ps (fabric_clk) early against the
 sign-off's. In run 09 the views of stepping B gave A's arcs to the tenth
-of a picosecond; B's views of run 12 were not built.
+of a picosecond. In release 1.2 the views of stepping B (run 14) give
+``core_clk`` arcs 0.4 ps later than A's at SS (190.6 and 292.0 ps
+against 190.2 and 291.6 ps) and 0.4 ps at TT, and ``fabric_clk`` arcs up
+to 1.1 ps earlier (59.7 and 105.1 ps at SS, 44.1 and 72.8 ps at FF); the mean register arrival
+is 241.5 ps (``core_clk``) and 94.2 ps (``fabric_clk``) at SS, against
+A's 241.1 and 94.5 ps. No clock cell changed (the sign-off's frozen
+item on the clock tree passes); the shifts were not traced, and the
+ECO's rerouted data nets beside the clock wires are the likely cause.
 
 3 Resets and start-up
 =====================
@@ -317,6 +324,10 @@ the following table, with ideal supplies on every M9 pin shape and
      - ``gen_bank[5].u_tlb_bank.u_way0_ram.u_macro`` (230.408, 95.760)
 
 The block therefore uses about a quarter of its share on each rail.
+Stepping B's sign-off run in release 1.2 measured nearly the same drops
+(0.719% on ``VDD`` against A's 0.718%, 0.747% on ``VSS`` as A, at the
+same two points) with 110.32 mW of block power; the same run of
+stepping A gave the figures of the table again.
 
 6 Timing at the ports
 =====================

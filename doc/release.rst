@@ -1,5 +1,5 @@
 =================================
-Jararaca-RMU Release 1.0
+Jararaca-RMU Release Notes
 =================================
 
 1 What the release is
@@ -167,3 +167,83 @@ A (GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF, SDC of both modes;
 doc/integration.rst gives their clock figures) and stopped on stepping
 B's, which have no final database. The target ended with make's error
 status because stepping B's branch had failed.
+
+7 Release 1.2: both steppings
+=============================
+
+Release 1.2 is commit 5bf4b8c. Its build holds stepping A of run 12 (as
+release 1.1) and stepping B of run 14 (runs/run14_eco_b.rst): the ECO
+of commit c1f744b on run 12's routed database, routed to 0 router
+markers with every net wired.
+
+``make signoff`` ran once from a clean clone of commit 5bf4b8c (26
+December 2026, 09:03 to 13:04 UTC; the two sign-off runs side by side to
+11:53, B's routing item the last at 10,149 s, then the own checks and the
+views), its build folder seeded with
+the build machine's stage databases: every stage of stepping A and
+every step of stepping B's ECO printed ``inputs unchanged, skipped``
+(the ECO's steps had run at 06:58 to 08:36 UTC that day in the build
+machine's folder, from the same scripts). Both sign-off runs, all own
+checks and the views of both steppings ran in full.
+
+- Stepping A, ``signoff run signoff/rmu.toml -j 8 --record``:
+  **SIGNOFF PASS rmu, 28 items passed** (not applicable: frozen,
+  antenna, rebuilt, levels, faults, record), with the figures of
+  release 1.1: setup +10.087 ps at SS, hold +0.551 ps at FF, power
+  110.30 mW; its rows of runs/signoff.csv came out unchanged.
+- Stepping A's own checks: scan shift PASS (16 chains, 0 errors), four-state
+  reset PASS, targets PASS (SLVT 3.36%, 55.76%, 125,802 placed cells,
+  core_clk insertion 335.6 ps and skew 97.8 ps at SS), floorplan PASS
+  and its bad case failing as it must (66 misplaced pins).
+- Stepping B, ``signoff run signoff/rmu_b.toml -j 6 --record``:
+  **SIGNOFF OPEN rmu_b, 27 items passed; open: slack, electrical**
+  (not applicable: antenna, rebuilt, levels, faults, record). Passed
+  among them: frozen 5 of 5 (logic, pins, pin order, outline, clock
+  tree against A's final database), equivalence with A's synthesized
+  netlist, routing (0 opens, shorts and rule violations), drc, lvs,
+  parasitics, clocks (worst clock pin 45.385 ps at TT), power
+  110.32 mW, IR drop 0.747% (VSS) and 0.719% (VDD); hold +2.767 ps at
+  FF under the 10 ps uncertainty.
+- Stepping B's own checks: ``make check-eco`` PASS (721 of 134,194 instances
+  added, resized or moved, 0.54%; hold-buffer area 2.70%, the ECO's own
+  0.00%; 0 of 23,947 macros, flops and clock cells and 0 of 1,113 ports
+  moved), scan shift PASS on B's netlist (16 chains, 0 errors),
+  four-state reset PASS.
+- ``make views``: all ten views of each stepping (GDS, netlist, LEF
+  with VDD and VSS, SPEF slow and fast, Liberty at SS, TT and FF, SDC
+  of both modes), under build/views/rmu and build/views/rmu_b; B's pin
+  map is A's line for line, and B's clock arcs lie within 1.2 ps of A's
+  (doc/integration.rst, section 2.2). The target ended with status 0.
+
+runs/signoff.csv holds both runs' recorded figures (written by
+``--record`` in the release clone and committed with the release
+record).
+
+**Stepping A is signed off; stepping B is not.** B's two open items
+stand in signoff/pending with their figures and causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Item
+     - Miss (sign-off run)
+     - Cause
+   * - electrical (B)
+     - data transitions over 110 ps in both modes: 204 pins at SS
+       (worst 132.3 ps at _167485_/A2), 101 at TT, 109 at FF
+     - The ECO's slew step judges SS alone and reads each net that it
+       reconnects on a lumped wire load (no resistance); after routing,
+       two of its new buffers carry 59 of the 204 pins, and the misses
+       at TT and FF are far loads of long nets behind strong buffers,
+       which the step does not touch (stepping A's database has 138 at
+       FF against B's limit).
+   * - slack (B)
+     - setup -1.961 ps at SS in func on 2 of 45,114 endpoints
+       (search_page[29]_reg to u_line_slots.gen_slot[22].desc[38]_reg)
+     - The setup step read +8.9 ps on the lumped loads; the routed
+       wires of the changed nets are slower.
+
+The next step for B is a second round on its own routed and extracted
+database, where these misses show (a placement estimate read none of
+them), at all three corners (run 14 record, section Next).
