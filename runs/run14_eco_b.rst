@@ -201,12 +201,42 @@ slew buffers, 11 hold cells), 303 resized, 146 threshold-swapped only,
 each drawn with a 1.5 um ring. Stepping B's GDS picture:
 runs/img/run14_b_final_gds.png.
 
+Sign-off (release 1.2)
+======================
+
+``make signoff`` from a clean clone of commit 5bf4b8c (09:03 to
+13:04 UTC), build folder seeded with build/rmu (run 12) and build/rmu_b
+(this run; every ECO step printed ``inputs unchanged, skipped``).
+Stepping B's run, ``signoff run signoff/rmu_b.toml -j 6 --record``
+(excerpt of the target's log)::
+
+   PASS  frozen       5 of 5 items passed, 910 s
+   OPEN  electrical   7 of 13 items passed, 4616 s
+           fail slew/func/SS: 204 pins over; worst _167485_/A2 0.1323 ns (at most 0.11), ...
+           fail slew/func/TT: 101 pins over; worst _108799_/B1 0.1282 ns (at most 0.11), ...
+           fail slew/func/FF: 109 pins over; worst _108799_/B1 0.1317 ns (at most 0.11), ...
+           (shift: the same three)
+   OPEN  slack        44 of 45 items passed, 4625 s
+           fail setup/func/SS: -0.001961 ns (at least 0), search_page[29]_reg/QN to u_line_slots.gen_slot[22].desc[38]_reg/D; 2 of 45114 endpoints miss, by 0.003666 ns in all
+   PASS  routing      6 of 6 items passed, 10149 s
+   figures: ... cell_area_um2=19820 wire_length_um=1.1174e+06 power_mw=110.32 period_ns=1.25 setup_slack_ns=-0.001961 hold_slack_ns=0.002767 ...
+   SIGNOFF OPEN rmu_b (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Hold at FF +2.767 ps under the 10 ps uncertainty (the ECO's report
+step: +2.8 ps); routing 0 opens, 0 shorts, 0 rule violations; drc 3 of
+3; lvs 7 of 7; parasitics 0 of 127,342 loaded nets without; clocks 16
+of 16 (worst clock pin 45.385 ps at TT); IR drop 0.747% (VSS). The
+sign-off's slew and setup figures equal the report step's, but for one
+more pin at FF (109 against 108). The same target's stepping A run
+ended SIGNOFF PASS rmu, 28 items passed; ``make check-eco``, B's scan
+shift (16 chains, 0 errors) and four-state simulations passed, and
+``make views`` built all ten views of both steppings.
+
 What was not run or checked here
 ================================
 
-- B's whole sign-off on run 14 runs in the release build of commit
-  5bf4b8c (``make signoff`` from a clean clone, see the README); its
-  figures are not in this record.
+- B's views and sign-off ran in release 1.2's build (section Sign-off
+  below), not in build/rmu_b of the build machine.
 - The flow's STA figures above are OpenROAD's on the project's own
   extraction; the sign-off extracts and times by itself.
 - The slew step's repair at TT and FF and its reading of wire

@@ -95,7 +95,9 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    routed (router markers 0, every net wired) and extracted: slack is the
    ECO's report step on B's own extraction (setup at SS func, 2 endpoints;
    hold at FF func under the 10 ps uncertainty); 204 data pins over
-   110 ps at SS. B's whole sign-off on it ran in the release build.
+   110 ps at SS. B's whole sign-off on it, in release 1.2's build
+   (commit 5bf4b8c): SIGNOFF OPEN, 27 items passed, open slack (setup
+   -1.961 ps) and electrical (204 pins at SS).
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
