@@ -347,7 +347,7 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make signoff` | both steppings: `make gds`, then side by side (`make -j 2 signoff-a signoff-b`, 8 and 6 sign-off jobs) stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets and floorplan checks (and the floorplan check's bad case), and `make eco`, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations; then `make views` (outside CI; release 1.2's run took 4 h 01 min from a seeded build folder, 2 h 50 min of it the two sign-off runs) |
 | `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
-| `make check-eco-route-bad` | the ECO route step's guide check on a copy of the legalized database with the touched cells left in place, which must stop the step (514 nets without guides on run 13's database) |
+| `make check-eco-route-bad` | the ECO route step's guide check on a copy of the legalized database with the touched cells left in place, which must stop the step (run 14's database: 143 nets without guides, the 132 slew buffers' and 11 delay cells' new nets; run 13's: 514) |
 | `make eco-picture` | the cells that the ECO changed, drawn over the die from its legalized database (build/rmu_b/pictures/) |
 | `make views` | hand-off views of each stepping (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC), under build/views/ |
 | `make clock-eco` | the clock ECO on the post-route database (flow/clock_eco.tcl), a stage of the `make gds` chain between post-route and final: clock leaves with sinks over 58 ps at TT on the routed extraction get a copy of their buffer beside the far loads, and the changed nets are routed again by the global and detailed routers; with no such sink it writes the post-route database unchanged |
