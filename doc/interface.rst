@@ -45,7 +45,8 @@ asynchronous reset levels (section 12). Widths of vectors are in bits.
      - in
      - 1
      -
-     - Fabric clock, 1.0 GHz, asynchronous to ``core_clk``
+     - Fabric clock, 1.0 GHz, asynchronous to ``core_clk``. The unit is
+       specified at these two frequencies only.
    * - ``core_rst_n``
      - in
      - 1
@@ -216,7 +217,8 @@ so none of these bits is read.
 A word is transferred at a rising edge of ``fabric_clk`` at which
 ``fab_req_valid`` and ``fab_req_ready`` are both high. The unit places no
 other rule on ``fab_req_valid``. Words are handled in the order of transfer.
-The request FIFO holds 16 words.
+The request FIFO holds 16 words, and its head register on the core side one
+more.
 
 The request word carries one of four operations in bits [63:62]. The fields of
 each operation are given in the following table. Bits not listed for an
@@ -481,12 +483,13 @@ in ``el_req_mask`` and ``el_req_fault`` and an address of 0.
    * - Region fault
      - Not in the region (section 6.1)
      - One beat with mask 8'hFF, fault 8'hFF, size 0 and every address 0. No
-       table read.
+       descriptor-cache lookup and no table read.
    * - Descriptor fault
      - Valid bit 0, PV base not a multiple of 2^s, or ``tbl_rsp_err`` on the
        descriptor read
-     - One beat as for a region fault. The descriptor is not cached, and the
-       next request to the page reads it again.
+     - One beat as for a region fault. The descriptor is not cached, and a
+       request to the page after its entry has stopped lingering (section 14)
+       reads it again.
    * - Translation fault
      - An invalid entry at any level of the walk, or ``tbl_rsp_err`` on any of
        its reads
@@ -514,8 +517,8 @@ following table, and each is reported on an event output (section 11).
      - As for a tag parity error
 
 Parity is checked on every valid way that a lookup reads, and every way that
-fails is invalidated. SEC-DED is checked on the way whose tag matches. Fills
-check neither.
+fails is invalidated. SEC-DED is checked only on the way that hits, with its
+tag equal and its parity clean. Fills check neither.
 
 8 Beats, passes and conflicts
 =============================
@@ -580,7 +583,8 @@ has been released, no later than the fourth ``core_clk`` rising edge after
 The partner sends no credit before it sees ``el_link_up`` high. A credit is
 counted at each ``core_clk`` rising edge at which ``el_credit`` and
 ``el_link_up`` are both high, so the partner can return its first credit in
-the first cycle after link-up. A credit sent before link-up may be lost. At
+the first cycle after link-up. The partner returns each credit without
+waiting for other beats. A credit sent before link-up may be lost. At
 most 32 element credits may be outstanding. ``el_credit`` is ignored while the
 core domain is in reset.
 
@@ -619,14 +623,14 @@ given in the following table.
 
 A table read takes one table credit. The credit rules of section 9.1 apply to
 ``tbl_req_credit`` and ``tbl_link_up`` in the same way, with at most 32 table
-credits outstanding, except that ``tbl_req_credit`` is registered, so a table
-credit can be used two cycles after its pulse. At most one read is outstanding
-for each identifier, so responses need no flow control and are always
-accepted. The partner answers each read once, after one cycle or more, in any
-order, with at most one response in a cycle. A response carries the identifier
-of its read and the whole 64-byte line. ``tbl_rsp_err`` marks a failed read,
-whose data is ignored. A response whose identifier has no outstanding read is
-dropped.
+credits outstanding, except that ``tbl_req_credit`` is registered, so a credit
+pulse in cycle k allows a read in cycle k + 3 at the earliest. At most one
+read is outstanding for each identifier, so responses need no flow control and
+are always accepted. The partner answers each read once, after one cycle or
+more, in any order, with at most one response in a cycle. A response carries
+the identifier of its read and the whole 64-byte line. ``tbl_rsp_err`` marks a
+failed read, whose data is ignored. A response whose identifier has no
+outstanding read is dropped.
 
 The table reads that a line causes follow from section 6, with two rules on
 their number. A line whose descriptor and translations are all cached causes
@@ -677,8 +681,8 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. A reset must stay asserted for at least 20 ns
 and at least 16 rising edges of each clock, and both clocks must run
 throughout. When the two resets overlap, the overlap must also meet this
-minimum. A reset may be asserted again at any time after it has ended. In test
-mode the synchronizers are bypassed.
+minimum. A reset ends when its pin rises, and it may be asserted again at any
+time after that. In test mode the synchronizers are bypassed.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``fab_req_ready`` is low whenever either reset pin is low. ``el_credit``,

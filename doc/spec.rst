@@ -237,8 +237,10 @@ The walk cache holds level-2 and level-1 entries and is looked up only when
 a walk starts, so a PV walk takes one to three reads. A descriptor walk is one
 read.
 
-The walker's timing is given in the following table. The use of table
-credits is given in the interface specification, section 10.
+The walker's timing is given in the following table. Each step counts from the
+cycle of the first event to the cycle of the second, and a walk starts in the
+cycle after the search that allocates its entry. The use of table credits is
+given in the interface specification, section 10.
 
 .. list-table::
    :header-rows: 1
