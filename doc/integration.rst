@@ -52,6 +52,9 @@ plain clocks at the pin, with no divided or generated clock inside the block.
 
 In ``shift`` mode both pins carry the 100 MHz scan clocks (``scan_clk`` and
 ``scan_fabric_clk``). Both clocks must run whenever either reset is asserted.
+Either clock may stop while both reset pins are high, and the 16-cycle bound on
+``fab_req_ready`` after a reset (interface specification, section 12.3) counts
+only cycles in which both clocks run.
 
 2.2 Insertion delay
 -------------------

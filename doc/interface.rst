@@ -728,7 +728,9 @@ dropped and never takes effect.
 ``fab_req_ready`` rises no later than 16 ``fabric_clk`` cycles after the last
 of these conditions is met: both reset pins are high, and, after a fabric reset
 alone, the last beat of every line taken from the FIFO before the reset has
-left. Until then no word is transferred on the fabric link.
+left. Until then no word is transferred on the fabric link. Either clock may
+stop while both reset pins are high. The bound counts only cycles in which
+both clocks run.
 
 What happens to a request in the first cycle after each reset ends is given in
 the following table.

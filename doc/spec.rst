@@ -410,7 +410,10 @@ is seen, the read side is closed, its pointer follows the synchronized write
 pointer and the head register is emptied. It opens again (``read_open``) two
 cycles after the read pointer last moved, and only once no line slot is
 occupied. ``read_open`` is synchronized back into ``fabric_clk``, and ready
-stays low until the write side has seen the read side close and open again.
+stays low until the write side has seen the read side close and open again
+and its own synchronized reset levels have released, in either order. A close
+that the write side has seen is kept until it sees the open, so neither a
+clock pause after the release nor skew on the reset paths can leave ready low.
 The pointers return to zero only while both resets are asserted. After a
 fabric reset alone, ready therefore stays low until every line taken before
 the reset has left, so old tags are out of the unit before the transaction
@@ -718,7 +721,10 @@ model. Its runs are given in the following table.
      - Fabric reset alone in mid-traffic, with lines still in the unit
    * - ``+test=reset_both``
      - Each reset at its minimum length, alone and together, from a random
-       start, at each cycle offset of a FIFO transfer
+       start, at each cycle offset of a FIFO transfer. Then each reset with
+       ``fabric_clk`` held low for 2 ns from the release, at four release
+       points across the ``core_clk`` period, where ``fab_req_ready`` must
+       rise within 16 cycles of the restart and a line must complete.
    * - ``+test=random +seed=1``
      - Random mix of all request kinds
    * - ``+test=model_cases``

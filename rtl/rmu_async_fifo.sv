@@ -39,8 +39,9 @@ module rmu_async_fifo (
   // Reset rules. A reset of one domain alone never touches a Gray pointer
   // or its synchronizer. The read side closes and its pointer follows the
   // synchronized write pointer, and the write side keeps ready low until
-  // it has seen the read side close and open again. The pointers return
-  // to zero only while both resets are seen.
+  // it has seen the read side close and open again and its synchronized
+  // reset levels have released, in either order. The pointers return to
+  // zero only while both resets are seen.
   //
   // Minimum reset length: the write side learns of either reset through
   // a two-flop level synchronizer behind the reset synchronizer, so a
@@ -138,8 +139,11 @@ module rmu_async_fifo (
 
   logic                await_close;
   logic                await_open;
+  logic                await_release;
   logic                await_close_next;
   logic                await_open_next;
+  logic                await_release_next;
+  logic                await_none;
   logic                ready_q;
   logic                write_enable;
   logic [PTR_BITS-1:0] write_ptr;
@@ -147,8 +151,18 @@ module rmu_async_fifo (
   logic [PTR_BITS-1:0] write_gray_next;
   logic                full_next;
 
-  assign await_close_next = read_open_synced && (write_hold || await_close);
-  assign await_open_next  = !read_open_synced && (write_hold || await_close || await_open);
+  // Three waits, at most one set. A hold that finds no wait starts one
+  // from the read side's level: await_close while the read side is open,
+  // await_open once it is closed. A close seen in any wait, or during a
+  // hold, leads to await_open; an open seen in await_open ends the wait,
+  // or leads to await_release while write_hold is still high, which ends
+  // when write_hold falls. A close seen in await_release restarts the
+  // wait. At power-up the read side is closed while both resets are
+  // asserted, so await_open is set and the other two are cleared.
+  assign await_none         = !await_close && !await_open && !await_release;
+  assign await_close_next   = read_open_synced && (await_close || (write_hold && await_none));
+  assign await_open_next    = !read_open_synced && (write_hold || await_close || await_open || await_release);
+  assign await_release_next = read_open_synced && write_hold && (await_open || await_release);
 
   assign write_enable    = fab_req_valid && ready_q && !write_hold;
   assign write_ptr_next  = write_ptr + PTR_BITS'(write_enable);
@@ -157,9 +171,11 @@ module rmu_async_fifo (
                                                read_ptr_synced[PTR_BITS-3:0]};
 
   always_ff @(posedge fabric_clk) begin
-    await_close <= await_close_next;
-    await_open  <= await_open_next;
-    ready_q     <= !write_hold && !await_close_next && !await_open_next && !full_next;
+    await_close   <= await_close_next;
+    await_open    <= await_open_next;
+    await_release <= await_release_next;
+    // await_release_next is low whenever write_hold is
+    ready_q       <= !write_hold && !await_close_next && !await_open_next && !full_next;
   end
 
   always_ff @(posedge fabric_clk) begin

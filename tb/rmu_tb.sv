@@ -16,6 +16,7 @@ module rmu_tb;
 
   real          core_period   = 1.25;
   real          fabric_period = 1.0;
+  bit           fabric_clock_held = 1'b0;
 
   logic         core_clk      = 1'b0;
   logic         fabric_clk    = 1'b0;
@@ -2558,6 +2559,72 @@ module rmu_tb;
     check_events("reset_both");
   endtask
 
+  // The pin is pulled low at once, because the hold may begin in the high
+  // phase, which is then cut short. The clock restarts with a rising edge.
+  task automatic hold_fabric_clock(real hold_ns);
+    fabric_clock_held = 1'b1;
+    fabric_clk        = 1'b0;
+    #(hold_ns);
+    fabric_clock_held = 1'b0;
+  endtask
+
+  // The release is stepped across the core_clk period, because the core
+  // side of the recovery moves by a whole core cycle against the restarted
+  // fabric_clk as the release crosses a core edge.
+  task automatic test_reset_clock_pause();
+    string  kinds [3] = '{"core_rst_n alone", "fabric_rst_n alone", "both resets"};
+    real    phases [4] = '{0.2, 0.5, 0.8, 1.1};
+    string  step;
+    longint restart_edges;
+    longint cycles;
+    int     completed_before;
+    int     errors_before;
+    basic_setup();
+    send_line(hit_lines[0]);
+    wait_idle(4000, "reset_clock_pause setup");
+    for (int kind = 0; kind < 3; kind++)
+      for (int p = 0; p < 4; p++) begin
+        step = $sformatf("reset_clock_pause, %s, release %0.1f ns after core_clk", kinds[kind], phases[p]);
+        core_wait(20);
+        #(phases[p]);
+
+        // Shortest reset, then fabric_clk stopped across the release
+        pulse_reset(kind != 1, kind != 0, 0.0);
+        hold_fabric_clock(2.0);
+        restart_edges = fabric_edges;
+
+        // Ready within 16 cycles of the restart
+        while (!fab_req_ready && fabric_edges - restart_edges < 1000)
+          @(posedge fabric_clk or posedge fab_req_ready);
+        cycles = fabric_edges - restart_edges;
+        if (!fab_req_ready) begin
+          report_error($sformatf("%s: fab_req_ready still low %0d fabric cycles after the clock restart",
+                                 step, cycles));
+          continue;
+        end
+        if (cycles > 16)
+          report_error($sformatf("%s: fab_req_ready rose %0d fabric cycles after the clock restart, limit 16",
+                                 step, cycles));
+        $display("RUN %s: fab_req_ready high %0d fabric cycles after the clock restart", step, cycles);
+
+        // One line through the link
+        if (kind != 1) begin
+          recover_core(step);
+          configure_unit();
+        end
+        completed_before = lines_completed;
+        errors_before    = error_count;
+        send_line(hit_lines[4 * kind + p + 1]);
+        wait_idle(4000, step);
+        if (lines_completed != completed_before + 1 || error_count != errors_before)
+          report_error($sformatf("%s: line %h not completed as the model predicts", step,
+                                 hit_lines[4 * kind + p + 1]));
+        else
+          $display("RUN %s: line %h completed as the model predicts", step, hit_lines[4 * kind + p + 1]);
+      end
+    check_events("reset_clock_pause");
+  endtask
+
   // ----------------------------------------------------------------------
   // Test: random
   // ----------------------------------------------------------------------
@@ -3010,6 +3077,7 @@ module rmu_tb;
       begin
         #(0.5);
         forever begin
+          wait (!fabric_clock_held);
           last_fabric_edge = $realtime;
           fabric_clk = 1'b1;
           #(fabric_period / 2.0);
@@ -3037,7 +3105,12 @@ module rmu_tb;
       "credits":     test_credits();
       "reset_core":  test_reset_core();
       "reset_fabric": test_reset_fabric();
-      "reset_both":  test_reset_both();
+      // The bench is held to twelve runs, so the clock-pause cases share
+      // the run of the reset of both domains
+      "reset_both": begin
+        test_reset_both();
+        test_reset_clock_pause();
+      end
       "random":      test_random();
       "model_cases": test_model_cases();
       default:       report_error($sformatf("unknown test %s", test_name));
