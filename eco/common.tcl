@@ -7,7 +7,7 @@ source flow/load.tcl
 set eco_dir      [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/rmu_b"}]
 set eco_input    [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/rmu/9_clock_eco.odb"}]
 set eco_mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set spef_dir     $eco_dir/spef
+set spef_dir     [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$eco_dir/spef"}]
 
 # The flow's settings name the slow and fast views only
 dict set corner_files tt {asap7sc7p5t_AO_%VT_TT_nldm_211120.lib.gz asap7sc7p5t_INVBUF_%VT_TT_nldm_220122.lib.gz

@@ -15,9 +15,9 @@ ECO_RUN     := env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_INPUT=$(ECO_INPUT
 ECO_ROUTE   := $(ECO_RUN) LD_PRELOAD=$(JEMALLOC)
 
 .PHONY: eco eco-extract eco-measure eco-slew eco-hold eco-setup eco-legal eco-route eco-final eco-gds eco-report \
-        check-eco check-eco-bad
+        eco-r2-extract eco-r2-measure eco-r2-slew eco-r2-hold eco-r2-legal eco-r2-route check-eco check-eco-bad
 
-eco: eco-gds eco-setup eco-report
+eco: eco-gds eco-setup eco-report eco-r2-measure
 
 # ----------------------------------------------------------------------
 # Stages
@@ -54,8 +54,7 @@ eco-legal: eco-hold
 	@$(ECO_RUN) $(STAGE) eco_6_legal $(ECO_DIR)/eco_6_legal.odb $(ECO_DIR)/eco_4_hold_shift.odb \
 	  eco/legal.tcl $(ECO_COMMON) -- $(OPENROAD) eco/legal.tcl
 
-# The routed ECO takes the name of the flow's post-route database, so that
-# the flow's final stage reads it unchanged. The detailed router walks the
+# The first round's route. The detailed router walks the
 # whole design in its first two iterations even when few nets changed
 # (run 12's clock ECO: 11 min pin access and 21 min an iteration at 8
 # threads, 44 GB peak). Run 12's first try of this stage, at 4 threads
@@ -64,17 +63,65 @@ eco-legal: eco-hold
 # up to 47 GB); the route script no longer clears them.
 eco-route: eco-legal
 	@test -f $(JEMALLOC) || { echo "eco-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
-	@$(ECO_ROUTE) $(STAGE) eco_7_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_6_legal.odb \
+	@$(ECO_ROUTE) $(STAGE) eco_7_route $(ECO_DIR)/eco_7_route.odb $(ECO_DIR)/eco_6_legal.odb \
 	  eco/route.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
 
-eco-final: eco-route
+# ----------------------------------------------------------------------
+# Second round
+# ----------------------------------------------------------------------
+
+# The first round judges its new nets on lumped loads, which leave out
+# the wire resistance, and at SS alone; run 14's routed result missed
+# 110 ps on 204 pins at SS, 101 at TT and 108 at FF. The second round
+# extracts the routed first round, repairs on its wires at all three
+# corners (eco/slew_routed.tcl), and routes its changes into the name of
+# the flow's post-route database, which the flow's final stage reads.
+ECO_R2_RUN := $(ECO_RUN) SPEF_DIR=$(ECO_DIR)/spef_r1
+
+eco-r2-extract: eco-route
+	@$(ECO_R2_RUN) EXTRACT_ODB=$(ECO_DIR)/eco_7_route.odb $(STAGE) eco_r2_1_extract $(ECO_DIR)/spef_r1/ff.spef \
+	  $(ECO_DIR)/eco_7_route.odb eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
+
+# The first round's routed database against stepping B's limits
+eco-r2-measure: eco-r2-extract
+	@for mode in func shift; do \
+	  $(ECO_R2_RUN) MODE=$$mode STAGE=round1 REPORT=$(ECO_DIR)/eco_r2_2_measure_$$mode.rpt MEASURE_ODB=$(ECO_DIR)/eco_7_route.odb \
+	    $(STAGE) eco_r2_2_measure_$$mode $(ECO_DIR)/eco_r2_2_measure_$$mode.rpt $(ECO_DIR)/eco_7_route.odb $(ECO_DIR)/spef_r1/ff.spef \
+	    eco/measure.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/measure.tcl || exit 1; \
+	done
+
+eco-r2-slew: eco-r2-extract
+	@$(ECO_R2_RUN) $(STAGE) eco_r2_3_slew $(ECO_DIR)/eco_r2_3_slew.odb $(ECO_DIR)/eco_7_route.odb $(ECO_DIR)/spef_r1/ff.spef \
+	  eco/slew_routed.tcl eco/sizes.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/slew_routed.tcl
+
+ECO_R2_HOLD := $(ECO_R2_RUN) HOLD_FIRST=eco_r2_3_slew HOLD_TAG=eco_r2_4_hold HOLD_TOUCHED=r2_hold
+
+eco-r2-hold: eco-r2-slew
+	@$(ECO_R2_HOLD) MODE=func $(STAGE) eco_r2_4_hold_func $(ECO_DIR)/eco_r2_4_hold_func.odb $(ECO_DIR)/eco_r2_3_slew.odb \
+	  eco/hold.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/hold.tcl
+	@$(ECO_R2_HOLD) MODE=shift $(STAGE) eco_r2_4_hold_shift $(ECO_DIR)/eco_r2_4_hold_shift.odb $(ECO_DIR)/eco_r2_4_hold_func.odb \
+	  eco/hold.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/hold.tcl
+
+eco-r2-legal: eco-r2-hold
+	@$(ECO_R2_RUN) LEGAL_INPUT=eco_r2_4_hold_shift LEGAL_OUTPUT=eco_r2_5_legal LEGAL_TOUCHED="r2_slew r2_hold_func r2_hold_shift" LEGAL_TAG=r2_legal \
+	  $(STAGE) eco_r2_5_legal $(ECO_DIR)/eco_r2_5_legal.odb $(ECO_DIR)/eco_r2_4_hold_shift.odb \
+	  eco/legal.tcl $(ECO_COMMON) -- $(OPENROAD) eco/legal.tcl
+
+eco-r2-route: eco-r2-legal
+	@test -f $(JEMALLOC) || { echo "eco-r2-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
+	@$(ECO_ROUTE) SPEF_DIR=$(ECO_DIR)/spef_r1 ROUTE_INPUT=eco_r2_5_legal ROUTE_OUTPUT=9_post ROUTE_TAG=eco_r2_6 ROUTE_PRECLEAR=0 \
+	  ROUTE_TOUCHED="r2_slew r2_hold_func r2_hold_shift r2_legal" \
+	  $(STAGE) eco_r2_6_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_r2_5_legal.odb \
+	  eco/route.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
+
+eco-final: eco-r2-route
 	@$(ECO_RUN) FINAL_INPUT=9_post.odb $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
 
 eco-gds: eco-final
 	@$(ECO_RUN) $(STAGE) eco_9_gds $(ECO_DIR)/final.gds $(ECO_DIR)/final.def flow/gds.sh scripts/gds_picture.py -- sh flow/gds.sh
 
 # Stepping B's routed database extracted and measured as stepping A's was
-eco-report: eco-route
+eco-report: eco-r2-route
 	@$(ECO_RUN) EXTRACT_ODB=$(ECO_DIR)/9_post.odb SPEF_DIR=$(ECO_DIR)/spef_b $(STAGE) eco_10_extract $(ECO_DIR)/spef_b/ff.spef \
 	  $(ECO_DIR)/9_post.odb eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
 	@for mode in func shift; do \
@@ -136,7 +183,7 @@ four-state-sim-b:
 
 # Where the ECO changed cells, drawn from its legalized database (or
 # ECO_PICTURE_ODB) and its touched lists
-ECO_PICTURE_ODB ?= $(ECO_DIR)/eco_6_legal.odb
+ECO_PICTURE_ODB ?= $(ECO_DIR)/eco_r2_5_legal.odb
 ECO_PICTURE_DIR ?= $(ECO_DIR)/pictures
 
 .PHONY: eco-picture

@@ -5,7 +5,12 @@
 source eco/common.tcl
 source eco/report.tcl
 
-set input   [expr {$eco_mode eq "func" ? "$eco_dir/eco_3_slew.odb" : "$eco_dir/eco_4_hold_func.odb"}]
+# The second round reads its own slew step's database and writes under
+# its own names (HOLD_FIRST, HOLD_TAG).
+set first   [expr {[info exists ::env(HOLD_FIRST)] ? $::env(HOLD_FIRST) : "eco_3_slew"}]
+set tag     [expr {[info exists ::env(HOLD_TAG)] ? $::env(HOLD_TAG) : "eco_4_hold"}]
+set touched [expr {[info exists ::env(HOLD_TOUCHED)] ? $::env(HOLD_TOUCHED) : "hold"}]
+set input   [expr {$eco_mode eq "func" ? "$eco_dir/$first.odb" : "$eco_dir/${tag}_func.odb"}]
 set corners {ss ff}
 open_eco_checkpoint $input $corners
 read_corner_spef $corners
@@ -83,6 +88,6 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
 puts "hold: $delay_cells delay cells added"
 
 foreach corner $corners { puts [report_limits hold_$eco_mode $eco_mode $corner] }
-record_touched $before hold_$eco_mode
+record_touched $before ${touched}_$eco_mode
 global_connect
-write_db $eco_dir/eco_4_hold_$eco_mode.odb
+write_db $eco_dir/${tag}_$eco_mode.odb

@@ -5,13 +5,21 @@
 source eco/common.tcl
 source eco/report.tcl
 
-open_eco_checkpoint $eco_dir/eco_4_hold_shift.odb ss
+# The second round names its own input, output and touched lists
+set input   [expr {[info exists ::env(LEGAL_INPUT)] ? $::env(LEGAL_INPUT) : "eco_4_hold_shift"}]
+set output  [expr {[info exists ::env(LEGAL_OUTPUT)] ? $::env(LEGAL_OUTPUT) : "eco_6_legal"}]
+set lists   [expr {[info exists ::env(LEGAL_TOUCHED)] ? $::env(LEGAL_TOUCHED) : "slew hold_func hold_shift"}]
+set touched [expr {[info exists ::env(LEGAL_TAG)] ? $::env(LEGAL_TAG) : "legal"}]
+
+open_eco_checkpoint $eco_dir/$input.odb ss
 set block  [ord::get_db_block]
 set before [snapshot]
 
 # Instances that a repair step added or resized
 set changed [dict create]
-foreach file [glob -nocomplain $eco_dir/touched_slew.txt $eco_dir/touched_hold_*.txt] {
+foreach list $lists {
+  set file $eco_dir/touched_$list.txt
+  if {![file exists $file]} { error "legal: $file is missing" }
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     if {[llength $line] == 4 && [lindex $line 1] ne "swapped"} { dict set changed [lindex $line 2] 1 }
@@ -39,5 +47,5 @@ detailed_placement
 dict for {name original} $status { [$block findInst $name] setPlacementStatus $original }
 
 check_placement -verbose
-record_touched $before legal
-write_db $eco_dir/eco_6_legal.odb
+record_touched $before $touched
+write_db $eco_dir/$output.odb

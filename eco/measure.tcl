@@ -6,7 +6,6 @@ source eco/common.tcl
 source eco/report.tcl
 
 set database [expr {[info exists ::env(MEASURE_ODB)] ? $::env(MEASURE_ODB) : $eco_input}]
-set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : $spef_dir}]
 set stage    [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "measure"}]
 set report   [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$eco_dir/eco_2_measure_$eco_mode.rpt"}]
 set corners  {ss tt ff}

@@ -5,7 +5,15 @@
 source eco/common.tcl
 source eco/report.tcl
 
-open_eco_checkpoint $eco_dir/eco_6_legal.odb ss
+# The first round routes eco_6_legal.odb to eco_7_route.odb, the second
+# its own legalized database to 9_post.odb (ROUTE_INPUT, ROUTE_OUTPUT,
+# ROUTE_TAG for the reports and log, ROUTE_TOUCHED for the lists).
+set input   [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "eco_6_legal"}]
+set output  [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "eco_7_route"}]
+set tag     [expr {[info exists ::env(ROUTE_TAG)] ? $::env(ROUTE_TAG) : "eco_7"}]
+set lists   [expr {[info exists ::env(ROUTE_TOUCHED)] ? $::env(ROUTE_TOUCHED) : "slew hold_func hold_shift legal"}]
+
+open_eco_checkpoint $eco_dir/$input.odb ss
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
@@ -13,7 +21,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 set touched_insts [dict create]
-foreach file [glob -nocomplain $eco_dir/touched_*.txt] {
+foreach list $lists {
+  set file $eco_dir/touched_$list.txt
+  if {![file exists $file]} { error "route: $file is missing" }
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     if {[llength $line] == 4 && [lindex $line 1] ne "swapped"} { dict set touched_insts [lindex $line 2] 1 }
@@ -44,8 +54,8 @@ puts "route: [dict size $touched_insts] touched instances, [dict size $touched_n
 # nothing to route, and the router is not run.
 if {![dict size $touched_nets]} {
   puts "route: no net to route; the router was not run"
-  check_antennas -report_file $eco_dir/eco_7_antenna.rpt
-  write_db $eco_dir/9_post.odb
+  check_antennas -report_file $eco_dir/${tag}_antenna.rpt
+  write_db $eco_dir/$output.odb
   exit
 }
 
@@ -89,7 +99,7 @@ foreach item $moved {
 }
 # The router destroys the old wires of the nets it routes anew and frees
 # their tracks in its capacity map, so no wire is destroyed here.
-global_route -end_incremental -congestion_report_file $eco_dir/eco_7_congestion.rpt
+global_route -end_incremental -congestion_report_file $eco_dir/${tag}_congestion.rpt
 
 # Every signal net with two pins or more has guides now, or the detailed
 # router would leave it open.
@@ -176,7 +186,9 @@ proc access_clear_nets {block pins radius_dbu} {
 }
 
 # The pins that stopped runs 12 and 13 are handled before the first
-# attempt as after a stop, since each stop costs an attempt.
+# attempt as after a stop, since each stop costs an attempt. The second
+# round starts from a database that the router has finished, so it skips
+# this (ROUTE_PRECLEAR=0).
 set seen_1231 {
   u_line_slots.gen_slot\[3\].fwd_vpn\[14\]_reg/SI
   u_line_slots.gen_slot\[6\].desc_known_reg/SI
@@ -188,18 +200,20 @@ set cleared 0
 set seen_pins {}
 # A list element loses its backslashes; the log prints them
 foreach pin $seen_1231 { lappend seen_pins $pin; dict set handled [string map {[ \\[ ] \\]} $pin] 1 }
-dict for {name net} [access_clear_nets $block $seen_pins [expr {round($clear_um * 1000)}]] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+if {![info exists ::env(ROUTE_PRECLEAR)] || $::env(ROUTE_PRECLEAR)} {
+  dict for {name net} [access_clear_nets $block $seen_pins [expr {round($clear_um * 1000)}]] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
+  puts "route: before the first attempt: wires of $cleared nets destroyed around the [llength $seen_pins] pins of DRT-1231 in runs 12 and 13"
 }
-puts "route: before the first attempt: wires of $cleared nets destroyed around the [llength $seen_pins] pins of DRT-1231 in runs 12 and 13"
 
 for {set attempt 1} {1} {incr attempt} {
   set started [clock seconds]
   set failed [catch {
-    detailed_route -output_drc $eco_dir/eco_7_route_drc.rpt -droute_end_iter 12 -verbose 1
+    detailed_route -output_drc $eco_dir/${tag}_route_drc.rpt -droute_end_iter 12 -verbose 1
   } message]
   set minutes [expr {([clock seconds] - $started) / 60}]
   if {!$failed} {
@@ -209,7 +223,7 @@ for {set attempt 1} {1} {incr attempt} {
   puts "route: attempt $attempt stopped after $minutes min: [lindex [split $message \n] 0]"
   if {![string match *DRT-1231* $message]} { error $message }
   if {$attempt >= $route_attempts} { error "route: $route_attempts attempts stopped on DRT-1231" }
-  set log $eco_dir/eco_7_route.log
+  set log $eco_dir/${tag}_route.log
   if {![file exists $log]} { error "route: log $log is missing, so the pin of DRT-1231 is unknown" }
   set pins {}
   foreach pin [access_errors $log] {
@@ -233,10 +247,10 @@ foreach net [routable_nets $block] {
   if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
 }
 if {[llength $open_nets]} {
-  write_db $eco_dir/eco_7_route_open.odb
+  write_db $eco_dir/${tag}_route_open.odb
   error "route: [llength $open_nets] nets without wires after detailed routing: [lrange $open_nets 0 9]"
 }
 puts "route: every routable net has a wire"
 
-check_antennas -report_file $eco_dir/eco_7_antenna.rpt
-write_db $eco_dir/9_post.odb
+check_antennas -report_file $eco_dir/${tag}_antenna.rpt
+write_db $eco_dir/$output.odb

@@ -13,14 +13,27 @@ at 800 MHz, and sustains one line per core cycle on hits.
 
 ![Cells by unit over the macros, run 12 final database](runs/img/run12_units_small.png)
 
-**Stepping A is signed off**: `make signoff` from a clean clone of
+**At this commit neither stepping is signed off on the current RTL.**
+Commit 580da7f mends the request FIFO's wait after a reset, after which
+`fab_req_ready` could stay low for good (specification, section 8.2;
+interface specification, section 12.3), with a bench case that fails
+without the mend. The RTL is laid out again from synthesis in run 15
+(runs/run15_relayout.rst), with stepping A's flow unchanged; stepping A's
+whole sign-off, and stepping B's ECO on run 15's routed database with
+B's own sign-off and checks, follow it. Run 15 had not reached its GDS
+when this commit was made, so no layout or sign-off figure of the
+current RTL is given yet. Every figure below marked run 12, run 14 or
+release 1.2 is of the RTL before the mend (commit 5bf4b8c), the last
+one signed off.
+
+On that RTL, **stepping A was signed off**: `make signoff` from a clean clone of
 commit 5bf4b8c (release 1.2, 26 December 2026) gave **SIGNOFF PASS rmu,
 28 items passed** (not applicable: frozen, antenna, rebuilt, levels,
 faults, record), as release 1.1 did from commit 90ff9a3 (run 12, record
 runs/run12_clock_eco.rst); stepping A's own checks passed (scan shift,
 16 chains; four-state reset; targets; floorplan, and its bad case
 failing as it must). signoff/pending holds no row of stepping A.
-**Stepping B is not signed off**: the same `make signoff` gave
+**Stepping B was not signed off**: the same `make signoff` gave
 **SIGNOFF OPEN rmu_b, 27 items passed, open: slack and electrical**, on
 run 14's ECO (record runs/run14_eco_b.rst), which routed to 0 router
 markers with every net wired; B misses its 110 ps data-transition limit
@@ -65,6 +78,16 @@ From this commit on, CI also runs coverage, and an RTL change needs a reason
 from a report, a review or a failing test. The outline was fixed at the same
 point from run 04's area at global route: a core of 328.05 x 164.16 um and a
 die of 330.21 x 166.32 um (54,920.5 um2), 56.0% for that area.
+
+One RTL change followed the freeze and stepping A's sign-off: commit
+580da7f, the request FIFO's reset wait (a third write-side flop,
+`await_release`), with the failing bench case as its reason. It adds
+one flop; synthesis gives 98,308 cells with 20,645 flops (98,387 and
+20,644 before). The outline is unchanged. With it the bench, coverage
+and mutants items pass with the figures of the table below (`signoff
+run --only lock,design,bench,coverage,mutants` on commit 580da7f: lines
+725 of 725, branches 276 of 279, mutants 29 of 30 and 20 of 20, the
+same survivor 21).
 
 ## Cell count
 
@@ -286,15 +309,32 @@ worst 163.1 ps), slack (hold -1.178 ps at FF, 2 endpoints) and
 parasitics (the 269 nets), and passed frozen (5 of 5), equivalence,
 structure and corners.
 
+### Second ECO round (not yet run)
+
+`make eco` now routes the first round into build/rmu_b/eco_7_route.odb
+and adds a second round on it (eco/eco.mk, section Second round): the
+routed first round is extracted (`eco-r2-extract`) and measured against
+B's limits (`eco-r2-measure`); eco/slew_routed.tcl reads every data pin
+on those routed wires at SS, TT and FF, swaps drivers to the fastest
+threshold, groups each long net's loads over 104 ps by place (15 um
+links) and gives each group farther than 20 um from the driver a
+buffer at its centre (BUFx4f, or BUFx6f over 8 loads), sizes up a
+driver that is itself over or has a near group, and repairs setup at
+SS by threshold swaps; then hold (func, shift), legalization of the
+round's cells and a second route into build/rmu_b/9_post.odb, which the
+final, GDS and report steps read as before. The round has run only as
+a trial of its Tcl on a database without wires (run 15's tree stage,
+placement estimates in place of the extraction, in a scratch folder);
+it has not yet run on a routed ECO.
+
 ### Open for stepping B
 
 - Electrical (data transitions over 110 ps at SS, TT and FF) and setup
-  (-1.961 ps at SS), both in signoff/pending. Next: a second ECO round
-  on B's own routed and extracted database, at all three corners, with
-  far loads of long nets given a buffer near them rather than a larger
-  driver; and stepping A's guides and wires kept for nets of cells
-  resized in place. Each further route costs about an hour at 8 threads,
-  and B's whole sign-off about 2 h 50 min.
+  (-1.961 ps at SS), both in signoff/pending from run 14. The second
+  round above is the repair; it runs on the ECO of run 15's routed
+  database. Each route costs about an hour at 8 threads, and B's whole
+  sign-off about 2 h 50 min. Stepping A's guides and wires are still
+  not kept for the nets of cells resized in place.
 - The DRT-1231 stops: run 14 had none, with the smaller ECO and the
   clearing around the four known pins together, so which of the two
   avoided them is not known.
@@ -345,7 +385,7 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutants items; synthesis, floorplan and power grid (whose stage runs check_power_grid on VDD and VSS); the constraint, macro and supply-pin checks of flow/ci_check.tcl in both modes on the power grid's database; and `signoff run --early` on the floorplan database, where the tool judges taps by the rows only, since no cell is placed yet. Global placement, scan stitching and the floorplan check of the placed database (`make check-floorplan`, `make check-floorplan-bad`) left CI to keep it under 20 minutes (with them, CI of commit 4cf2790 took 2,620 s) |
 | `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2; it peaks at about 43 GB at 8 threads) |
 | `make signoff` | both steppings: `make gds`, then side by side (`make -j 2 signoff-a signoff-b`, 8 and 6 sign-off jobs) stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets and floorplan checks (and the floorplan check's bad case), and `make eco`, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations; then `make views` (outside CI; release 1.2's run took 4 h 01 min from a seeded build folder, 2 h 50 min of it the two sign-off runs) |
-| `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds (stages in eco/eco.mk) |
+| `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds, in two rounds: the first on stepping A's extraction, the second on the first round's routed and extracted database (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
 | `make check-eco-route-bad` | the ECO route step's guide check on a copy of the legalized database with the touched cells left in place, which must stop the step (run 14's database: 143 nets without guides, the 132 slew buffers' and 11 delay cells' new nets; run 13's: 514) |
 | `make eco-picture` | the cells that the ECO changed, drawn over the die from its legalized database (build/rmu_b/pictures/) |
