@@ -25,6 +25,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 12     ad07798    GDS [#]_     +10.1       0         +0.55      0         0         n/a         run12_clock_eco.rst
 13     ad07798    B ECO [#]_   +11.3       0         +2.5       n/a       n/a       n/a         run13_eco_b.rst
 14     ad07798    B GDS [#]_   -2.0        -0.004    +2.8       n/a       0         n/a         run14_eco_b.rst
+15     580da7f    placed [#]_  +29.8       0.0       -0.6       n/a       n/a       17,728      run15_relayout.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -98,6 +99,10 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    110 ps at SS. B's whole sign-off on it, in release 1.2's build
    (commit 5bf4b8c): SIGNOFF OPEN, 27 items passed, open slack (setup
    -1.961 ps) and electrical (204 pins at SS).
+.. [#] Stepping A from synthesis on the mended request FIFO (flow files
+   as run 12). Figures of the placed stage's own STA (placement estimates;
+   hold with ideal clocks); the run was in global routing when this row
+   was written.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
