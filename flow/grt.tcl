@@ -56,8 +56,17 @@ estimate_parasitics -placement
 foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router weighs each layer's resistance, so that long nets take direct
+# paths on the low-resistance layers. Without it, run 15 sent the clock
+# trunk clknet_5_4_0_core_clk, whose loads lie on both sides of two data
+# SRAM columns, round the top of the columns (95 um over its pins' span):
+# 379 ps at two buffer inputs at SS, skew 294 ps, worst setup -177 ps and
+# hold -171 ps before repair. With it, on the same database, no clock net
+# strayed over 20 um beyond its pins' span except the two ports' nets, no
+# clock-buffer input was over its limit, skew read 158 ps and the worst
+# setup and hold were -15.3 and -6.6 ps.
 pin_access
-global_route -congestion_report_file $build_dir/8_grt_congestion.rpt -congestion_iterations 100
+global_route -congestion_report_file $build_dir/8_grt_congestion.rpt -congestion_iterations 100 -resistance_aware
 estimate_parasitics -global_routing
 
 puts "grt: before repair"

@@ -45,7 +45,9 @@ scan           01:08            16 chains (15 of 1,310 or 1,311 flops on core_cl
 placed         01:08 to 01:11
 tree           01:11 to 01:37   372 clock gates, 2,551 copies
 shift hold     01:37 to 01:39
-global route   from 01:39
+global route   01:39 to 03:20   first attempt, see below
+route          03:20 to 03:23   stopped
+global route   from 04:20       second attempt, resistance-aware
 =============  ===============  ======================================
 
 Placed database
@@ -64,10 +66,66 @@ From build/rmu/6_placed.log (placement estimates, ideal clocks)::
 
 The placed database as the placed stage draws it (build/rmu/6_placed.png).
 
+First global route: a clock trunk round the SRAM columns
+=========================================================
+
+The first global-route stage ended with figures far from run 11's
+(+18.21 ps setup, +9.35 ps hold after repair). From build/rmu/8_grt.log::
+
+   grt: before repair
+   worst slack max -177.30
+   worst slack min -171.48
+   grt: after repair
+   worst slack max -40.74
+   worst slack min -58.22
+   Clock core_clk
+    293.83 setup skew
+   clkbuf_6_8__f_core_clk/A              150.00  378.64 -228.64 (VIOLATED)
+   clkbuf_6_9__f_core_clk_split1_1/A     150.00  376.66 -226.66 (VIOLATED)
+
+Both pins are loads of the trunk net clknet_5_4_0_core_clk, whose driver
+stands in the channel between the two data SRAM columns (x 93.2 to
+109.2 um) and whose loads lie at x 68.7 um (left of the first column),
+105.9 um and 128.9 to 130.4 um (right of the second), all below
+y = 43 um. Its global-route guides reached y = 123.7 um: the route went
+up the channel, round the top of the columns (which end at y = 85.4 um)
+and down the far side, 95 um beyond its pins' span. The worst setup
+path's launch flop sat 408 ps down the tree against 313 ps at capture.
+The route stage had started on this database and was stopped three
+minutes in.
+
+M6, the only horizontal layer free over the SRAMs (their obstructions
+cover M1 to M4), was not full there: 31 to 42 nets crossed x = 117 um
+on M6 in each 5 um band of the lower column, about half of the 78
+tracks. The detour came from the router's congestion iterations, not
+from a lack of tracks. Trials of the stage's steps up to global routing
+on the shift-stage database (scripts outside the repository, each in a
+session of its own at 7 threads), read on global-route estimates:
+
+=====================================  ==========  ==========  ==============  ==================
+Global route                           Setup (ps)  Hold (ps)   Skew, SS (ps)   Clock-buffer pins
+                                                                               over 150 ps
+=====================================  ==========  ==========  ==============  ==================
+as in the stage                        -177.3      -171.5      293.8           4 (worst 378.6 ps)
+driver of slow clock nets not moved    -201.7      -170.9      318.0           5 (worst 524.6 ps)
+``-critical_nets_percentage 10``       -177.3      -171.5      293.8           4
+``-resistance_aware``                  -15.3       -6.6        157.6           0
+=====================================  ==========  ==========  ==============  ==================
+
+With ``-resistance_aware`` no clock net reached more than 20 um beyond
+its pins' span except the two clock ports' nets (as in every trial),
+and the skew is close to the first global-route stage's database read
+on placement estimates (158.5 ps, a session outside the repository). flow/grt.tcl now routes so (its first global_route only;
+the incremental calls reroute the nets that repairs touch). The trial
+took 31 min to the reading against 15 min for the stage's form. The
+global-route stage runs again from 04:20 UTC; the stages before it were
+skipped on their content stamps.
+
 What was not run or checked here
 ================================
 
-The run had not reached detailed routing when this record was written.
+The second global-route attempt was running when this record was
+written, and detailed routing had not run.
 Stepping A's sign-off, its own checks and stepping B's ECO on this
 database have not run. The figures above are the flow's own STA, not the
 sign-off's.

@@ -101,8 +101,10 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    -1.961 ps) and electrical (204 pins at SS).
 .. [#] Stepping A from synthesis on the mended request FIFO (flow files
    as run 12). Figures of the placed stage's own STA (placement estimates;
-   hold with ideal clocks); the run was in global routing when this row
-   was written.
+   hold with ideal clocks). Its first global route sent a clock trunk
+   round the SRAM columns (setup -40.7 ps, hold -58.2 ps, skew 294 ps
+   after repair) and the route stage was stopped; the stage runs again
+   with resistance-aware global routing.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
