@@ -18,7 +18,9 @@ Commit 580da7f mends the request FIFO's wait after a reset, after which
 `fab_req_ready` could stay low for good (specification, section 8.2;
 interface specification, section 12.3), with a bench case that fails
 without the mend. The RTL is laid out again from synthesis in run 15
-(runs/run15_relayout.rst), with stepping A's flow unchanged; stepping A's
+(runs/run15_relayout.rst), with stepping A's flow unchanged but for
+resistance-aware global routing (commit 62d884f: the first global route
+of run 15 sent a clock trunk round the SRAM columns, skew 294 ps); stepping A's
 whole sign-off, and stepping B's ECO on run 15's routed database with
 B's own sign-off and checks, follow it. Run 15 had not reached its GDS
 when this commit was made, so no layout or sign-off figure of the
