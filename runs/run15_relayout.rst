@@ -5,8 +5,9 @@ Run 15: stepping A laid out again on the mended request FIFO
 Run 15 lays stepping A out from synthesis on the RTL of commit 580da7f,
 whose request FIFO keeps a close that its write side has seen until it
 sees the open (one flop added, ``await_release``). Every flow file is as
-in run 12 (stepping A's sign-off of release 1.2), and the outline is the
-one fixed at the freeze. Stepping B's ECO, with its second round (commit
+in run 12 (stepping A's sign-off of release 1.2) but flow/grt.tcl, whose
+global route is resistance-aware from the second attempt on (section
+First global route), and the outline is the one fixed at the freeze. Stepping B's ECO, with its second round (commit
 7552996), follows on this run's routed database.
 
 Why the run was made
@@ -110,7 +111,12 @@ as in the stage                        -177.3      -171.5      293.8           4
 driver of slow clock nets not moved    -201.7      -170.9      318.0           5 (worst 524.6 ps)
 ``-critical_nets_percentage 10``       -177.3      -171.5      293.8           4
 ``-resistance_aware``                  -15.3       -6.6        157.6           0
+incremental reroute of 10 nets [1]_    -177.3      -171.5      293.8           4 (worst 378.6 ps)
 =====================================  ==========  ==========  ==============  ==================
+
+.. [1] The stage's form, then the 10 clock nets with over 20 um of detour
+   routed again by the incremental router, each driver moved 10 um aside
+   before its session and back inside it: their guides came out the same.
 
 With ``-resistance_aware`` no clock net reached more than 20 um beyond
 its pins' span except the two clock ports' nets (as in every trial),

@@ -198,6 +198,13 @@ stepping A is in signoff/pending):
   (scripts/clock_pin_slews.tcl) counts every clock pin at one corner and
   stands beside it; the stage report is unchanged, because flow/load.tcl
   is an input of every stage.
+- Clock trunks across the SRAM columns: the tree stage leaves some trunk
+  nets with loads on both sides of the data SRAM columns, and whether
+  the global router takes them straight over the columns depended on
+  placement (run 15's first global route sent one round the columns'
+  top; run 11's did not). Resistance-aware global routing took every
+  such net straight in a trial on run 15's database; nothing in the flow
+  checks the clock nets' detours after global routing.
 
 ## Stepping B
 
