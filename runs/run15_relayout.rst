@@ -48,7 +48,8 @@ tree           01:11 to 01:37   372 clock gates, 2,551 copies
 shift hold     01:37 to 01:39
 global route   01:39 to 03:20   first attempt, see below
 route          03:20 to 03:23   stopped
-global route   from 04:20       second attempt, resistance-aware
+global route   04:20 to 05:40   second attempt, resistance-aware
+route          from 05:40
 =============  ===============  ======================================
 
 Placed database
@@ -127,11 +128,45 @@ took 31 min to the reading against 15 min for the stage's form. The
 global-route stage runs again from 04:20 UTC; the stages before it were
 skipped on their content stamps.
 
+Second global route
+===================
+
+From build/rmu/8_grt.log of the second attempt (global-route estimates;
+setup at SS, hold at FF, func)::
+
+   grt: before repair
+   worst slack max -15.33
+   worst slack min -6.59
+   [INFO RSZ-0038] Inserted 2470 buffers in 1252 nets.
+   [INFO RSZ-0040] Inserted 24 buffers.
+   [INFO RSZ-0032] Inserted 438 hold buffers.
+   grt: after repair
+   worst slack max 25.10
+   worst slack min 6.31
+   Clock core_clk
+    157.63 setup skew
+   Clock fabric_clk
+     94.62 setup skew
+   slew: tt: 0 clock pins over 60 ps, 89 other pins over 150 ps, list in 8_grt_slew_tt.rpt
+
+=============================  ===========  ===================  ===================
+Global-route stage             Run 11       Run 15, first        Run 15, second
+=============================  ===========  ===================  ===================
+Setup after repair (ps)        +18.21       -40.74               +25.10
+Hold after repair (ps)         +9.35        -58.22               +6.31
+core_clk skew, SS (ps)         not read     293.8                157.6
+=============================  ===========  ===================  ===================
+
+The 89 pins over 150 ps at TT are data pins and clock-buffer inputs
+that the stage report counts against the data limit (worst wire41081/A,
+371.7 ps at SS); the route stage repairs transitions again before
+detailed routing.
+
 What was not run or checked here
 ================================
 
-The second global-route attempt was running when this record was
-written, and detailed routing had not run.
+The route stage was running when this record was written; nothing
+after global routing has a figure yet.
 Stepping A's sign-off, its own checks and stepping B's ECO on this
 database have not run. The figures above are the flow's own STA, not the
 sign-off's.

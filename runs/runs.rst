@@ -25,7 +25,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 12     ad07798    GDS [#]_     +10.1       0         +0.55      0         0         n/a         run12_clock_eco.rst
 13     ad07798    B ECO [#]_   +11.3       0         +2.5       n/a       n/a       n/a         run13_eco_b.rst
 14     ad07798    B GDS [#]_   -2.0        -0.004    +2.8       n/a       0         n/a         run14_eco_b.rst
-15     580da7f    placed [#]_  +29.8       0.0       -0.6       n/a       n/a       17,728      run15_relayout.rst
+15     580da7f    grt [#]_     +25.1       0.0       +6.3       0         n/a       n/a         run15_relayout.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -100,11 +100,13 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    (commit 5bf4b8c): SIGNOFF OPEN, 27 items passed, open slack (setup
    -1.961 ps) and electrical (204 pins at SS).
 .. [#] Stepping A from synthesis on the mended request FIFO (flow files
-   as run 12). Figures of the placed stage's own STA (placement estimates;
-   hold with ideal clocks). Its first global route sent a clock trunk
-   round the SRAM columns (setup -40.7 ps, hold -58.2 ps, skew 294 ps
-   after repair) and the route stage was stopped; the stage runs again
-   with resistance-aware global routing.
+   as run 12 but resistance-aware global routing). Figures of the
+   global-route stage's own STA after repair (global-route estimates;
+   setup at SS, hold at FF); no overflow report was written. Its first
+   global route, without resistance awareness, sent a clock trunk round
+   the SRAM columns (setup -40.7 ps, hold -58.2 ps, skew 294 ps after
+   repair) and was not carried on. The route stage was running when this
+   row was written.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
