@@ -49,7 +49,7 @@ shift hold     01:37 to 01:39
 global route   01:39 to 03:20   first attempt, see below
 route          03:20 to 03:23   stopped
 global route   04:20 to 05:40   second attempt, resistance-aware
-route          from 05:40
+route          05:40 to 05:49   stopped before detailed routing
 =============  ===============  ======================================
 
 Placed database
@@ -162,11 +162,56 @@ that the stage report counts against the data limit (worst wire41081/A,
 371.7 ps at SS); the route stage repairs transitions again before
 detailed routing.
 
+Route stage: setup lost before detailed routing
+================================================
+
+The route stage's repairs before detailed routing (transition repair
+without case analysis, incremental global routing, hold repair,
+incremental global routing again) took setup from +25.10 ps to
+-140.59 ps on global-route estimates (run 11: +18.21 to +3.66 ps)::
+
+   [INFO RSZ-0034] Found 709 slew violations.
+   [INFO RSZ-0039] Resized 377 instances.
+   [INFO RSZ-0038] Inserted 970 buffers in 503 nets.
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   route: before detailed routing
+   worst slack max -140.59
+   worst slack min 8.73
+
+The stage was stopped at the router's pin access (05:49 UTC). The same
+steps in scratch sessions on build/rmu/8_grt.odb (scripts outside the
+repository) read +25.10 ps setup, +6.31 ps hold and 157.6 ps skew as
+loaded, and after the steps -140.59 ps with the stage's incremental
+global routing and -92.12 ps with both incremental calls
+resistance-aware; in both the clock skew stayed at 157.6 ps and no clock
+net had a detour, so the loss is on data paths.
+
+The worst path after the stage's steps (same scratch session, SS)::
+
+   Startpoint: dc_fill_phase_reg
+   Endpoint: dl_pass[23]_reg
+     1   15.0   21.3   29.3  508.8 v wire51088/Y (BUFx12f_ASAP7_75t_R)
+     1   14.1   20.2   61.2  570.0 v wire51087/Y (BUFx12f_ASAP7_75t_R)
+     2   11.9   24.8   27.3 1016.9 v wire50958/Y (BUFx6f_ASAP7_75t_L)
+     1   11.8   26.5   49.5 1066.4 v wire50957/Y (BUFx6f_ASAP7_75t_L)
+     2   21.0   21.3   72.9 1213.0 v wire50912/Y (BUFx16f_ASAP7_75t_R)
+     1   18.3   23.4   64.3 1604.2 v wire50839/Y (BUFx16f_ASAP7_75t_R)
+                           -140.6   slack (VIOLATED)
+
+It runs through 12 long-wire repeaters, six of them (numbered over
+50,000) added by this stage's transition repair, each costing 27 to
+73 ps. No net on it strays from its pins' span by more than 6 um. The
+stage repairs hold after its transition repair but not setup, which
+run 11 could afford (its setup went from +18.21 to +3.66 ps there) and
+this run cannot (709 nets over the limit against run 11's 535, 970
+buffers against 760).
+
 What was not run or checked here
 ================================
 
-The route stage was running when this record was written; nothing
-after global routing has a figure yet.
+Nothing after the route stage's repairs has a figure: detailed
+routing, post-route, the clock ECO, the GDS, stepping A's sign-off and
+stepping B's ECO on this run have not run.
 Stepping A's sign-off, its own checks and stepping B's ECO on this
 database have not run. The figures above are the flow's own STA, not the
 sign-off's.
