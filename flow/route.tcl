@@ -35,6 +35,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/9_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# The transition repair strings long-wire repeaters onto paths that the
+# global-route stage had closed, so setup is repaired after it. Run 11
+# lost 15 ps there (+18.2 to +3.7 ps); run 15 lost 166 ps (+25.1 to
+# -140.6 ps, 12 repeaters on its worst path), and in a trial of these
+# steps on its global-route database this repair took it to +24.5 ps,
+# hold +8.7 ps, before detailed routing.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

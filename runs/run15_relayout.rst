@@ -206,6 +206,25 @@ run 11 could afford (its setup went from +18.21 to +3.66 ps there) and
 this run cannot (709 nets over the limit against run 11's 535, 970
 buffers against 760).
 
+A setup repair after the transition repair, in a scratch session of the
+stage's steps on the same database: 122 endpoints repaired (193 cells
+resized, 165 of them threshold swaps, 8 buffers), then the stage's hold
+repair (41 cells)::
+
+   trial: after transition repair
+   worst slack max -140.59
+   route: before detailed routing
+   worst slack max 24.52
+   worst slack min 8.73
+
+With both incremental global routes resistance-aware as well, the same
+repair started from -92.12 ps and its own last reading was +25.06 ps
+(the session's reading before detailed routing was not written when
+this record was). flow/route.tcl
+now repairs setup after its transition repair, with the stage's
+incremental global routes as they were. The route stage runs again from
+its start in the next attempt.
+
 What was not run or checked here
 ================================
 

@@ -105,8 +105,9 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    setup at SS, hold at FF); no overflow report was written. Its first
    global route, without resistance awareness, sent a clock trunk round
    the SRAM columns (setup -40.7 ps, hold -58.2 ps, skew 294 ps after
-   repair) and was not carried on. The route stage was running when this
-   row was written.
+   repair) and was not carried on. The route stage's transition repair
+   then took setup to -140.6 ps before detailed routing, and the stage
+   was stopped; it now repairs setup after that repair.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

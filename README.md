@@ -20,11 +20,15 @@ interface specification, section 12.3), with a bench case that fails
 without the mend. The RTL is laid out again from synthesis in run 15
 (runs/run15_relayout.rst), with stepping A's flow unchanged but for
 resistance-aware global routing (commit 62d884f: the first global route
-of run 15 sent a clock trunk round the SRAM columns, skew 294 ps); stepping A's
-whole sign-off, and stepping B's ECO on run 15's routed database with
-B's own sign-off and checks, follow it. Run 15 had not reached its GDS
-when this commit was made, so no layout or sign-off figure of the
-current RTL is given yet. Every figure below marked run 12, run 14 or
+of run 15 sent a clock trunk round the SRAM columns, skew 294 ps) and a
+setup repair after the route stage's transition repair (its repeaters
+took run 15 from +25.1 to -140.6 ps before detailed routing; with the
+repair, in a trial, +24.5 ps). Stepping A's whole sign-off, and stepping
+B's ECO on run 15's routed database with B's own sign-off and checks,
+follow it. Run 15 was stopped before detailed routing to take that
+repair, so no routed, layout or sign-off figure of the current RTL is
+given yet; its global-route stage stands (setup +25.1 ps, hold +6.3 ps,
+core_clk skew 157.6 ps on global-route estimates). Every figure below marked run 12, run 14 or
 release 1.2 is of the RTL before the mend (commit 5bf4b8c), the last
 one signed off.
 
