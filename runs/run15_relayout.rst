@@ -225,12 +225,91 @@ now repairs setup after its transition repair, with the stage's
 incremental global routes as they were. The route stage runs again from
 its start in the next attempt.
 
+Route stage, third attempt: detailed routing
+=============================================
+
+``make gds`` from 06:37 UTC: every stage up to global routing printed
+``inputs unchanged, skipped``, and the route stage (flow/route.tcl of
+commit bd7104a) ran from its start. From build/rmu/9_route.log::
+
+   [INFO RSZ-0034] Found 709 slew violations.
+   [INFO RSZ-0038] Inserted 970 buffers in 503 nets.
+   [INFO RSZ-0094] Found 122 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 8 buffers.
+   [INFO RSZ-0051] Resized 193 instances: 28 up, 0 up match, 0 down, 165 VT
+   [INFO RSZ-0032] Inserted 41 hold buffers.
+   route: before detailed routing
+   worst slack max 24.52
+   worst slack min 8.73
+
+These are the trial's figures. The detailed router at 8 threads
+(pin access from 06:50, iteration 0 from about 06:53, end at 08:31):
+
+=========  ==============  ===========  ==============
+Iteration  Markers after   Elapsed      Peak memory
+=========  ==============  ===========  ==============
+0          50,937          30 min 35 s  47.3 GB
+1          9,923           31 min 24 s  47.5 GB
+2          7,554           23 min 04 s
+3          259             11 min 05 s
+4          20              1 min 14 s
+5 to 7     3, 1, 1         under 1 min
+8          0               17 s
+whole      0               1 h 38 min   47.5 GB
+=========  ==============  ===========  ==============
+
+The peak is the machine's memory (47 GB) and took swap; nothing else
+ran beside the router. check_antennas found 0 net and 0 pin
+violations. The stage's transition report at TT: 0 clock pins over
+60 ps and 0 other pins over 150 ps.
+
+Post-route, clock ECO, final and GDS
+====================================
+
+From build/rmu/9_post.log (the routed database extracted; setup at SS,
+hold at FF, func)::
+
+   post: before repair, extracted
+   worst slack max -72.72
+   worst slack min 3.63
+   post: after the clock-tree swap
+   worst slack max -69.19
+   worst slack min 5.48
+   post: 4732 threshold swaps (clock 3846, setup 885, hold 0, slew 1), list in 9_post_swaps.txt; no cell added or moved, no wire changed
+   post: after repair, extracted
+   worst slack max 6.13
+   worst slack min 5.48
+
+The extraction reads setup about 97 ps below the route stage's
+global-route estimate; the post-route stage's threshold swaps recover
+it without moving a cell or a wire. The clock ECO found nothing to do
+(build/rmu/9_clock_eco.log)::
+
+   clock_eco: 0 clock nets with sinks over 58.0 ps at tt, worst 36.0 ps
+   clock_eco: no sink over the target, 9_post.odb written unchanged as 9_clock_eco.odb
+
+The final stage wrote the database, DEF and netlist at 08:44 UTC and the
+GDS stream build/rmu/final.gds at 08:45 UTC (276 MB). ``make pictures
+PICTURE_ODB=build/rmu/final.odb`` read the core_clk tree at depth 10
+with 906 buffers, 2,827 clock gates, 19,668 flops and 21 macros, and
+the fabric_clk tree at depth 4.
+
+.. image:: img/run15_final_gds.png
+
+The GDS as flow/gds.sh draws it (build/rmu/final.png).
+
+.. image:: img/run15_units_small.png
+
+Cells by unit on the final database (``make pictures``).
+
+.. image:: img/run15_clock_core_small.png
+
+The core_clk tree on the final database (``make pictures``).
+
 What was not run or checked here
 ================================
 
-Nothing after the route stage's repairs has a figure: detailed
-routing, post-route, the clock ECO, the GDS, stepping A's sign-off and
-stepping B's ECO on this run have not run.
-Stepping A's sign-off, its own checks and stepping B's ECO on this
-database have not run. The figures above are the flow's own STA, not the
-sign-off's.
+The figures above are the flow's own STA, not the sign-off's. Stepping
+A's sign-off run (``make signoff-a``, from 08:49 UTC) and stepping B's
+ECO on build/rmu/9_clock_eco.odb (run 16) were running when this
+section was written.

@@ -25,7 +25,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 12     ad07798    GDS [#]_     +10.1       0         +0.55      0         0         n/a         run12_clock_eco.rst
 13     ad07798    B ECO [#]_   +11.3       0         +2.5       n/a       n/a       n/a         run13_eco_b.rst
 14     ad07798    B GDS [#]_   -2.0        -0.004    +2.8       n/a       0         n/a         run14_eco_b.rst
-15     580da7f    grt [#]_     +25.1       0.0       +6.3       0         n/a       n/a         run15_relayout.rst
+15     580da7f    GDS [#]_     +6.1        0.0       +5.5       0         0         n/a         run15_relayout.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -107,7 +107,12 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    the SRAM columns (setup -40.7 ps, hold -58.2 ps, skew 294 ps after
    repair) and was not carried on. The route stage's transition repair
    then took setup to -140.6 ps before detailed routing, and the stage
-   was stopped; it now repairs setup after that repair.
+   was stopped; it now repairs setup after that repair (commit bd7104a).
+   The row's figures are the post-route stage's STA on the routed
+   extraction after its threshold swaps (setup at SS, hold at FF, func);
+   the global-route stage read +25.1 ps and +6.3 ps. DRC is the detailed
+   router's count after 8 iterations. The sign-off run's figures are in
+   the record.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.
