@@ -57,7 +57,19 @@ vt_repair_setup ss 3 10 2
 # The scan-enable trunk is held constant by case analysis in both modes,
 # so no repair sees its transitions, while the sign-off judges every pin
 # whatever the mode (run 07: two trunk inputs over 150 ps at SS).
-vt_repair_slew ss {scan_en 0 test_mode 0} 9_post_slew_ss.rpt
+#
+# The sign-off judges every corner. The kit's FF input pins are about a
+# fifth larger than its SS pins, so a long net can be over its limit at
+# FF alone (run 15: net38336, a BUFx10 with 20 loads, 9 of them at 150.0
+# to 152.0 ps at FF against 148.8 ps at SS). Every corner gets the driver
+# swaps, and then the load swaps to 3 ps under the limit, which leave
+# room for the sign-off's own extraction.
+foreach corner {ss tt ff} {
+  vt_repair_slew $corner {scan_en 0 test_mode 0} 9_post_slew_$corner.rpt
+}
+foreach corner {ss tt ff} {
+  vt_repair_slew_loads $corner {scan_en 0 test_mode 0} 150 3 10 4 9_post_slew_loads_$corner.rpt
+}
 
 set channel [open $build_dir/9_post_swaps.txt w]
 puts $channel "# threshold swaps of the post-route stage (flow/post_route.tcl): reason instance old new"
@@ -80,7 +92,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-report_slew_at tt 9_post_after_slew_tt.rpt
+foreach corner {ss tt ff} { report_slew_at $corner 9_post_after_slew_$corner.rpt }
 report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner ss -group_path_count 20 -format end -digits 1

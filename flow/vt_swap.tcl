@@ -210,3 +210,63 @@ proc vt_clock_tree {} {
   }
   puts "vt: clock: [dict size $swapped] clock-tree cells swapped to the fastest threshold"
 }
+
+# Data pins still over the limit less a margin after the driver swaps, at
+# one corner with the mode's case analysis released. On a long net the far
+# loads' transition is mostly the wire's, which a faster driver barely
+# shortens; the loads' own input pins are the part that a swap can reach.
+# The kit's slower thresholds have the smaller input pins (BUFx6f at FF:
+# SL 1.446 fF, L 1.389, R 1.333), so each load on such a net goes one
+# threshold slower where the setup slack through it keeps setup_guard.
+# The data limit is lowered to the target for the search and set back
+# after it.
+proc vt_repair_slew_loads {corner ports limit margin setup_guard passes report} {
+  global build_dir
+  set target [expr {$limit - $margin}]
+  dict for {port value} $ports { unset_case_analysis [get_ports $port] }
+  set_max_transition $target [current_design]
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    report_check_types -max_slew -corner $corner -violators > $build_dir/$report
+    set nets [dict create]
+    set channel [open $build_dir/$report]
+    while {[gets $channel line] >= 0} {
+      if {[string first VIOLATED $line] < 0} continue
+      set pin [lindex $line 0]
+      set pin_limit [lindex $line 1]
+      if {![string is double -strict $pin_limit]} { close $channel; error "vt: unread line in $report: $line" }
+      if {$pin_limit < 100} continue
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {![llength $net]} { close $channel; error "vt: $pin has no net" }
+      dict set nets [get_full_name $net] $net
+    }
+    close $channel
+    if {![dict size $nets]} break
+    set swapped 0
+    dict for {name net} $nets {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        if {$inst eq "NULL"} { error "vt: no database instance for [get_full_name $load]" }
+        if {[[$inst getMaster] isBlock] || [vt_kept $inst]} continue
+        set master [vt_neighbour [[$inst getMaster] getName] slower]
+        if {$master eq ""} continue
+        if {[inst_slack $inst setup] < $setup_guard} continue
+        swap_inst $inst $master slew
+        incr swapped
+      }
+    }
+    incr total $swapped
+    puts "vt: slew loads pass $pass at $corner: [dict size $nets] nets with data pins over $target ps, $swapped loads swapped"
+    if {!$swapped} break
+  }
+  report_check_types -max_slew -corner $corner -violators > $build_dir/$report
+  set left 0
+  set channel [open $build_dir/$report]
+  while {[gets $channel line] >= 0} {
+    if {[string first VIOLATED $line] >= 0 && [lindex $line 1] >= 100} { incr left }
+  }
+  close $channel
+  set_max_transition $limit [current_design]
+  dict for {port value} $ports { set_case_analysis $value [get_ports $port] }
+  puts "vt: slew loads at $corner: $total loads swapped one threshold slower; $left data pins over $target ps after, list in $report"
+}
