@@ -33,21 +33,23 @@ signoff-early: placed
 	$(SIGNOFF) --early build/rmu/6_placed.odb --out build/signoff/early
 
 # The whole sign-off of both steppings: stepping A rebuilt to its GDS and
-# signed off with the project's own checks on it (signoff-a), and beside it
-# stepping B built by the ECO on A's routed database and signed off with its
-# own checks (signoff-b), then the hand-off views of both. The two branches
-# share no output folder and run side by side with pinned thread counts
-# (8 + 6 sign-off jobs, 4 ECO threads on the 15-core build machine). Every
-# step runs, and the target fails if any of them failed. Each sign-off run
-# writes its figures to runs/signoff.csv.
+# signed off with the project's own checks on it (signoff-a), then
+# stepping B built by the ECO on A's routed database and signed off with
+# its own checks (signoff-b), then the hand-off views of both. The two
+# branches run one after the other: on the 47 GB build machine the ECO's
+# detailed router held 37.2 GB at 4 threads (run 16) and was killed for
+# want of memory beside stepping A's sign-off run. Thread and job counts
+# are pinned. Every step runs, and the target fails if any of them
+# failed. Each sign-off run writes its figures to runs/signoff.csv.
 SIGNOFF_A_JOBS ?= 8
-SIGNOFF_B_JOBS ?= 6
+SIGNOFF_B_JOBS ?= 8
 
 .PHONY: signoff-a signoff-b
 
 signoff: gds
 	status=0; \
-	$(MAKE) -j 2 -k signoff-a signoff-b || status=1; \
+	$(MAKE) signoff-a || status=1; \
+	$(MAKE) signoff-b ECO_THREADS=8 || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 

@@ -306,6 +306,76 @@ Cells by unit on the final database (``make pictures``).
 
 The core_clk tree on the final database (``make pictures``).
 
+First sign-off run: electrical at FF
+====================================
+
+``make signoff-a`` from 08:49 UTC (``signoff run signoff/rmu.toml -j 8
+--record``; the stages printed ``inputs unchanged, skipped``). The run
+ended at 10:40 UTC (routing was the last item, 6,687 s)::
+
+   FAIL  electrical   11 of 13 items passed, 2666 s
+           fail slew/func/FF: 9 pins over; worst _106313_/A2 0.152 ns (at most 0.15), _106320_/B 0.1519 ns (at most 0.15)
+           fail slew/shift/FF: 9 pins over; worst _106313_/A2 0.152 ns (at most 0.15), _106320_/B 0.1519 ns (at most 0.15)
+   PASS  slack        45 of 45 items passed, 2675 s
+   PASS  clocks       16 of 16 items passed, 5450 s
+   PASS  ir           2 of 2 items passed, 5679 s
+   PASS  routing      6 of 6 items passed, 6687 s
+   figures: ... power_mw=112.45 period_ns=1.25 setup_slack_ns=0.006133 hold_slack_ns=0.005478 ...
+   SIGNOFF FAIL rmu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks that ``make signoff-a`` runs after the sign-off run were
+stopped, since the database was to change. Every one of the nine pins
+is a load of net38336, driven by place38336 (BUFx10_ASAP7_75t_L, 20
+loads: four repair buffers and 16 AO21x1 and AND2x2 inputs). The same
+pin reads 148.8 ps at SS and 147.3 ps at TT in the sign-off's reports.
+The kit's FF input pins are about a fifth larger than its SS pins
+(BUFx6f_ASAP7_75t_L: 1.389 fF at FF, 1.159 fF at SS), and the post-route
+stage judged transitions at SS alone. In a scratch session on
+build/rmu/final.odb with the sign-off's parasitics, the worst load at FF
+read:
+
+====================================================  ==========
+Change (trial, no wire moved)                          Worst (ps)
+====================================================  ==========
+as routed                                              152.0
+driver to BUFx10_ASAP7_75t_SL                          150.9
+driver to BUFx12f_ASAP7_75t_SL                         149.6
+driver to BUFx16f_ASAP7_75t_SL                         148.3
+driver to BUFx24_ASAP7_75t_SL                          147.4
+driver SL and the 20 loads from L to R                 147.3
+====================================================  ==========
+
+The load's input pins are the part that a swap can reach: the kit's
+slower threshold has the smaller pins (BUFx6f at FF: SL 1.446 fF, L
+1.389, R 1.333), and a threshold swap keeps every wire. A larger
+driver has another footprint and would need the router. Commit c448268
+makes the post-route stage swap drivers at SS, TT and FF and then take
+the loads of any net still within 3 ps of its limit one threshold
+slower, where the setup slack through the load keeps 10 ps. Its run in
+a scratch folder on build/rmu/9_route.odb::
+
+   vt: slew: 1 drivers of data pins over their limit at ff swapped to the fastest threshold; 7 data pins over after, list in 9_post_slew_ff.rpt
+   vt: slew loads pass 1 at ff: 1 nets with data pins over 147 ps, 20 loads swapped
+   vt: slew loads at ff: 20 loads swapped one threshold slower; 6 data pins over 147 ps after, list in 9_post_slew_loads_ff.rpt
+   post: after repair, extracted
+   worst slack max 6.13
+   worst slack min 5.48
+   slew: ff: 0 clock pins over 60 ps, 0 other pins over 150 ps, list in 9_post_after_slew_ff.rpt
+
+The worst pin then reads 147.35 ps at FF, 2.65 ps under the limit
+rather than the 3 ps aimed at; the flow's extraction read the same
+152.0 ps as the sign-off before the change. ``make gds`` ran the
+post-route stage and the stages after it again from 10:41 UTC.
+
+Stepping B's first ECO round had started on the first
+build/rmu/9_clock_eco.odb (run 16 record). Its route step was killed by
+the kernel at 10:25 UTC for want of memory: the detailed router, at 4
+threads in its iteration 1 (15,642 markers after iteration 0), held
+37.2 GB with stepping A's sign-off run and the scratch post-route
+session beside it. It had stopped once on DRT-1231, at
+u_pass_pipe.g2_pass[181]_reg/SE, after 22 minutes, and its retry had
+cleared 72 nets. The ECO starts again on the new database.
+
 What was not run or checked here
 ================================
 

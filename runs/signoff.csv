@@ -1,19 +1,19 @@
 name,figure,value
 rmu,bench_hit_latency_cycles,8
 rmu,bench_hit_lines_per_kcycle,1000
-rmu,cell_area_um2,19791.2
+rmu,cell_area_um2,20118.3
 rmu,core_area_um2,53852.7
 rmu,die_area_um2,54920.5
 rmu,excepted_endpoints,318
 rmu,exceptions,18
-rmu,hold_slack_ns,0.000551
+rmu,hold_slack_ns,0.005478
 rmu,max_delays_ns,2.25
 rmu,period_ns,1.25
-rmu,power_mw,110.296
-rmu,setup_slack_ns,0.010087
-rmu,synth_cells,98387
-rmu,timed_endpoints,91212
-rmu,wire_length_um,1.11743e+06
+rmu,power_mw,112.451
+rmu,setup_slack_ns,0.006133
+rmu,synth_cells,98287
+rmu,timed_endpoints,92250
+rmu,wire_length_um,1.24845e+06
 rmu_b,bench_hit_latency_cycles,8
 rmu_b,bench_hit_lines_per_kcycle,1000
 rmu_b,cell_area_um2,19820.4

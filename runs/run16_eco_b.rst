@@ -1,0 +1,57 @@
+==================================================================
+Run 16: stepping B's ECO on run 15
+==================================================================
+
+Run 16 is stepping B's ECO (eco/, ``make eco``, both rounds) on run
+15's routed database of stepping A (build/rmu/9_clock_eco.odb), on the
+RTL of commit 580da7f. Run 15's record (runs/run15_relayout.rst) gives
+stepping A's figures.
+
+First attempt: on run 15's first post-route database
+=====================================================
+
+``make -j 2 eco-legal ECO_THREADS=8`` from 08:45 UTC, as soon as run
+15's clock-ECO stage had written its database, then ``make eco-route
+ECO_THREADS=4`` from 08:55 UTC beside stepping A's sign-off run. From
+build/rmu_b/eco_3_slew.log, eco_4_hold_func.log and eco_6_legal.log
+(stepping A's extraction; changed nets on lumped loads)::
+
+   slew: func  ss data slew over  1744 worst  148.8 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    18.9 ps total       0.0 ps, setup failing     0 worst     6.1 ps
+   slew: pass 1: 566 drivers over 105 ps, 566 changed
+   slew: pass 8: 5 drivers over 105 ps, 5 changed
+   slew: 610 drivers resized, 168 buffers added; 0 data pins over 110 ps at ss on the extracted wires
+   slew: func  ss data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    18.9 ps total       0.0 ps, setup failing     1 worst    -1.1 ps
+   slew: 168 added, 642 resized, 0 moved
+   hold_func: func  ff data slew over     4 worst  110.9 ps, clock slew over     0 worst    0.0 ps, hold failing     1 worst    -2.4 ps total      -2.4 ps, setup failing     0 worst   257.9 ps
+   hold: 4 delay cells added
+   hold_shift: 0 added, 0 resized, 0 moved
+   legal: 593 changed instances free, 136961 locked
+   legal: 0 added, 0 resized, 370 moved
+
+Against run 14 on run 12's database (1,228 data pins over 110 ps at SS,
+143 cells added, 303 resized), run 15's database has more pins over
+B's limit and the first round changes about twice as many cells.
+
+The route step (build/rmu_b/eco_7_route.log)::
+
+   route: 593 touched instances, 1229 nets to route
+   route: every routable net has guides
+   route: before the first attempt: wires of 228 nets destroyed around the 4 pins of DRT-1231 in runs 12 and 13
+   route: attempt 1 stopped after 22 min: DRT-1231
+   route: attempt 1: DRT-1231 on u_pass_pipe.g2_pass\[181\]_reg/SE; wires of 72 nets destroyed (named pins' nets and scan-in nets within 4 um)
+   [INFO DRT-0199]   Number of violations = 15642.
+
+The second attempt's iteration 0 ended at 15,642 markers. In iteration
+1, at 10:25 UTC, the kernel killed the router for want of memory
+(``Out of memory: Killed process 10821 (openroad.bin) ...
+anon-rss:37229592kB``): 37.2 GB at 4 threads, with stepping A's sign-off
+run and a scratch post-route session beside it on the 47 GB machine.
+That post-route session was the trial of commit c448268, which changes
+stepping A's post-route database; the ECO would have had to start again
+on it in any case.
+
+Second attempt: on run 15's database after commit c448268
+==========================================================
+
+Not finished when this record was written; the ECO's route steps run
+after stepping A's sign-off run, alone on the machine.

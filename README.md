@@ -11,59 +11,44 @@ Misses in either cache go to one table walker with a merging miss table and
 a walk cache. The unit is one flat ASAP7 block with 21 SRAM macros, clocked
 at 800 MHz, and sustains one line per core cycle on hits.
 
-![Cells by unit over the macros, run 12 final database](runs/img/run12_units_small.png)
+![Cells by unit over the final database, run 15](runs/img/run15_units_small.png)
 
 **At this commit neither stepping is signed off on the current RTL.**
 Commit 580da7f mends the request FIFO's wait after a reset, after which
 `fab_req_ready` could stay low for good (specification, section 8.2;
 interface specification, section 12.3), with a bench case that fails
-without the mend. The RTL is laid out again from synthesis in run 15
-(runs/run15_relayout.rst), with stepping A's flow unchanged but for
-resistance-aware global routing (commit 62d884f: the first global route
-of run 15 sent a clock trunk round the SRAM columns, skew 294 ps) and a
-setup repair after the route stage's transition repair (its repeaters
-took run 15 from +25.1 to -140.6 ps before detailed routing; with the
-repair, in a trial, +24.5 ps). Stepping A's whole sign-off, and stepping
-B's ECO on run 15's routed database with B's own sign-off and checks,
-follow it. Run 15 was stopped before detailed routing to take that
-repair, so no routed, layout or sign-off figure of the current RTL is
-given yet; its global-route stage stands (setup +25.1 ps, hold +6.3 ps,
-core_clk skew 157.6 ps on global-route estimates). Every figure below marked run 12, run 14 or
-release 1.2 is of the RTL before the mend (commit 5bf4b8c), the last
-one signed off.
+without the mend. Run 15 (runs/run15_relayout.rst) lays stepping A out
+again from synthesis on that RTL, in the outline fixed at the freeze,
+and routes it to 0 router markers. Its flow differs from run 12's in
+three places, each with its cause in the record: resistance-aware global
+routing (commit 62d884f), a setup repair after the route stage's
+transition repair (commit bd7104a), and transition repair at every
+corner in the post-route stage (commit c448268).
 
-On that RTL, **stepping A was signed off**: `make signoff` from a clean clone of
-commit 5bf4b8c (release 1.2, 26 December 2026) gave **SIGNOFF PASS rmu,
-28 items passed** (not applicable: frozen, antenna, rebuilt, levels,
-faults, record), as release 1.1 did from commit 90ff9a3 (run 12, record
-runs/run12_clock_eco.rst); stepping A's own checks passed (scan shift,
-16 chains; four-state reset; targets; floorplan, and its bad case
-failing as it must). signoff/pending holds no row of stepping A.
-**Stepping B was not signed off**: the same `make signoff` gave
-**SIGNOFF OPEN rmu_b, 27 items passed, open: slack and electrical**, on
-run 14's ECO (record runs/run14_eco_b.rst), which routed to 0 router
-markers with every net wired; B misses its 110 ps data-transition limit
-on 204 pins at SS (worst 132.3 ps), 101 at TT and 109 at FF, and setup
-by 1.961 ps at SS on 2 endpoints. Its own checks passed (see Stepping
-B). `--record` wrote both steppings' rows of runs/signoff.csv (stepping
-A's unchanged).
+- Stepping A, run 15's first whole sign-off run (`make signoff-a` on
+  the flow of commit bd7104a, 08:49 to 10:40 UTC on 27 December 2026):
+  **SIGNOFF FAIL rmu, 27 items passed, failed: electrical**. The 9
+  loads of one net (net38336, a BUFx10 with 20 loads) were over the
+  150 ps limit at FF alone, worst 152.0 ps (148.8 ps at SS). Setup
+  +6.133 ps (SS func) and hold +5.478 ps (FF) passed, as did drc, lvs,
+  routing, clocks, IR drop and every other item. Commit c448268 makes
+  the post-route stage repair transitions at SS, TT and FF, with the
+  loads of a net near its limit swapped to the threshold with the smaller
+  input pins; in a trial the net's worst load reads 147.4 ps and the
+  slacks are unchanged. The second sign-off run, on the database that
+  the changed stage builds, was running when this commit was made.
+- Stepping B: its ECO (both rounds) on run 15's routed database, with
+  B's own sign-off and checks, has not finished (record
+  runs/run16_eco_b.rst). B's first round ran up to its route step on
+  the first post-route database, which the change above replaced.
+- The figures of release 1.2 and runs 12 to 14 below are of the RTL
+  before the mend (commit 5bf4b8c) and are kept for comparison; each
+  names its run. On that RTL stepping A was signed off (SIGNOFF PASS
+  rmu, 28 items passed, release 1.2 and run 12) and stepping B was not
+  (SIGNOFF OPEN rmu_b, 27 items passed, open: slack and electrical,
+  run 14).
 
-Run 12 is run 11's routed database with the clock ECO stage (commit
-6cf4cc9; in the `make gds` chain between post-route and final since
-commit d47093f). It split the two clock leaves whose gate-copy loads lay
-22 to 26 um from their buffer (1 and 4 loads moved to copies legalized
-within 2.4 um), and the detailed router took the changed nets from 102
-markers to 0 in six iterations (44 min at 8 threads, 44.4 GB peak).
-Sign-off figures of run 12 (18:49 to 21:35 UTC): setup +10.087 ps (SS
-func), hold +0.551 ps (FF, scan_in[7] to a miss-table flop's scan
-input), 0 of 20,644 clock pins over 60 ps at TT (worst 45.387 ps; run
-11: 1 pin at 62.089 ps), router 0 violations, drc and lvs clean, power
-110.30 mW, IR drop 0.747%. Every figure in this README marked run 12
-comes from that run or from the build folder it was seeded with, which
-`make` rebuilds from the committed files up to commit 90ff9a3 (later
-commits change stepping B's scripts and the docs, not stepping A's).
-
-How stepping A got there, each step with its record in runs/: run 05's
+How stepping A got to run 12, each step with its record in runs/: run 05's
 first whole sign-off failed on structure, routing, drc, lvs, slack,
 clocks and electrical (setup -100.5 ps, 858 clock pins over 60 ps at TT,
 18 router markers); runs 06 to 09 closed setup, hold, removal,
@@ -73,7 +58,9 @@ lvs, drc and electrical (route stage with transition repair without case
 analysis, clock tree on SLVT after routing); run 11 closed routing (a
 row between the stacked data SRAMs, commit 268a413; the tree stage's
 macro-straddle split, commit c1c0260; sign-off: 26 passed, open on one
-clock pin at 62.089 ps and a stale pending row); run 12 closed clocks.
+clock pin at 62.089 ps and a stale pending row); run 12 closed clocks
+(the clock ECO stage, commits 6cf4cc9 and d47093f, which on run 15 found
+no clock sink over its 58 ps target and wrote its input unchanged).
 
 ## RTL freeze
 
@@ -112,30 +99,33 @@ first estimate.
 
 ## Targets and measured results: stepping A
 
-Release 1.2's sign-off run of stepping A (commit 5bf4b8c, the same databases) gave every figure of this table again; the rows name run 12's run, where they were first measured.
+The run 15 column is run 15's first whole sign-off run (flow of commit
+bd7104a, 27 December 2026, record runs/run15_relayout.rst) unless the
+cell names another source. The run 12 column is run 12's sign-off run
+on the RTL before the mend (release 1.2 gave every figure of it again).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Run 15 (current RTL) | Run 12 (RTL before the mend) |
 |---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | sign-off run of run 12 |
-| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | sign-off run of run 12 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (lines 100%, branches 98.9%, mutants 29 of 30 and 20 of 20); mutant 21 survives (listed below) | sign-off run of run 12 |
-| Synthesized cells | size check | 98,387 | sign-off run of run 12 |
-| Placed cells | plan 127,000 (118,000 to 136,000) | 125,802 (run 11: 125,800; run 10: 126,342) | run 12, own targets check |
-| Structure | pass | pass, 7 of 7 | sign-off run of run 12 |
-| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +10.087 ps at SS func (tool's setup.rpt); run 11: +10.0 ps; run 05: -100.5 ps | sign-off run of run 12 |
-| Hold, all modes and corners | WNS 0 | pass; worst +0.551 ps at FF (scan_in[7] to a miss-table flop's scan input; tool's hold.rpt); run 11: +0.6 ps; run 05: -14.2 ps func FF, removal -118.1 ps in shift | sign-off run of run 12 |
-| Utilization | 56% | 55.76% | run 12, own targets check |
-| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,921 um2 | sign-off run of run 12 |
-| SLVT share | at most 25% | 3.36% (clock tree on SLVT) | run 12, own targets check |
-| Clock insertion and skew, core_clk SS | own bars 400 ps, 125 ps | 335.6 ps, 97.8 ps (pass; FF skew 76.5 ps; fabric_clk 132.1 ps, 40.7 ps, pass); run 11: 335.8 ps, 97.8 ps; run 05: 460.1 ps, 176.8 ps | run 12, own targets check |
-| Clock transition at TT | 60 ps | 0 of 20,644 clock pins over, worst 45.387 ps at u_miss_table.desc_base[21]_reg/CLK, both modes; the flow's reading (`make clock-slews-eco`, which also counts tree-buffer and gate-copy clock pins) 0 of 24,331, worst 58.5 ps at a macro-tree buffer input; run 11: 1 of 20,644, 62.089 ps; run 10: 5, worst 127.71 ps; run 05: 858, worst 194.3 ps | sign-off run of run 12 |
-| Macros, sdc, constraints, exceptions | pass | pass | sign-off run of run 12 |
-| Router violations | 0 | 0 (route stage after 6 iterations; clock ECO's router after 6 more); the sign-off's routing item 6 of 6 (0 opens, 0 shorts, 0 rule violations) | route and clock ECO stages, sign-off run of run 12 |
-| DRC, LVS | none | none: drc 3 of 3 items pass (the deck on 116 of the die's 578 windows, as the tool draws them) and lvs 7 of 7 | sign-off run of run 12 |
-| Static IR drop | 3% | 0.747% on VSS (5.23 mV), 0.718% on VDD; run 11: 0.75% | sign-off run of run 12 |
-| Power | figure | 110.30 mW (leakage 3.06 mW, clock 18.49 mW, macros 74.08 mW) | sign-off run of run 12 |
-| Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items); worst data pin 145.1 ps at SS | sign-off run of run 12 |
-| Scan shift, four-state reset | pass | pass on run 12's final netlist (16 chains, 0 errors) | run 12 (`make signoff`'s `make scan-shift-sim`, `make four-state-sim`) |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | 1,000 |
+| Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | 8 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass: lines 100%, branches 98.9%, mutants 29 of 30 and 20 of 20; mutant 21 survives (listed below) | the same |
+| Synthesized cells | size check | 98,287 (sign-off's count; the flow's synthesis log 98,308) | 98,387 |
+| Placed cells | plan 127,000 (118,000 to 136,000) | 128,990 (sign-off's count; the own targets check has not run on run 15) | 125,802 (own targets check) |
+| Structure | pass | pass, 7 of 7 | pass, 7 of 7 |
+| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +6.133 ps at SS func; TT +186.5 ps, FF +257.8 ps; shift +238.8 ps at SS | pass; +10.087 ps at SS func |
+| Hold, all modes and corners | WNS 0 | pass; worst +5.478 ps at FF (both modes); TT +12.5 ps, SS +23.9 ps | pass; +0.551 ps at FF (scan_in[7] to a miss-table flop's scan input) |
+| Utilization | 54 to 58% (outline sized for 56%) | 56.37% (sign-off's figure) | 55.76% (own targets check) |
+| Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,920.5 um2 | the same |
+| SLVT share | at most 25% | not yet read (own targets check) | 3.36% |
+| Clock insertion and skew | own bars 400 ps, 10% of the period | sign-off's figures: core_clk mean arrival 259.5 ps at SS, skew 81.2 ps, port skew 51.2 ps; the own targets check has not run on run 15 | core_clk 335.6 ps, 97.8 ps at SS (own targets check) |
+| Clock transition at TT | 60 ps | pass (clocks 16 of 16 items); worst clock pin 35.3 ps; the flow's clock ECO read 36.0 ps worst and changed nothing | pass; 45.387 ps |
+| Macros, sdc, constraints, exceptions | pass | pass | pass |
+| Router violations | 0 | 0 after 8 iterations of the route stage (1 h 38 min at 8 threads, 47.5 GB peak); the sign-off's routing item 6 of 6 | 0; routing 6 of 6 |
+| DRC, LVS | none | none: drc 3 of 3 items (the deck on 116 of the die's 578 windows, as the tool draws them), lvs 7 of 7 | none |
+| Static IR drop | 3% | 0.740% (5.18 mV) | 0.747% on VSS |
+| Power | figure | 112.45 mW (leakage 3.11 mW, clock 20.21 mW, macros 74.10 mW) | 110.30 mW |
+| Electrical (transition) | 150 ps data, 60 ps clock | **fail** (11 of 13 items): 9 loads of net38336 over at FF in both modes, worst 152.0 ps at _106313_/A2 (148.8 ps at SS, 147.3 ps at TT); mended by commit c448268, whose sign-off run had not finished at this commit | pass; worst data pin 145.1 ps at SS |
+| Scan shift, four-state reset | pass | not yet run on run 15's netlist | pass (16 chains, 0 errors) |
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
@@ -174,19 +164,27 @@ split, commit c1c0260, and the clock ECO of commits 6cf4cc9 and d47093f,
 which split the two leaves whose gate-copy loads lay 22 to 26 um from
 their buffer against the 13 um of specification section 9.3: 0 of
 20,644 clock pins over 60 ps at TT in run 12's sign-off, worst
-45.387 ps). Run 12's whole sign-off run is SIGNOFF PASS.
+45.387 ps). Run 12's whole sign-off run is SIGNOFF PASS, on the RTL
+before the mend.
 
-Open or weak, with their figures in the run records (no row of
-stepping A is in signoff/pending):
+On the current RTL (run 15), every item of the first sign-off run
+passed but electrical (see the status above and signoff/pending).
 
-- Hold margin: the worst hold path at FF, scan_in[7] to
-  u_miss_table.entry_page[284]_reg/SI, passes by 0.551 ps. The input's
-  budget is taken from a register clock pin of the tree, so any change
-  of the tree moves it; the flow's own STA (one corner a session) reads
-  this path about 2.5 ps lower than the sign-off (run 12 record).
-- Clock-pin margin in the flow's reading: the worst of 24,331 clock pins
-  at TT is 58.5 ps (a macro-tree buffer input, which the sign-off's
-  20,644 pins leave out).
+Open or weak, with their figures in the run records:
+
+- Electrical in run 15 (signoff/pending row rmu:electrical): one net at
+  FF alone, worst 152.0 ps. The post-route stage judged transitions at
+  SS alone until commit c448268; its repair keeps 2.65 ps of margin on
+  that net in the flow's reading. The sign-off run of the mended stage
+  had not finished at this commit.
+- Hold margin: run 15's worst hold slack is +5.478 ps at FF (run 12:
+  +0.551 ps, scan_in[7] to a miss-table flop's scan input, whose input
+  budget follows the tree). The flow's own STA read +5.48 ps after the
+  post-route stage.
+- Clock-pin margin in the flow's reading (run 12): the worst of 24,331
+  clock pins at TT was 58.5 ps (a macro-tree buffer input, which the
+  sign-off's 20,644 pins leave out). Run 15's clock ECO read 36.0 ps
+  worst over the clock leaves' sinks.
 - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
   the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
   alone). It changes no output: the register then reloads on idle cycles
@@ -225,7 +223,7 @@ at most 4% of stepping A's, hold-buffer area at most 10% of the cell
 area (the ECO's own share beside it), and every macro, pin, flop and
 clock-tree cell where stepping A has it.
 
-### Stepping B, run 14 (current)
+### Stepping B, run 14 (RTL before the mend)
 
 Run 14 (runs/run14_eco_b.rst; ECO scripts of commit c1f744b, on run
 12's routed database of stepping A) is the first stepping B since run
@@ -322,10 +320,10 @@ worst 163.1 ps), slack (hold -1.178 ps at FF, 2 endpoints) and
 parasitics (the 269 nets), and passed frozen (5 of 5), equivalence,
 structure and corners.
 
-### Second ECO round (not yet run)
+### Second ECO round
 
-`make eco` now routes the first round into build/rmu_b/eco_7_route.odb
-and adds a second round on it (eco/eco.mk, section Second round): the
+`make eco` routes the first round into build/rmu_b/eco_7_route.odb and
+adds a second round on it (eco/eco.mk, section Second round): the
 routed first round is extracted (`eco-r2-extract`) and measured against
 B's limits (`eco-r2-measure`); eco/slew_routed.tcl reads every data pin
 on those routed wires at SS, TT and FF, swaps drivers to the fastest
@@ -340,17 +338,37 @@ a trial of its Tcl on a database without wires (run 15's tree stage,
 placement estimates in place of the extraction, in a scratch folder);
 it has not yet run on a routed ECO.
 
+### Stepping B on run 15 (run 16, not finished)
+
+Run 16 (runs/run16_eco_b.rst) is stepping B's ECO on run 15's routed
+database. Its first round on the first post-route database of run 15
+read 1,744 data pins over 110 ps at SS on stepping A's extraction;
+the slew step resized 642 cells and added 168 buffers (0 pins over on
+its own reading, setup -1.1 ps on one endpoint), the hold step added 4
+delay cells, and legalization moved 370 cells. Its route step stopped
+once on DRT-1231 (u_pass_pipe.g2_pass[181]_reg/SE, which the retry
+cleared with 72 nets) and was then killed by the kernel for want of
+memory (37.2 GB at 4 threads beside stepping A's sign-off run). That
+database has since been replaced by commit c448268's post-route stage,
+so the ECO starts again on the new one.
+
 ### Open for stepping B
 
-- Electrical (data transitions over 110 ps at SS, TT and FF) and setup
-  (-1.961 ps at SS), both in signoff/pending from run 14. The second
-  round above is the repair; it runs on the ECO of run 15's routed
-  database. Each route costs about an hour at 8 threads, and B's whole
-  sign-off about 2 h 50 min. Stepping A's guides and wires are still
-  not kept for the nets of cells resized in place.
+- Stepping B has no sign-off run on the current RTL. Its two pending
+  rows (electrical, slack) are run 14's, on the RTL before the mend:
+  data transitions over 110 ps at SS, TT and FF, and setup -1.961 ps
+  at SS. The second round above is their repair; it has not run on a
+  routed ECO.
+- Memory: the ECO's detailed router held 37.2 GB at 4 threads in run
+  16 and stepping A's router 47.5 GB at 8 threads in run 15, on a
+  machine of 47 GB with 16 GB of swap. The ECO's route steps cannot run
+  beside a sign-off run there; `make signoff` runs the two steppings
+  side by side and needs a larger machine or the two branches one after
+  the other.
 - The DRT-1231 stops: run 14 had none, with the smaller ECO and the
-  clearing around the four known pins together, so which of the two
-  avoided them is not known.
+  clearing around the four known pins together; run 16's first route
+  stopped once on a pin outside that list (the retry's clearing took
+  it on). Which of the clearings avoids which stop is not known.
 
 ## Release
 
@@ -396,8 +414,8 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutants items; synthesis, floorplan and power grid (whose stage runs check_power_grid on VDD and VSS); the constraint, macro and supply-pin checks of flow/ci_check.tcl in both modes on the power grid's database; and `signoff run --early` on the floorplan database, where the tool judges taps by the rows only, since no cell is placed yet. Global placement, scan stitching and the floorplan check of the placed database (`make check-floorplan`, `make check-floorplan-bad`) left CI to keep it under 20 minutes (with them, CI of commit 4cf2790 took 2,620 s) |
-| `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2; it peaks at about 43 GB at 8 threads) |
-| `make signoff` | both steppings: `make gds`, then side by side (`make -j 2 signoff-a signoff-b`, 8 and 6 sign-off jobs) stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets and floorplan checks (and the floorplan check's bad case), and `make eco`, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations; then `make views` (outside CI; release 1.2's run took 4 h 01 min from a seeded build folder, 2 h 50 min of it the two sign-off runs) |
+| `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2; run 15's peaked at 47.5 GB at 8 threads, with swap, and took 1 h 38 min; run 15 took about 4 h 15 min from synthesis on the 15-core build machine, counting the stage runs that were kept) |
+| `make signoff` | both steppings, one after the other: `make gds`; stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets and floorplan checks (and the floorplan check's bad case) (`make signoff-a`, 8 sign-off jobs); then `make eco` at 8 threads, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations (`make signoff-b`); then `make views` (outside CI). The branches ran side by side up to release 1.2; on the 47 GB build machine the ECO's router does not fit beside a sign-off run (run 16). Run 15's sign-off run of stepping A took 1 h 51 min at 8 jobs, its routing item the last |
 | `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds, in two rounds: the first on stepping A's extraction, the second on the first round's routed and extracted database (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
 | `make check-eco-route-bad` | the ECO route step's guide check on a copy of the legalized database with the touched cells left in place, which must stop the step (run 14's database: 143 nets without guides, the 132 slew buffers' and 11 delay cells' new nets; run 13's: 514) |
