@@ -185,10 +185,11 @@ proc access_clear_nets {block pins radius_dbu} {
   return $nets
 }
 
-# The pins that stopped runs 12 and 13 are handled before the first
-# attempt as after a stop, since each stop costs an attempt. The second
-# round starts from a database that the router has finished, so it skips
-# this (ROUTE_PRECLEAR=0).
+# The pins that stopped runs 12 and 13 on run 12's layout can be handled
+# before the first attempt as after a stop (ROUTE_PRECLEAR=1). Run 14
+# (commit c1f744b) routed so, by default then. On run 15's layout the
+# list names flops elsewhere, and run 16's first route stopped on another
+# pin after clearing 228 nets around them, so the build leaves it off.
 set seen_1231 {
   u_line_slots.gen_slot\[3\].fwd_vpn\[14\]_reg/SI
   u_line_slots.gen_slot\[6\].desc_known_reg/SI
@@ -198,9 +199,9 @@ set seen_1231 {
 set handled [dict create]
 set cleared 0
 set seen_pins {}
-# A list element loses its backslashes; the log prints them
-foreach pin $seen_1231 { lappend seen_pins $pin; dict set handled [string map {[ \\[ ] \\]} $pin] 1 }
-if {![info exists ::env(ROUTE_PRECLEAR)] || $::env(ROUTE_PRECLEAR)} {
+if {[info exists ::env(ROUTE_PRECLEAR)] && $::env(ROUTE_PRECLEAR)} {
+  # A list element loses its backslashes; the log prints them
+  foreach pin $seen_1231 { lappend seen_pins $pin; dict set handled [string map {[ \\[ ] \\]} $pin] 1 }
   dict for {name net} [access_clear_nets $block $seen_pins [expr {round($clear_um * 1000)}]] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -368,7 +368,11 @@ so the ECO starts again on the new one.
 - The DRT-1231 stops: run 14 had none, with the smaller ECO and the
   clearing around the four known pins together; run 16's first route
   stopped once on a pin outside that list (the retry's clearing took
-  it on). Which of the clearings avoids which stop is not known.
+  it on). Which of the clearings avoids which stop is not known. The
+  clearing around the four pins of runs 12 and 13 before the first
+  attempt belongs to run 12's layout: it stays in eco/route.tcl but is
+  left out of the build (`ROUTE_PRECLEAR=1` turns it on); it ran by
+  default at commit c1f744b (run 14; release 1.2, commit 5bf4b8c).
 
 ## Release
 
