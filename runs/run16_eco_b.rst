@@ -53,5 +53,33 @@ on it in any case.
 Second attempt: on run 15's database after commit c448268
 ==========================================================
 
-Not finished when this record was written; the ECO's route steps run
-after stepping A's sign-off run, alone on the machine.
+``make -j 2 eco-legal eco-measure ECO_THREADS=4`` from 10:58 UTC beside
+stepping A's second sign-off run (every step ran again, since
+flow/vt_swap.tcl, an input of each, had changed). Stepping A's
+database against B's limits (build/rmu_b/eco_2_measure_func.log; A's
+extraction)::
+
+   measure: func  ss data slew over  1743 worst  145.5 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    18.9 ps total       0.0 ps, setup failing     0 worst     6.1 ps
+   measure: func  tt data slew over   197 worst  142.6 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     7.5 ps total       0.0 ps, setup failing     0 worst   186.4 ps
+   measure: func  ff data slew over   163 worst  147.3 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     0.5 ps total       0.0 ps, setup failing     0 worst   257.9 ps
+
+The first round's steps before routing::
+
+   slew: 611 drivers resized, 168 buffers added; 0 data pins over 110 ps at ss on the extracted wires
+   slew: func  ss data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    18.9 ps total       0.0 ps, setup failing     1 worst    -1.1 ps
+   slew: 168 added, 643 resized, 0 moved
+   hold_func: func  ff data slew over     4 worst  110.9 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     2.2 ps total       0.0 ps, setup failing     0 worst   257.9 ps
+   hold_func: 4 added, 2 resized, 0 moved
+   hold_shift: 0 added, 0 resized, 0 moved
+   legal: 594 changed instances free, 136960 locked
+   legal: 0 added, 0 resized, 370 moved
+
+The route step (``make eco-route ECO_THREADS=6``) from 11:24 UTC, with
+the clearing around the pins of runs 12 and 13 left out (commit
+90ddeaa), beside stepping A's sign-off run; the router's OOM score was
+raised to 1000 so that the kernel, short of memory, would end it
+rather than the sign-off run::
+
+   route: 594 touched instances, 1230 nets to route
+
+Not finished when this record was written.
