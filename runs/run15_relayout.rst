@@ -376,10 +376,49 @@ session beside it. It had stopped once on DRT-1231, at
 u_pass_pipe.g2_pass[181]_reg/SE, after 22 minutes, and its retry had
 cleared 72 nets. The ECO starts again on the new database.
 
+Post-route stage of commit c448268
+==================================
+
+``make gds`` from 10:41 UTC ran the post-route stage and the stages
+after it again (the earlier stages printed ``inputs unchanged,
+skipped``); done at 10:58 UTC. From build/rmu/9_post.log, as in the
+trial::
+
+   vt: slew: 1 drivers of data pins over their limit at ss swapped to the fastest threshold; 0 data pins over after, list in 9_post_slew_ss.rpt
+   vt: slew: 0 drivers of data pins over their limit at tt swapped to the fastest threshold; 0 data pins over after, list in 9_post_slew_tt.rpt
+   vt: slew: 1 drivers of data pins over their limit at ff swapped to the fastest threshold; 7 data pins over after, list in 9_post_slew_ff.rpt
+   vt: slew loads at ff: 20 loads swapped one threshold slower; 6 data pins over 147 ps after, list in 9_post_slew_loads_ff.rpt
+   post: 4753 threshold swaps (clock 3846, setup 885, hold 0, slew 22), list in 9_post_swaps.txt; no cell added or moved, no wire changed
+   post: after repair, extracted
+   worst slack max 6.13
+   worst slack min 5.48
+   slew: ss: 0 clock pins over 60 ps, 0 other pins over 150 ps, list in 9_post_after_slew_ss.rpt
+   slew: tt: 0 clock pins over 60 ps, 0 other pins over 150 ps, list in 9_post_after_slew_tt.rpt
+   slew: ff: 0 clock pins over 60 ps, 0 other pins over 150 ps, list in 9_post_after_slew_ff.rpt
+
+The clock ECO again found no sink over its target (worst 36.0 ps).
+
+Second sign-off run: a stale pending row
+========================================
+
+``make signoff-a`` from 10:58 UTC. signoff/pending still held the row
+rmu:electrical of the first run, and the tool reads it::
+
+   PASS  drc          3 of 3 items passed, 1953 s
+   PASS  parasitics   3 of 3 items passed, 2620 s
+   FAIL  electrical   13 of 14 items passed, 2621 s
+           fail pending/*: nothing fails under the pending row rmu:electrical: remove the row
+
+Every transition item passed; the item failed on the row alone. Every
+item reported up to then passed. The run was stopped at 11:42 UTC, the
+row removed (commit 9973638), and ``make signoff-a`` started again at
+11:42 UTC. The database is the same.
+
 What was not run or checked here
 ================================
 
-The figures above are the flow's own STA, not the sign-off's. Stepping
-A's sign-off run (``make signoff-a``, from 08:49 UTC) and stepping B's
-ECO on build/rmu/9_clock_eco.odb (run 16) were running when this
-section was written.
+The third sign-off run (``make signoff-a`` from 11:42 UTC, database of
+10:58 UTC) had not finished when this section was written, so the own
+checks of run 15 (scan shift, four-state reset, targets, floorplan)
+have not run on it either. The figures above are the flow's own STA
+where they are not the sign-off's.

@@ -36,7 +36,11 @@ corner in the post-route stage (commit c448268).
   loads of a net near its limit swapped to the threshold with the smaller
   input pins; in a trial the net's worst load reads 147.4 ps and the
   slacks are unchanged. The second sign-off run, on the database that
-  the changed stage builds, was running when this commit was made.
+  the changed stage builds, passed every transition item and every item
+  it reached before electrical, and failed electrical on the first run's
+  pending row alone (the tool reads signoff/pending); the row is gone,
+  and the third run on the same database was running when this commit
+  was made (from 11:42 UTC, about 1 h 50 min).
 - Stepping B: its ECO (both rounds) on run 15's routed database, with
   B's own sign-off and checks, has not finished (record
   runs/run16_eco_b.rst). B's first round ran up to its route step on
@@ -124,7 +128,7 @@ on the RTL before the mend (release 1.2 gave every figure of it again).
 | DRC, LVS | none | none: drc 3 of 3 items (the deck on 116 of the die's 578 windows, as the tool draws them), lvs 7 of 7 | none |
 | Static IR drop | 3% | 0.740% (5.18 mV) | 0.747% on VSS |
 | Power | figure | 112.45 mW (leakage 3.11 mW, clock 20.21 mW, macros 74.10 mW) | 110.30 mW |
-| Electrical (transition) | 150 ps data, 60 ps clock | **fail** (11 of 13 items): 9 loads of net38336 over at FF in both modes, worst 152.0 ps at _106313_/A2 (148.8 ps at SS, 147.3 ps at TT); mended by commit c448268, whose sign-off run had not finished at this commit | pass; worst data pin 145.1 ps at SS |
+| Electrical (transition) | 150 ps data, 60 ps clock | first run **fail** (11 of 13 items): 9 loads of net38336 over at FF in both modes, worst 152.0 ps at _106313_/A2 (148.8 ps at SS, 147.3 ps at TT). After commit c448268, the second run's 13 transition items passed (the item failed on the stale pending row); the flow reads 147.35 ps on that net at FF | pass; worst data pin 145.1 ps at SS |
 | Scan shift, four-state reset | pass | not yet run on run 15's netlist | pass (16 chains, 0 errors) |
 
 The bench prints the latency as the core edges from the fabric handshake to
@@ -172,11 +176,12 @@ passed but electrical (see the status above and signoff/pending).
 
 Open or weak, with their figures in the run records:
 
-- Electrical in run 15 (signoff/pending row rmu:electrical): one net at
-  FF alone, worst 152.0 ps. The post-route stage judged transitions at
-  SS alone until commit c448268; its repair keeps 2.65 ps of margin on
-  that net in the flow's reading. The sign-off run of the mended stage
-  had not finished at this commit.
+- Electrical in run 15: one net at FF alone, worst 152.0 ps, in the
+  first sign-off run. The post-route stage judged transitions at SS
+  alone until commit c448268; its repair keeps 2.65 ps of margin on
+  that net in the flow's reading, and the second run's transition items
+  passed. A whole sign-off run of the mended database had not finished
+  at this commit.
 - Hold margin: run 15's worst hold slack is +5.478 ps at FF (run 12:
   +0.551 ps, scan_in[7] to a miss-table flop's scan input, whose input
   budget follows the tree). The flow's own STA read +5.48 ps after the
