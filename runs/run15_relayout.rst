@@ -414,11 +414,32 @@ item reported up to then passed. The run was stopped at 11:42 UTC, the
 row removed (commit 9973638), and ``make signoff-a`` started again at
 11:42 UTC. The database is the same.
 
+Own checks
+==========
+
+Run by hand from 11:46 UTC on the database of 10:58 UTC, beside the
+third sign-off run (the same targets that ``make signoff-a`` runs after
+its sign-off run)::
+
+   targets: slvt                     4.70%        <=25%          PASS
+   targets: utilization              56.37%       54.0-58.0%     PASS
+   targets: placed_cells             128990       118000-136000  PASS
+   targets: core_clk_insertion_ss    311.2ps      <=400ps        PASS
+   targets: core_clk_skew_ss         89.6ps       <=125ps        PASS
+   targets: core_clk_skew_ff         63.0ps       <=125ps        PASS
+   targets: fabric_clk_insertion_ss  126.5ps      <=400ps        PASS
+   targets: fabric_clk_skew_ss       45.5ps       <=100ps        PASS
+   targets: fabric_clk_skew_ff       33.2ps       <=100ps        PASS
+   targets: PASS
+   check: PASS                       (make check-floorplan)
+   check: FAIL, 1 failures           (make check-floorplan-bad, as it must)
+   scan_shift: PASS                  (16 chains, 0 errors)
+   four_state: PASS
+
 What was not run or checked here
 ================================
 
 The third sign-off run (``make signoff-a`` from 11:42 UTC, database of
-10:58 UTC) had not finished when this section was written, so the own
-checks of run 15 (scan shift, four-state reset, targets, floorplan)
-have not run on it either. The figures above are the flow's own STA
-where they are not the sign-off's.
+10:58 UTC) had not finished when this section was written. The figures
+above are the flow's own STA where they are not the sign-off's or the
+own checks'.

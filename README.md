@@ -114,14 +114,14 @@ on the RTL before the mend (release 1.2 gave every figure of it again).
 | Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | 8 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass: lines 100%, branches 98.9%, mutants 29 of 30 and 20 of 20; mutant 21 survives (listed below) | the same |
 | Synthesized cells | size check | 98,287 (sign-off's count; the flow's synthesis log 98,308) | 98,387 |
-| Placed cells | plan 127,000 (118,000 to 136,000) | 128,990 (sign-off's count; the own targets check has not run on run 15) | 125,802 (own targets check) |
+| Placed cells | plan 127,000 (118,000 to 136,000) | 128,990 (sign-off's count and `make check-targets` of 11:50 UTC, pass) | 125,802 (own targets check) |
 | Structure | pass | pass, 7 of 7 | pass, 7 of 7 |
 | Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +6.133 ps at SS func; TT +186.5 ps, FF +257.8 ps; shift +238.8 ps at SS | pass; +10.087 ps at SS func |
 | Hold, all modes and corners | WNS 0 | pass; worst +5.478 ps at FF (both modes); TT +12.5 ps, SS +23.9 ps | pass; +0.551 ps at FF (scan_in[7] to a miss-table flop's scan input) |
-| Utilization | 54 to 58% (outline sized for 56%) | 56.37% (sign-off's figure) | 55.76% (own targets check) |
+| Utilization | 54 to 58% (outline sized for 56%) | 56.37% (sign-off's figure and `make check-targets`, pass) | 55.76% (own targets check) |
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,920.5 um2 | the same |
-| SLVT share | at most 25% | not yet read (own targets check) | 3.36% |
-| Clock insertion and skew | own bars 400 ps, 10% of the period | sign-off's figures: core_clk mean arrival 259.5 ps at SS, skew 81.2 ps, port skew 51.2 ps; the own targets check has not run on run 15 | core_clk 335.6 ps, 97.8 ps at SS (own targets check) |
+| SLVT share | at most 25% | 4.70% (6,057 of 128,990 cells; `make check-targets`, pass) | 3.36% |
+| Clock insertion and skew | own bars 400 ps, 10% of the period | `make check-targets`: core_clk 311.2 ps and 89.6 ps at SS, skew 63.0 ps at FF; fabric_clk 126.5 ps and 45.5 ps at SS, pass. The sign-off's own figures: skew 81.2 ps, port skew 51.2 ps | core_clk 335.6 ps, 97.8 ps at SS (own targets check) |
 | Clock transition at TT | 60 ps | pass (clocks 16 of 16 items); worst clock pin 35.3 ps; the flow's clock ECO read 36.0 ps worst and changed nothing | pass; 45.387 ps |
 | Macros, sdc, constraints, exceptions | pass | pass | pass |
 | Router violations | 0 | 0 after 8 iterations of the route stage (1 h 38 min at 8 threads, 47.5 GB peak); the sign-off's routing item 6 of 6 | 0; routing 6 of 6 |
@@ -129,7 +129,7 @@ on the RTL before the mend (release 1.2 gave every figure of it again).
 | Static IR drop | 3% | 0.740% (5.18 mV) | 0.747% on VSS |
 | Power | figure | 112.45 mW (leakage 3.11 mW, clock 20.21 mW, macros 74.10 mW) | 110.30 mW |
 | Electrical (transition) | 150 ps data, 60 ps clock | first run **fail** (11 of 13 items): 9 loads of net38336 over at FF in both modes, worst 152.0 ps at _106313_/A2 (148.8 ps at SS, 147.3 ps at TT). After commit c448268, the second run's 13 transition items passed (the item failed on the stale pending row); the flow reads 147.35 ps on that net at FF | pass; worst data pin 145.1 ps at SS |
-| Scan shift, four-state reset | pass | not yet run on run 15's netlist | pass (16 chains, 0 errors) |
+| Scan shift, four-state reset | pass | pass on run 15's final netlist (16 chains, 0 errors; four-state PASS), with the floorplan check (PASS) and its bad case (fails as it must), run by hand at 11:50 UTC on the database of 10:58 UTC | pass (16 chains, 0 errors) |
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
