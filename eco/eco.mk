@@ -44,9 +44,16 @@ eco-hold: eco-slew
 	@$(ECO_RUN) MODE=shift $(STAGE) eco_4_hold_shift $(ECO_DIR)/eco_4_hold_shift.odb $(ECO_DIR)/eco_4_hold_func.odb \
 	  eco/hold.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/hold.tcl
 
-eco-setup: eco-hold eco-measure
-	@$(ECO_RUN) $(STAGE) eco_5_setup $(ECO_DIR)/eco_5_setup.rpt $(ECO_DIR)/eco_4_hold_shift.odb \
-	  eco/setup.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/setup.tcl
+# The setup check judges the last round before its route: the second
+# round's legalized database on the first round's routed extraction,
+# against stepping A's figures from the measure stage. The first round
+# reads its changed nets on lumped loads, and the second round repairs
+# setup on the routed wires; run 16's first round read -1.1 ps at SS on
+# one endpoint (stepping A +6.1 ps), which the check, then on the first
+# round, failed before the second round could run.
+eco-setup: eco-r2-legal eco-measure
+	@$(ECO_R2_RUN) SETUP_INPUT=eco_r2_5_legal $(STAGE) eco_5_setup $(ECO_DIR)/eco_5_setup.rpt $(ECO_DIR)/eco_r2_5_legal.odb \
+	  $(ECO_DIR)/spef_r1/ff.spef eco/setup.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/setup.tcl
 
 # Legalization follows the hold repair, so that a setup miss of stepping
 # A does not hold back the routed database.

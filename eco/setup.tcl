@@ -5,8 +5,11 @@
 source eco/common.tcl
 source eco/report.tcl
 
+# The ECO's last legalized database (eco/eco.mk); the parasitics come
+# from SPEF_DIR.
+set input [expr {[info exists ::env(SETUP_INPUT)] ? $::env(SETUP_INPUT) : "eco_4_hold_shift"}]
 set corners {ss tt}
-open_eco_checkpoint $eco_dir/eco_4_hold_shift.odb $corners
+open_eco_checkpoint $eco_dir/$input.odb $corners
 read_corner_spef $corners
 read_mode_sdc func
 

@@ -82,4 +82,26 @@ rather than the sign-off run::
 
    route: 594 touched instances, 1230 nets to route
 
-Not finished when this record was written.
+At 12:01 UTC, in the second attempt's iteration 0 (20%, 33.4 GB), the
+kernel ended the router again for want of memory (``Killed process
+20328 (openroad.bin) ... anon-rss:35906460kB ... oom_score_adj:1000``):
+a CI trial from a clean clone ran beside it and stepping A's sign-off
+run. The first attempt had stopped on DRT-1231 at the same pin as in
+the first try, u_pass_pipe.g2_pass[181]_reg/SE, after 18 minutes.
+
+``make -j 2 eco ECO_THREADS=6`` from 12:02 UTC (a script that waits for
+the route step to end, then runs it) started the route step again, and
+its setup check failed beside it::
+
+   setup: func ss worst    -1.1 ps (stepping A     6.1 ps),     1 endpoints failing (stepping A     0), FAIL worse than stepping A
+   setup: func tt worst   186.5 ps (stepping A   186.4 ps),     0 endpoints failing (stepping A     0), PASS
+
+The check then judged the first round before routing, on lumped loads,
+and its failure stops ``make eco`` before the second round, which is
+the round that repairs setup on the routed wires. Commit (this one's
+successor in the record) moves the check onto the second round's
+legalized database.
+
+The route step's third start, from 12:02 UTC, stopped on DRT-1231 at the
+same pin after 17 minutes; its retry was running when this record was
+written.
