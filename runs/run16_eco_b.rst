@@ -98,10 +98,26 @@ its setup check failed beside it::
 
 The check then judged the first round before routing, on lumped loads,
 and its failure stops ``make eco`` before the second round, which is
-the round that repairs setup on the routed wires. Commit (this one's
-successor in the record) moves the check onto the second round's
+the round that repairs setup on the routed wires. Commit 3706882 moves
+the check onto the second round's
 legalized database.
 
 The route step's third start, from 12:02 UTC, stopped on DRT-1231 at the
-same pin after 17 minutes; its retry was running when this record was
-written.
+same pin after 17 minutes; its second attempt finished after 75 minutes
+(about 13:40 UTC) with every routable net wired and no antenna
+violation. Router markers after each iteration of that attempt: 15,496,
+1,062, 599, 17, 7, 7, 0.
+
+The first round's routed database, extracted and measured against B's
+limits (build/rmu_b/eco_r2_2_measure_func.rpt)::
+
+   round1: func  ss data slew over   359 worst  210.7 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    19.1 ps total       0.0 ps, setup failing     1 worst    -1.5 ps
+   round1: func  tt data slew over   228 worst  200.9 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     8.8 ps total       0.0 ps, setup failing     0 worst   186.4 ps
+   round1: func  ff data slew over   243 worst  203.5 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     2.1 ps total       0.0 ps, setup failing     0 worst   257.9 ps
+
+Against run 14's routed first round (204, 101 and 108 pins, worst
+132.3 ps), more pins are over and the worst is far over: the lumped
+loads of the first round read 0 pins over at SS. The second round
+(``make -j 2 eco ECO_THREADS=6`` from 13:41 UTC) was in its slew step
+when this record was written; its figures, B's route, final database,
+sign-off run and own checks are still to come.
