@@ -436,10 +436,30 @@ its sign-off run)::
    scan_shift: PASS                  (16 chains, 0 errors)
    four_state: PASS
 
+Third sign-off run
+==================
+
+``make signoff-a`` from 11:42 UTC on the database of 10:58 UTC, with
+stepping B's ECO route step beside it for most of the run (which made
+the run slower than the first)::
+
+   PASS  lvs          7 of 7 items passed, 915 s
+   PASS  drc          3 of 3 items passed, 2281 s
+   PASS  electrical   13 of 13 items passed, 3395 s
+   PASS  slack        45 of 45 items passed, 3408 s
+   PASS  clocks       16 of 16 items passed, 6122 s
+   PASS  power        4 of 4 items passed, 6403 s
+   PASS  ir           2 of 2 items passed, 6921 s
+   PASS  routing      6 of 6 items passed, 7705 s
+   SIGNOFF PASS rmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks that ``make signoff-a`` runs after the sign-off run are
+the ones of section Own checks, on the same database.
+
 What was not run or checked here
 ================================
 
-The third sign-off run (``make signoff-a`` from 11:42 UTC, database of
-10:58 UTC) had not finished when this section was written. The figures
-above are the flow's own STA where they are not the sign-off's or the
-own checks'.
+The figures above are the flow's own STA where they are not the
+sign-off's or the own checks'. The own checks' run inside ``make
+signoff-a`` came after this record was written; their run by hand on
+the same database is above.

@@ -114,7 +114,8 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    the global-route stage read +25.1 ps and +6.3 ps. DRC is the detailed
    router's count after 8 iterations. The sign-off run's figures are in
    the record: its first failed electrical alone (one net at FF), which
-   commit c448268's post-route stage repairs.
+   commit c448268's post-route stage repairs; the row's figures are of
+   the repaired database, whose third sign-off run is SIGNOFF PASS.
 .. [#] Stepping B's ECO on run 15's first post-route database, before
    routing: slack is the ECO steps' own STA on stepping A's extraction
    with lumped loads on the changed nets (setup at SS func after the

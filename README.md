@@ -13,38 +13,41 @@ at 800 MHz, and sustains one line per core cycle on hits.
 
 ![Cells by unit over the final database, run 15](runs/img/run15_units_small.png)
 
-**At this commit neither stepping is signed off on the current RTL.**
-Commit 580da7f mends the request FIFO's wait after a reset, after which
-`fab_req_ready` could stay low for good (specification, section 8.2;
-interface specification, section 12.3), with a bench case that fails
-without the mend. Run 15 (runs/run15_relayout.rst) lays stepping A out
-again from synthesis on that RTL, in the outline fixed at the freeze,
-and routes it to 0 router markers. Its flow differs from run 12's in
-three places, each with its cause in the record: resistance-aware global
-routing (commit 62d884f), a setup repair after the route stage's
-transition repair (commit bd7104a), and transition repair at every
-corner in the post-route stage (commit c448268).
+**At this commit stepping A is signed off on the current RTL, and
+stepping B is not.** Commit 580da7f mends the request FIFO's wait after
+a reset, after which `fab_req_ready` could stay low for good
+(specification, section 8.2; interface specification, section 12.3),
+with a bench case that fails without the mend. Run 15
+(runs/run15_relayout.rst) lays stepping A out again from synthesis on
+that RTL, in the outline fixed at the freeze, and routes it to 0 router
+markers. Its flow differs from run 12's in three places, each with its
+cause in the record: resistance-aware global routing (commit 62d884f), a
+setup repair after the route stage's transition repair (commit
+bd7104a), and transition repair at every corner in the post-route stage
+(commit c448268).
 
-- Stepping A, run 15's first whole sign-off run (`make signoff-a` on
-  the flow of commit bd7104a, 08:49 to 10:40 UTC on 27 December 2026):
-  **SIGNOFF FAIL rmu, 27 items passed, failed: electrical**. The 9
-  loads of one net (net38336, a BUFx10 with 20 loads) were over the
-  150 ps limit at FF alone, worst 152.0 ps (148.8 ps at SS). Setup
-  +6.133 ps (SS func) and hold +5.478 ps (FF) passed, as did drc, lvs,
-  routing, clocks, IR drop and every other item. Commit c448268 makes
-  the post-route stage repair transitions at SS, TT and FF, with the
-  loads of a net near its limit swapped to the threshold with the smaller
-  input pins; in a trial the net's worst load reads 147.4 ps and the
-  slacks are unchanged. The second sign-off run, on the database that
-  the changed stage builds, passed every transition item and every item
-  it reached before electrical, and failed electrical on the first run's
-  pending row alone (the tool reads signoff/pending); the row is gone,
-  and the third run on the same database was running when this commit
-  was made (from 11:42 UTC, about 1 h 50 min).
+- Stepping A, run 15's third whole sign-off run (`make signoff-a`, 11:42
+  to 13:54 UTC on 27 December 2026, database of 10:58 UTC from the
+  flow of commit c448268, pending file of commit 9973638): **SIGNOFF PASS rmu**
+  (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record). Setup +6.133 ps (SS func), hold
+  +5.478 ps (FF), power 112.45 mW, IR drop 0.740%. The own checks
+  passed on the same database (below).
+- The first sign-off run, on the database before commit c448268, gave
+  SIGNOFF FAIL rmu, 27 items passed, failed: electrical: the 9 loads of
+  one net (net38336, a BUFx10 with 20 loads) were over the 150 ps limit
+  at FF alone, worst 152.0 ps (148.8 ps at SS). Commit c448268 makes the
+  post-route stage repair transitions at SS, TT and FF, with the loads
+  of a net near its limit swapped to the threshold with the smaller
+  input pins (147.35 ps on that net after it). The second run, on the
+  repaired database, failed electrical on the first run's pending row
+  alone (the tool reads signoff/pending), and was stopped.
 - Stepping B: its ECO (both rounds) on run 15's routed database, with
   B's own sign-off and checks, has not finished (record
-  runs/run16_eco_b.rst). B's first round ran up to its route step on
-  the first post-route database, which the change above replaced.
+  runs/run16_eco_b.rst). Its first round on the repaired database is
+  routed (0 router markers, every net wired); on that round's
+  extraction 359 data pins are over B's 110 ps at SS (worst 210.7 ps),
+  228 at TT and 243 at FF, and setup is -1.5 ps at SS. The second round,
+  which repairs on those routed wires, was running at this commit.
 - The figures of release 1.2 and runs 12 to 14 below are of the RTL
   before the mend (commit 5bf4b8c) and are kept for comparison; each
   names its run. On that RTL stepping A was signed off (SIGNOFF PASS
@@ -103,9 +106,9 @@ first estimate.
 
 ## Targets and measured results: stepping A
 
-The run 15 column is run 15's first whole sign-off run (flow of commit
-bd7104a, 27 December 2026, record runs/run15_relayout.rst) unless the
-cell names another source. The run 12 column is run 12's sign-off run
+The run 15 column is run 15's third whole sign-off run (SIGNOFF PASS;
+database of 10:58 UTC from the flow of commit c448268, 27 December 2026,
+record runs/run15_relayout.rst) unless the cell names another source. The run 12 column is run 12's sign-off run
 on the RTL before the mend (release 1.2 gave every figure of it again).
 
 | Target | Limit | Run 15 (current RTL) | Run 12 (RTL before the mend) |
@@ -128,7 +131,7 @@ on the RTL before the mend (release 1.2 gave every figure of it again).
 | DRC, LVS | none | none: drc 3 of 3 items (the deck on 116 of the die's 578 windows, as the tool draws them), lvs 7 of 7 | none |
 | Static IR drop | 3% | 0.740% (5.18 mV) | 0.747% on VSS |
 | Power | figure | 112.45 mW (leakage 3.11 mW, clock 20.21 mW, macros 74.10 mW) | 110.30 mW |
-| Electrical (transition) | 150 ps data, 60 ps clock | first run **fail** (11 of 13 items): 9 loads of net38336 over at FF in both modes, worst 152.0 ps at _106313_/A2 (148.8 ps at SS, 147.3 ps at TT). After commit c448268, the second run's 13 transition items passed (the item failed on the stale pending row); the flow reads 147.35 ps on that net at FF | pass; worst data pin 145.1 ps at SS |
+| Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items). The first run, before commit c448268, failed (11 of 13): 9 loads of net38336 over at FF in both modes, worst 152.0 ps at _106313_/A2; the flow reads 147.35 ps on that net at FF after the repair | pass; worst data pin 145.1 ps at SS |
 | Scan shift, four-state reset | pass | pass on run 15's final netlist (16 chains, 0 errors; four-state PASS), with the floorplan check (PASS) and its bad case (fails as it must), run by hand at 11:50 UTC on the database of 10:58 UTC | pass (16 chains, 0 errors) |
 
 The bench prints the latency as the core edges from the fabric handshake to
@@ -171,17 +174,16 @@ their buffer against the 13 um of specification section 9.3: 0 of
 45.387 ps). Run 12's whole sign-off run is SIGNOFF PASS, on the RTL
 before the mend.
 
-On the current RTL (run 15), every item of the first sign-off run
-passed but electrical (see the status above and signoff/pending).
+On the current RTL, run 15's third whole sign-off run is
+SIGNOFF PASS rmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record: electrical, open in the first run on one net at FF,
+closed by the post-route stage of commit c448268.
 
-Open or weak, with their figures in the run records:
+Open or weak, with their figures in the run records (no row of
+stepping A is in signoff/pending):
 
-- Electrical in run 15: one net at FF alone, worst 152.0 ps, in the
-  first sign-off run. The post-route stage judged transitions at SS
-  alone until commit c448268; its repair keeps 2.65 ps of margin on
-  that net in the flow's reading, and the second run's transition items
-  passed. A whole sign-off run of the mended database had not finished
-  at this commit.
+- Transition margin: the load swaps of commit c448268 leave net38336 at
+  147.35 ps at FF in the flow's reading, 2.65 ps under the limit rather
+  than the 3 ps aimed at.
 - Hold margin: run 15's worst hold slack is +5.478 ps at FF (run 12:
   +0.551 ps, scan_in[7] to a miss-table flop's scan input, whose input
   budget follows the tree). The flow's own STA read +5.48 ps after the
@@ -346,16 +348,17 @@ it has not yet run on a routed ECO.
 ### Stepping B on run 15 (run 16, not finished)
 
 Run 16 (runs/run16_eco_b.rst) is stepping B's ECO on run 15's routed
-database. Its first round on the first post-route database of run 15
-read 1,744 data pins over 110 ps at SS on stepping A's extraction;
-the slew step resized 642 cells and added 168 buffers (0 pins over on
-its own reading, setup -1.1 ps on one endpoint), the hold step added 4
-delay cells, and legalization moved 370 cells. Its route step stopped
-once on DRT-1231 (u_pass_pipe.g2_pass[181]_reg/SE, which the retry
-cleared with 72 nets) and was then killed by the kernel for want of
-memory (37.2 GB at 4 threads beside stepping A's sign-off run). That
-database has since been replaced by commit c448268's post-route stage,
-so the ECO starts again on the new one.
+database. On the repaired database its first round resized 643 cells,
+added 168 buffers and 4 delay cells and moved 370 in legalization; its
+route step stopped once on DRT-1231 (u_pass_pipe.g2_pass[181]_reg/SE,
+the same pin in each try; the retry cleared 72 nets) and then routed to
+0 markers in 75 minutes at 6 threads. Two earlier tries were killed by
+the kernel for want of memory beside other runs (37.2 GB at 4 threads,
+35.9 GB at 6). The routed first round reads 359, 228 and 243 data pins
+over 110 ps at SS, TT and FF (worst 210.7 ps) and setup -1.5 ps. The
+setup check now judges the second round's legalized database (commit
+3706882); on the first round it had stopped `make eco` before the
+second round.
 
 ### Open for stepping B
 
