@@ -118,6 +118,22 @@ limits (build/rmu_b/eco_r2_2_measure_func.rpt)::
 Against run 14's routed first round (204, 101 and 108 pins, worst
 132.3 ps), more pins are over and the worst is far over: the lumped
 loads of the first round read 0 pins over at SS. The second round
-(``make -j 2 eco ECO_THREADS=6`` from 13:41 UTC) was in its slew step
-when this record was written; its figures, B's route, final database,
-sign-off run and own checks are still to come.
+(``make -j 2 eco ECO_THREADS=6`` from 13:41 UTC) ran its slew step::
+
+   vt: slew: 60 drivers of data pins over their limit at ss swapped to the fastest threshold; 302 data pins over after, list in eco_r2_slew_ss.rpt
+   slew: 181 far-load buffers, 51 drivers resized, 17 buffers at drivers
+   slew: ss: 0 data pins over 110 ps (changed nets on lumped loads)
+   slew_routed: func  ss data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    19.1 ps total       0.0 ps, setup failing     0 worst  -819.7 ps
+
+Its last line reads a worst setup slack of -819.7 ps with no endpoint
+failing, which does not add up; the cause was not looked into. The hold
+step's session on the slew step's database (build/rmu_b/eco_r2_4_hold_func.log)
+reads otherwise::
+
+   hold_func: func  ss data slew over    23 worst  152.6 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    19.1 ps total       0.0 ps, setup failing     0 worst    14.4 ps
+   hold_func: func  ff data slew over    31 worst  155.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     2.1 ps total       0.0 ps, setup failing     0 worst   257.9 ps
+
+So the slew step's own reading of its changed nets (0 pins over) and a
+new session's (23 at SS, 31 at FF) disagree. The second round's route,
+B's final database, sign-off run and own checks were still to come when
+this record was written.
