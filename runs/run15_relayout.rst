@@ -460,6 +460,8 @@ What was not run or checked here
 ================================
 
 The figures above are the flow's own STA where they are not the
-sign-off's or the own checks'. The own checks' run inside ``make
-signoff-a`` came after this record was written; their run by hand on
-the same database is above.
+sign-off's or the own checks'. The own checks inside the third ``make
+signoff-a`` (after its sign-off run, to about 14:03 UTC) gave the same
+verdicts as their run by hand above: ``scan_shift: PASS``, ``four_state:
+PASS``, ``targets: PASS``, ``check: PASS``, and the floorplan check's
+bad case ``check: FAIL, 1 failures`` (66 misplaced pins), as it must.
