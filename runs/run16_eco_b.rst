@@ -137,3 +137,26 @@ So the slew step's own reading of its changed nets (0 pins over) and a
 new session's (23 at SS, 31 at FF) disagree. The second round's route,
 B's final database, sign-off run and own checks were still to come when
 this record was written.
+
+.. image:: img/run16_eco_cells_small.png
+
+The cells that both rounds changed, drawn by ``make eco-picture`` from
+the second round's legalized database (build/rmu_b/eco_r2_5_legal.odb,
+14:05 UTC)::
+
+   eco: 370 added, 464 resized, 249 swapped, 0 moved of 129360 cells
+
+The second round's setup check on that database (commit 3706882) ended
+``eco_5_setup: done`` (passed). Its route step
+(``eco_r2_6_route``) was running when the session ended, and ends with
+it; the stages before it are kept by their stamps, so ``make -j 2 eco
+ECO_THREADS=6`` resumes at that route.
+
+What went unchecked
+===================
+
+Stepping B's final database, GDS, sign-off run, ``make check-eco`` and
+gate simulations of this run do not exist yet. The slew step's reading
+of its changed nets (0 pins over) against a new session's (23 at SS, 31
+at FF), and the -819.7 ps setup figure in the slew step's log, are not
+explained.
