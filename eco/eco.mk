@@ -15,9 +15,10 @@ ECO_RUN     := env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_INPUT=$(ECO_INPUT
 ECO_ROUTE   := $(ECO_RUN) LD_PRELOAD=$(JEMALLOC)
 
 .PHONY: eco eco-extract eco-measure eco-slew eco-hold eco-setup eco-legal eco-route eco-final eco-gds eco-report \
-        eco-r2-extract eco-r2-measure eco-r2-slew eco-r2-hold eco-r2-legal eco-r2-route check-eco check-eco-bad
+        eco-r2-extract eco-r2-measure eco-r2-slew eco-r2-hold eco-r2-legal eco-r2-route \
+        eco-r3-extract eco-r3-measure eco-r3-slew eco-r3-hold eco-r3-legal eco-r3-route check-eco check-eco-bad
 
-eco: eco-gds eco-setup eco-report eco-r2-measure
+eco: eco-gds eco-setup eco-report eco-r2-measure eco-r3-measure
 
 # ----------------------------------------------------------------------
 # Stages
@@ -44,16 +45,16 @@ eco-hold: eco-slew
 	@$(ECO_RUN) MODE=shift $(STAGE) eco_4_hold_shift $(ECO_DIR)/eco_4_hold_shift.odb $(ECO_DIR)/eco_4_hold_func.odb \
 	  eco/hold.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/hold.tcl
 
-# The setup check judges the last round before its route: the second
-# round's legalized database on the first round's routed extraction,
+# The setup check judges the last round before its route: the third
+# round's legalized database on the second round's routed extraction,
 # against stepping A's figures from the measure stage. The first round
-# reads its changed nets on lumped loads, and the second round repairs
+# reads its changed nets on lumped loads, and the later rounds repair
 # setup on the routed wires; run 16's first round read -1.1 ps at SS on
 # one endpoint (stepping A +6.1 ps), which the check, then on the first
 # round, failed before the second round could run.
-eco-setup: eco-r2-legal eco-measure
-	@$(ECO_R2_RUN) SETUP_INPUT=eco_r2_5_legal $(STAGE) eco_5_setup $(ECO_DIR)/eco_5_setup.rpt $(ECO_DIR)/eco_r2_5_legal.odb \
-	  $(ECO_DIR)/spef_r1/ff.spef eco/setup.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/setup.tcl
+eco-setup: eco-r3-legal eco-measure
+	@$(ECO_R3_RUN) SETUP_INPUT=eco_r3_5_legal $(STAGE) eco_5_setup $(ECO_DIR)/eco_5_setup.rpt $(ECO_DIR)/eco_r3_5_legal.odb \
+	  $(ECO_DIR)/spef_r2/ff.spef eco/setup.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/setup.tcl
 
 # Legalization follows the hold repair, so that a setup miss of stepping
 # A does not hold back the routed database.
@@ -116,19 +117,67 @@ eco-r2-legal: eco-r2-hold
 
 eco-r2-route: eco-r2-legal
 	@test -f $(JEMALLOC) || { echo "eco-r2-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
-	@$(ECO_ROUTE) SPEF_DIR=$(ECO_DIR)/spef_r1 ROUTE_INPUT=eco_r2_5_legal ROUTE_OUTPUT=9_post ROUTE_TAG=eco_r2_6 ROUTE_PRECLEAR=0 \
+	@$(ECO_ROUTE) SPEF_DIR=$(ECO_DIR)/spef_r1 ROUTE_INPUT=eco_r2_5_legal ROUTE_OUTPUT=eco_r2_6_route ROUTE_TAG=eco_r2_6 ROUTE_PRECLEAR=0 \
 	  ROUTE_TOUCHED="r2_slew r2_hold_func r2_hold_shift r2_legal" \
-	  $(STAGE) eco_r2_6_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_r2_5_legal.odb \
+	  $(STAGE) eco_r2_6_route $(ECO_DIR)/eco_r2_6_route.odb $(ECO_DIR)/eco_r2_5_legal.odb \
 	  eco/route.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
 
-eco-final: eco-r2-route
+# ----------------------------------------------------------------------
+# Third round
+# ----------------------------------------------------------------------
+
+# The second round's slew step judged itself on lumped loads (see
+# eco/slew_split.tcl), so its routed result is extracted and repaired
+# once more, with the extraction read again after each pass, and routed
+# into the name of the flow's post-route database, which the flow's
+# final stage reads.
+ECO_R3_RUN := $(ECO_RUN) SPEF_DIR=$(ECO_DIR)/spef_r2
+
+eco-r3-extract: eco-r2-route
+	@$(ECO_R3_RUN) EXTRACT_ODB=$(ECO_DIR)/eco_r2_6_route.odb $(STAGE) eco_r3_1_extract $(ECO_DIR)/spef_r2/ff.spef \
+	  $(ECO_DIR)/eco_r2_6_route.odb eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
+
+# The second round's routed database against stepping B's limits
+eco-r3-measure: eco-r3-extract
+	@for mode in func shift; do \
+	  $(ECO_R3_RUN) MODE=$$mode STAGE=round2 REPORT=$(ECO_DIR)/eco_r3_2_measure_$$mode.rpt MEASURE_ODB=$(ECO_DIR)/eco_r2_6_route.odb \
+	    $(STAGE) eco_r3_2_measure_$$mode $(ECO_DIR)/eco_r3_2_measure_$$mode.rpt $(ECO_DIR)/eco_r2_6_route.odb $(ECO_DIR)/spef_r2/ff.spef \
+	    eco/measure.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/measure.tcl || exit 1; \
+	done
+
+eco-r3-slew: eco-r3-extract
+	@$(ECO_R3_RUN) SLEW_INPUT=eco_r2_6_route SLEW_OUTPUT=eco_r3_3_slew SLEW_TAG=r3_slew \
+	  $(STAGE) eco_r3_3_slew $(ECO_DIR)/eco_r3_3_slew.odb $(ECO_DIR)/eco_r2_6_route.odb $(ECO_DIR)/spef_r2/ff.spef \
+	  eco/slew_split.tcl eco/sizes.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/slew_split.tcl
+
+ECO_R3_HOLD := $(ECO_R3_RUN) HOLD_FIRST=eco_r3_3_slew HOLD_TAG=eco_r3_4_hold HOLD_TOUCHED=r3_hold
+
+eco-r3-hold: eco-r3-slew
+	@$(ECO_R3_HOLD) MODE=func $(STAGE) eco_r3_4_hold_func $(ECO_DIR)/eco_r3_4_hold_func.odb $(ECO_DIR)/eco_r3_3_slew.odb \
+	  eco/hold.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/hold.tcl
+	@$(ECO_R3_HOLD) MODE=shift $(STAGE) eco_r3_4_hold_shift $(ECO_DIR)/eco_r3_4_hold_shift.odb $(ECO_DIR)/eco_r3_4_hold_func.odb \
+	  eco/hold.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/hold.tcl
+
+eco-r3-legal: eco-r3-hold
+	@$(ECO_R3_RUN) LEGAL_INPUT=eco_r3_4_hold_shift LEGAL_OUTPUT=eco_r3_5_legal LEGAL_TOUCHED="r3_slew r3_hold_func r3_hold_shift" LEGAL_TAG=r3_legal \
+	  $(STAGE) eco_r3_5_legal $(ECO_DIR)/eco_r3_5_legal.odb $(ECO_DIR)/eco_r3_4_hold_shift.odb \
+	  eco/legal.tcl $(ECO_COMMON) -- $(OPENROAD) eco/legal.tcl
+
+eco-r3-route: eco-r3-legal
+	@test -f $(JEMALLOC) || { echo "eco-r3-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
+	@$(ECO_ROUTE) SPEF_DIR=$(ECO_DIR)/spef_r2 ROUTE_INPUT=eco_r3_5_legal ROUTE_OUTPUT=9_post ROUTE_TAG=eco_r3_6 ROUTE_PRECLEAR=0 \
+	  ROUTE_TOUCHED="r3_slew r3_hold_func r3_hold_shift r3_legal" \
+	  $(STAGE) eco_r3_6_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_r3_5_legal.odb \
+	  eco/route.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
+
+eco-final: eco-r3-route
 	@$(ECO_RUN) FINAL_INPUT=9_post.odb $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
 
 eco-gds: eco-final
 	@$(ECO_RUN) $(STAGE) eco_9_gds $(ECO_DIR)/final.gds $(ECO_DIR)/final.def flow/gds.sh scripts/gds_picture.py -- sh flow/gds.sh
 
 # Stepping B's routed database extracted and measured as stepping A's was
-eco-report: eco-r2-route
+eco-report: eco-r3-route
 	@$(ECO_RUN) EXTRACT_ODB=$(ECO_DIR)/9_post.odb SPEF_DIR=$(ECO_DIR)/spef_b $(STAGE) eco_10_extract $(ECO_DIR)/spef_b/ff.spef \
 	  $(ECO_DIR)/9_post.odb eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
 	@for mode in func shift; do \
@@ -190,7 +239,7 @@ four-state-sim-b:
 
 # Where the ECO changed cells, drawn from its legalized database (or
 # ECO_PICTURE_ODB) and its touched lists
-ECO_PICTURE_ODB ?= $(ECO_DIR)/eco_r2_5_legal.odb
+ECO_PICTURE_ODB ?= $(ECO_DIR)/eco_r3_5_legal.odb
 ECO_PICTURE_DIR ?= $(ECO_DIR)/pictures
 
 .PHONY: eco-picture

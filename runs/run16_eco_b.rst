@@ -148,15 +148,78 @@ the second round's legalized database (build/rmu_b/eco_r2_5_legal.odb,
 
 The second round's setup check on that database (commit 3706882) ended
 ``eco_5_setup: done`` (passed). Its route step
-(``eco_r2_6_route``) was running when the session ended, and ends with
-it; the stages before it are kept by their stamps, so ``make -j 2 eco
-ECO_THREADS=6`` resumes at that route.
+(``eco_r2_6_route``) was running when that session ended.
 
-What went unchecked
+Second round routed
 ===================
 
-Stepping B's final database, GDS, sign-off run, ``make check-eco`` and
-gate simulations of this run do not exist yet. The slew step's reading
-of its changed nets (0 pins over) against a new session's (23 at SS, 31
-at FF), and the -819.7 ps setup figure in the slew step's log, are not
-explained.
+``make -j 2 eco ECO_THREADS=6`` from 14:40 UTC the next session resumed
+at the second round's route step, alone on the machine: 249 touched
+instances, 494 nets, one attempt, 47 minutes, every routable net wired,
+no DRT-1231 stop this time. Its final, GDS and report stages followed;
+the report extracts the routed database again and measures it
+(build/rmu_b/eco_11_report_func.rpt, kept from that run)::
+
+   report: func  ss data slew over    92 worst  209.6 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    19.5 ps total       0.0 ps, setup failing    37 worst   -11.6 ps
+   report: func  tt data slew over    57 worst  202.7 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     9.1 ps total       0.0 ps, setup failing     0 worst   186.4 ps
+   report: func  ff data slew over    58 worst  200.7 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     2.2 ps total       0.0 ps, setup failing     0 worst   257.9 ps
+   report: shift ss data slew over    92 worst  209.6 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    24.3 ps total       0.0 ps, setup failing     0 worst   778.0 ps
+
+So the second round took the pins over 110 ps from 359 / 228 / 243 to
+92 / 57 / 58, but left the worst where it was and broke setup at SS on
+37 endpoints. Three causes, each read off this run:
+
+1. **The slew step judged itself on lumped loads.** A copy of
+   eco/slew_routed.tcl with the slew of three pins printed between its
+   steps (scratch run, same inputs) read scan_enable_leaf_1049/A at
+   155.9 ps before the first pass and 33.6 ps after it, where the pass
+   had only resized that net's driver (scan_enable_trunk_45 to
+   BUFx24_ASAP7_75t_SL). In a new session, a resize alone keeps the
+   net's extracted parasitics (157.8 ps before, 152.6 ps after the same
+   swap), so it is the step's new instances and nets that make the timer
+   drop the extracted parasitics of the nets it has not touched. From the
+   first pass on, the step counted on pin loads without wires, hence its
+   0 pins over. Its passes also marked a net as split when all its groups
+   were near the driver, so a resized driver that stayed too weak got no
+   second try.
+2. **A buffer at a far group's centre leaves the wire in front of it.**
+   The worst pins after routing are the inputs of the second round's own
+   far-load buffers: eco_far_buf_34/A at 209.6 ps, 35 and 36 at 200.3
+   and 199.3 ps, all on _070686_, whose driver eco_slew_buf_9 (BUFx6f,
+   at 98, 89 um) now drives three buffers 27 to 60 um away over 25.0 fF
+   of wire. The Elmore delay from the driver to eco_far_buf_34/A in the
+   extraction is 69.6 ps: the transition is the wire's, and moving the
+   loads behind a buffer at the far end does not shorten it.
+3. **Setup.** The 37 failing endpoints are desc[18] of the line slots,
+   all through eco_far_buf_30, a buffer that the second round put 80.4
+   um from its driver eco_slew_buf_149 for one load: -11.6 ps at
+   u_line_slots.gen_slot[0].desc[18]_reg.
+
+The slew step's -819.7 ps is the timer's worst slack after the step's
+netlist edits; report_checks in the same session reads +14.4 ps for
+core_clk, as does a new session, so it is a figure of the edited
+session and not of the database.
+
+Third round
+===========
+
+eco/slew_split.tcl (stages eco-r3-* in eco/eco.mk) extracts the routed
+second round and repairs once more:
+
+- after each pass it reads the extraction again for every corner, so
+  untouched and resized nets are judged on their extracted wires, a net
+  it split on its whole old tree, and its own new nets on lumped shares;
+- a far group gets repeaters on the straight line from the driver to
+  the group's centre (one per 40 um of Manhattan distance less one, at
+  least one) instead of one buffer at the centre;
+- a group near the driver gets a buffer at its centre when the driver
+  cannot grow or a resize in an earlier pass did not bring the net under
+  104 ps; a net counts as split only once a buffer went in.
+
+Two scratch trials of the first and third points on the first round's
+routed database, before the repeaters were written: the first, without
+the split-net change, ended at 23 data pins over 110 ps at SS and 31 at
+FF in its own reading, the figures of the second round's hold-step
+session, and got no further in two more passes; the second, with it,
+ended at 0 at all three corners, its own new nets still read as lumped
+loads.
