@@ -13,16 +13,14 @@ the interface specification. These notes give what chip integration must
 provide and what it receives.
 
 The die is 330.21 x 166.32 um. Measured figures in these notes come
-from run 12, the signed-off build of stepping A (release 1.1): the clock
-insertion delays from the views that ``make views`` built from its final
-database, and the IR drop from its whole sign-off run. The pin map is
-run 09's (release 1.0), and run 12's ``rmu_pins.rpt`` is the same file
-line for line. Stepping B keeps A's pins, clock trees and supply grid
-(its ECO changes data cells and the wires of their nets, not clock
-cells). Its views were built by release 1.2's ``make views`` from run
-14's final database: its pin map is A's line for line, and its clock
-arcs lie within 1.2 ps of A's (section 2.2). Stepping B is not signed
-off (two items open, README, Stepping B).
+from run 15, the signed-off build of stepping A on the current RTL: the
+clock insertion delays from the views that ``make views-a`` built from
+its final database, and the IR drop from its whole sign-off run. The pin
+map is run 09's (release 1.0); run 15 keeps the outline and pin
+placement fixed at the freeze, and its floorplan check passed. Stepping
+B keeps A's pins, clock trees and supply grid (its ECO changes data
+cells and the wires of their nets, not clock cells). Stepping B is not
+signed off (README, Stepping B).
 
 2 Clocks
 ========
@@ -61,7 +59,7 @@ only cycles in which both clocks run.
 
 The block's clock trees are built and routed, so the chip clock tree must
 balance their insertion delay against the partners' clocks. The insertion
-delays of run 12 (stepping A) are given in the following table, measured in ``func`` mode
+delays of run 15 (stepping A) are given in the following table, measured in ``func`` mode
 on its final database with the extracted parasitics of section 7. The mean is
 the average arrival of the rising edge at the block's registers. The minimum
 and maximum are the rising-edge clock-tree arcs of the Liberty model, which is
@@ -79,57 +77,53 @@ what a chip-level timer reads. The pin capacitance is the model's.
      - Pin cap. (fF)
    * - ``core_clk``
      - SS
-     - 241.1
-     - 190.2
-     - 291.6
-     - 13.1
+     - 232.1
+     - 176.3
+     - 268.6
+     - 11.5
    * - ``core_clk``
      - TT
-     - 192.8
-     - 151.7
-     - 236.8
-     - 13.3
+     - 183.6
+     - 139.6
+     - 212.9
+     - 11.7
    * - ``core_clk``
      - FF
-     - 167.7
-     - 131.4
-     - 209.1
-     - 13.6
+     - 158.2
+     - 119.9
+     - 184.1
+     - 12.0
    * - ``fabric_clk``
      - SS
-     - 94.5
-     - 60.4
-     - 106.0
-     - 7.1
+     - 90.0
+     - 53.5
+     - 102.7
+     - 5.9
    * - ``fabric_clk``
      - TT
-     - 74.9
-     - 49.9
-     - 84.4
-     - 7.3
+     - 71.1
+     - 42.3
+     - 82.0
+     - 6.1
    * - ``fabric_clk``
      - FF
-     - 65.0
-     - 45.0
-     - 74.0
-     - 7.6
+     - 61.8
+     - 36.9
+     - 72.0
+     - 6.4
 
-The spread of ``core_clk`` (101 ps between the arcs at SS) is the
+The spread of ``core_clk`` (92 ps between the arcs at SS) is the
 tree's skew as the model gives it; the project's targets check reads
-97.8 ps of skew and 335.6 ps of insertion at SS, within the
-specification's own bars of 125 ps and 400 ps. Sign-off extracts the
-layout with its own tools and measured a ``core_clk`` mean of 268.8 ps at
-SS on the same database (``fabric_clk`` 113.7 ps), so the views' means
-are about 28 ps (core_clk) and 19 ps (fabric_clk) early against the
-sign-off's. In run 09 the views of stepping B gave A's arcs to the tenth
-of a picosecond. In release 1.2 the views of stepping B (run 14) give
-``core_clk`` arcs 0.4 ps later than A's at SS (190.6 and 292.0 ps
-against 190.2 and 291.6 ps) and 0.4 ps at TT, and ``fabric_clk`` arcs up
-to 1.1 ps earlier (59.7 and 105.1 ps at SS, 44.1 and 72.8 ps at FF); the mean register arrival
-is 241.5 ps (``core_clk``) and 94.2 ps (``fabric_clk``) at SS, against
-A's 241.1 and 94.5 ps. No clock cell changed (the sign-off's frozen
-item on the clock tree passes); the shifts were not traced, and the
-ECO's rerouted data nets beside the clock wires are the likely cause.
+89.6 ps of skew and 311.2 ps of insertion at SS on the same database,
+within the specification's own bars of 125 ps and 400 ps. Each corner's
+model is written in an OpenROAD session of its own with only that
+corner's libraries loaded: with several corners loaded, a fast model
+can take the slow corner's clock-to-output and hide hold misses at the
+top. The clock-to-output of ``fab_req_ready`` at the smallest load and
+input transition reads 273.6 ps at SS, 196.4 ps at TT and 152.4 ps at
+FF in the three models. Sign-off extracts the layout with its own tools;
+its clocks item gives a clock latency of 259.5 ps for the same database.
+Stepping B's views of the current RTL have not been built.
 
 3 Resets and start-up
 =====================
@@ -305,9 +299,9 @@ The static IR drop inside the block is limited by the specification to 3% per
 rail, measured from the block's supply pins at the workload's power. The block
 is flat, so this is the whole of its share, and the drop of the chip grid down
 to the block's supply pins must be held within the chip's own share of its
-budget. The sign-off run of run 12 (release 1.1) measured the drop given in
-the following table, with ideal supplies on every M9 pin shape and
-110.30 mW of block power.
+budget. The sign-off run of run 15 measured the drop given in the
+following table, with ideal supplies on every M9 pin shape and 112.45 mW
+of block power.
 
 .. list-table::
    :header-rows: 1
@@ -318,19 +312,17 @@ the following table, with ideal supplies on every M9 pin shape and
      - Limit
      - Worst point
    * - ``VDD``
-     - 0.72% (5.03 mV)
+     - 0.72% (5.06 mV)
      - 3%
      - ``gen_bank[2].u_tlb_bank.u_way0_ram.u_macro`` (160.964, 70.512)
    * - ``VSS``
-     - 0.75% (5.23 mV)
+     - 0.74% (5.18 mV)
      - 3%
      - ``gen_bank[5].u_tlb_bank.u_way0_ram.u_macro`` (230.408, 95.760)
 
-The block therefore uses about a quarter of its share on each rail.
-Stepping B's sign-off run in release 1.2 measured nearly the same drops
-(0.719% on ``VDD`` against A's 0.718%, 0.747% on ``VSS`` as A, at the
-same two points) with 110.32 mW of block power; the same run of
-stepping A gave the figures of the table again.
+The block therefore uses about a quarter of its share on each rail. Run
+12, on the RTL before the request FIFO's mend, measured 0.72% and 0.75%
+at the same two points with 110.30 mW.
 
 6 Timing at the ports
 =====================
