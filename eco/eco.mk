@@ -16,7 +16,7 @@ ECO_ROUTE   := $(ECO_RUN) LD_PRELOAD=$(JEMALLOC)
 
 .PHONY: eco eco-extract eco-measure eco-slew eco-hold eco-setup eco-legal eco-route eco-final eco-gds eco-report \
         eco-r2-extract eco-r2-measure eco-r2-slew eco-r2-hold eco-r2-legal eco-r2-route \
-        eco-r3-extract eco-r3-measure eco-r3-slew eco-r3-hold eco-r3-legal eco-r3-route check-eco check-eco-bad
+        eco-r3-extract eco-r3-measure eco-r3-slew eco-r3-hold eco-r3-legal eco-r3-route eco-r3-fix check-eco check-eco-bad
 
 eco: eco-gds eco-setup eco-report eco-r2-measure eco-r3-measure
 
@@ -165,19 +165,27 @@ eco-r3-legal: eco-r3-hold
 
 eco-r3-route: eco-r3-legal
 	@test -f $(JEMALLOC) || { echo "eco-r3-route: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
-	@$(ECO_ROUTE) SPEF_DIR=$(ECO_DIR)/spef_r2 ROUTE_INPUT=eco_r3_5_legal ROUTE_OUTPUT=9_post ROUTE_TAG=eco_r3_6 ROUTE_PRECLEAR=0 \
+	@$(ECO_ROUTE) SPEF_DIR=$(ECO_DIR)/spef_r2 ROUTE_INPUT=eco_r3_5_legal ROUTE_OUTPUT=eco_r3_6_route ROUTE_TAG=eco_r3_6 ROUTE_PRECLEAR=0 \
 	  ROUTE_TOUCHED="r3_slew r3_hold_func r3_hold_shift r3_legal" \
-	  $(STAGE) eco_r3_6_route $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_r3_5_legal.odb \
+	  $(STAGE) eco_r3_6_route $(ECO_DIR)/eco_r3_6_route.odb $(ECO_DIR)/eco_r3_5_legal.odb \
 	  eco/route.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route.tcl
 
-eco-final: eco-r3-route
+# Router iterations again on the third round's routed database, into the
+# name of the flow's post-route database, which the final stage reads
+eco-r3-fix: eco-r3-route
+	@test -f $(JEMALLOC) || { echo "eco-r3-fix: $(JEMALLOC) missing (apt package libjemalloc2)"; exit 1; }
+	@$(ECO_ROUTE) FIX_INPUT=eco_r3_6_route FIX_OUTPUT=9_post FIX_TAG=eco_r3_7_fix \
+	  $(STAGE) eco_r3_7_fix $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_r3_6_route.odb \
+	  eco/route_fix.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route_fix.tcl
+
+eco-final: eco-r3-fix
 	@$(ECO_RUN) FINAL_INPUT=9_post.odb $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
 
 eco-gds: eco-final
 	@$(ECO_RUN) $(STAGE) eco_9_gds $(ECO_DIR)/final.gds $(ECO_DIR)/final.def flow/gds.sh scripts/gds_picture.py -- sh flow/gds.sh
 
 # Stepping B's routed database extracted and measured as stepping A's was
-eco-report: eco-r3-route
+eco-report: eco-r3-fix
 	@$(ECO_RUN) EXTRACT_ODB=$(ECO_DIR)/9_post.odb SPEF_DIR=$(ECO_DIR)/spef_b $(STAGE) eco_10_extract $(ECO_DIR)/spef_b/ff.spef \
 	  $(ECO_DIR)/9_post.odb eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
 	@for mode in func shift; do \

@@ -223,3 +223,45 @@ FF in its own reading, the figures of the second round's hold-step
 session, and got no further in two more passes; the second, with it,
 ended at 0 at all three corners, its own new nets still read as lumped
 loads.
+
+The third round ran in ``make -j 2 eco ECO_THREADS=6`` from 15:38 UTC,
+alone on the machine (build/rmu_b/eco_r3_3_slew.log and the logs after
+it; the second round's extraction)::
+
+   slew_split: func  ss data slew over    92 worst  209.6 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    19.5 ps total       0.0 ps, setup failing    37 worst   -11.6 ps
+   vt: slew: 31 drivers of data pins over their limit at ss swapped to the fastest threshold; 86 data pins over after, list in eco_r3_slew_ss.rpt
+   slew: pass 1: 64 nets with pins over 104 ps, 81 changes; extraction read again
+   slew: pass 2: 3 nets with pins over 104 ps, 2 changes; extraction read again
+   slew: pass 3: 1 nets with pins over 104 ps, 0 changes; extraction read again
+   slew: ss: 1 data pins over 110 ps
+   slew: 75 load buffers, 11 drivers resized, 4 buffers at drivers
+   vt: setup pass 1: 32 endpoints under 3 ps, 82 swaps
+   r3_slew: 79 added, 101 resized, 0 moved
+   hold_func: func  ss data slew over     1 worst  112.5 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    19.5 ps total       0.0 ps, setup failing     0 worst    15.1 ps
+   hold_func: func  ff data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     2.2 ps total       0.0 ps, setup failing     0 worst   257.9 ps
+   r3_hold_func: 0 added, 0 resized, 0 moved
+   r3_hold_shift: 0 added, 0 resized, 0 moved
+   legal: 90 changed instances free, 137741 locked
+   r3_legal: 0 added, 0 resized, 86 moved
+   setup: func ss worst    15.1 ps (stepping A     6.1 ps),     0 endpoints failing (stepping A     0), PASS
+
+The one pin left over 110 ps, place27247/A at 112.5 ps on net27251, is
+read on that net's old extracted tree, which still holds the 58 um of
+wire to the far buffer that the pass moved behind a repeater halfway.
+The "resized" count of the touched list takes in the threshold swaps
+(11 resized, 90 swapped).
+
+The third round's route (``eco_r3_6_route``): 90 touched instances, 163
+nets. The first attempt stopped on DRT-1231 after 43 minutes, in its
+third iteration (markers 1,854 and 88 before it), at
+u_dc_array.gen_set[39].valid[1]_reg/SE, a pin that no earlier run
+named; the retry cleared 47 nets. The second attempt finished after 41
+minutes with 61 markers left (1,963, 156, 117, then 61 in each of the
+last six iterations): 22 shorts, 19 metal spacing, 12 end-of-line
+keep-out, 6 cut spacing and 2 end-of-line spacing, many of them between
+the round's new repeaters' nets or clock nets and the VDD and VSS
+rails on M2 and M3 (build/rmu_b/eco_r3_6_route_drc.rpt). The route
+step checks that every net has a wire, not the markers, so ``make eco``
+went on to the final stage; it was stopped there, and a route-fix stage
+(eco/route_fix.tcl, ``eco_r3_7_fix``) now runs the router again on the
+routed database and fails if markers are left.
