@@ -16,7 +16,7 @@ ECO_ROUTE   := $(ECO_RUN) LD_PRELOAD=$(JEMALLOC)
 
 .PHONY: eco eco-extract eco-measure eco-slew eco-hold eco-setup eco-legal eco-route eco-final eco-gds eco-report \
         eco-r2-extract eco-r2-measure eco-r2-slew eco-r2-hold eco-r2-legal eco-r2-route \
-        eco-r3-extract eco-r3-measure eco-r3-slew eco-r3-hold eco-r3-legal eco-r3-route eco-r3-fix check-eco check-eco-bad
+        eco-r3-extract eco-r3-measure eco-r3-slew eco-r3-hold eco-r3-legal eco-r3-route eco-r3-fix eco-r3-swap check-eco check-eco-bad
 
 eco: eco-gds eco-setup eco-report eco-r2-measure eco-r3-measure
 
@@ -178,19 +178,26 @@ eco-r3-fix: eco-r3-route
 	  $(STAGE) eco_r3_7_fix $(ECO_DIR)/9_post.odb $(ECO_DIR)/eco_r3_6_route.odb \
 	  eco/route_fix.tcl flow/route_retry.tcl $(ECO_COMMON) -- $(OPENROAD) eco/route_fix.tcl
 
-eco-final: eco-r3-fix
-	@$(ECO_RUN) FINAL_INPUT=9_post.odb $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/9_post.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
+# Threshold swaps on the routed database and its extraction (the report's
+# extraction stage), which keep every wire
+eco-r3-swap: eco-r3-fix
+	@$(ECO_RUN) EXTRACT_ODB=$(ECO_DIR)/9_post.odb SPEF_DIR=$(ECO_DIR)/spef_b $(STAGE) eco_10_extract $(ECO_DIR)/spef_b/ff.spef \
+	  $(ECO_DIR)/9_post.odb eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
+	@$(ECO_RUN) SPEF_DIR=$(ECO_DIR)/spef_b SWAP_INPUT=9_post SWAP_OUTPUT=eco_r3_8_swap \
+	  $(STAGE) eco_r3_8_swap $(ECO_DIR)/eco_r3_8_swap.odb $(ECO_DIR)/9_post.odb $(ECO_DIR)/spef_b/ff.spef \
+	  eco/swap.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/swap.tcl
+
+eco-final: eco-r3-swap
+	@$(ECO_RUN) FINAL_INPUT=eco_r3_8_swap.odb $(STAGE) eco_8_final $(ECO_DIR)/final.odb $(ECO_DIR)/eco_r3_8_swap.odb flow/final.tcl $(COMMON) -- $(OPENROAD) flow/final.tcl
 
 eco-gds: eco-final
 	@$(ECO_RUN) $(STAGE) eco_9_gds $(ECO_DIR)/final.gds $(ECO_DIR)/final.def flow/gds.sh scripts/gds_picture.py -- sh flow/gds.sh
 
 # Stepping B's routed database extracted and measured as stepping A's was
-eco-report: eco-r3-fix
-	@$(ECO_RUN) EXTRACT_ODB=$(ECO_DIR)/9_post.odb SPEF_DIR=$(ECO_DIR)/spef_b $(STAGE) eco_10_extract $(ECO_DIR)/spef_b/ff.spef \
-	  $(ECO_DIR)/9_post.odb eco/extract.tcl eco/common.tcl $(COMMON) -- $(OPENROAD) eco/extract.tcl
+eco-report: eco-r3-swap
 	@for mode in func shift; do \
-	  $(ECO_RUN) MODE=$$mode STAGE=report REPORT=$(ECO_DIR)/eco_11_report_$$mode.rpt MEASURE_ODB=$(ECO_DIR)/9_post.odb SPEF_DIR=$(ECO_DIR)/spef_b \
-	    $(STAGE) eco_11_report_$$mode $(ECO_DIR)/eco_11_report_$$mode.rpt $(ECO_DIR)/9_post.odb $(ECO_DIR)/spef_b/ff.spef \
+	  $(ECO_RUN) MODE=$$mode STAGE=report REPORT=$(ECO_DIR)/eco_11_report_$$mode.rpt MEASURE_ODB=$(ECO_DIR)/eco_r3_8_swap.odb SPEF_DIR=$(ECO_DIR)/spef_b \
+	    $(STAGE) eco_11_report_$$mode $(ECO_DIR)/eco_11_report_$$mode.rpt $(ECO_DIR)/eco_r3_8_swap.odb $(ECO_DIR)/spef_b/ff.spef \
 	    eco/measure.tcl $(ECO_COMMON) $(ECO_SDC) -- $(OPENROAD) eco/measure.tcl || exit 1; \
 	done
 
