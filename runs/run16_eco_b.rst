@@ -265,3 +265,47 @@ step checks that every net has a wire, not the markers, so ``make eco``
 went on to the final stage; it was stopped there, and a route-fix stage
 (eco/route_fix.tcl, ``eco_r3_7_fix``) now runs the router again on the
 routed database and fails if markers are left.
+
+Route fix and threshold swaps
+=============================
+
+``make -j 2 eco ECO_THREADS=6`` from 17:23 UTC ran the route-fix stage
+alone (``eco_r3_7_fix``, 40 minutes, 43.2 GB peak at 6 threads): markers
+after each iteration 6, 6, 6, 4, 4, 0; no antenna violation::
+
+   fix: 0 router markers left (list in build/rmu_b/eco_r3_7_fix_drc.rpt)
+
+The report stage on the fixed database, before the swap stage existed
+(its eco_11_report_func.rpt, since overwritten)::
+
+   report: func  ss data slew over     1 worst  113.5 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    19.6 ps total       0.0 ps, setup failing     0 worst    13.8 ps
+   report: func  tt data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     9.1 ps total       0.0 ps, setup failing     0 worst   186.4 ps
+   report: func  ff data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     2.2 ps total       0.0 ps, setup failing     0 worst   257.9 ps
+
+The pin over was _153946_/B at 113.4 ps; place27247/A, which the third
+round's own reading had left over on a stale tree, is no longer listed.
+A threshold-swap stage (eco/swap.tcl, ``eco_r3_8_swap``, 5 minutes) on
+the fixed database and its extraction, as in stepping A's post-route
+stage::
+
+   vt: slew: 1 drivers of data pins over their limit at ss swapped to the fastest threshold; 0 data pins over after, list in eco_r3_8_swap_slew_ss.rpt
+   vt: slew loads at ss: 0 loads swapped one threshold slower; 0 data pins over 107 ps after, list in eco_r3_8_swap_slew_loads_ss.rpt
+   r3_swap: 0 added, 1 resized, 0 moved
+
+The final database's report (build/rmu_b/eco_11_report_func.rpt and
+eco_11_report_shift.rpt, 18:26 UTC)::
+
+   report: func  ss data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    19.6 ps total       0.0 ps, setup failing     0 worst    13.8 ps
+   report: func  tt data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     9.1 ps total       0.0 ps, setup failing     0 worst   186.4 ps
+   report: func  ff data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     2.2 ps total       0.0 ps, setup failing     0 worst   257.9 ps
+   report: shift ss data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst    24.3 ps total       0.0 ps, setup failing     0 worst   778.0 ps
+   report: shift ff data slew over     0 worst    0.0 ps, clock slew over     0 worst    0.0 ps, hold failing     0 worst     2.5 ps total       0.0 ps, setup failing     0 worst   897.6 ps
+
+``make check-eco`` on the final database (build/rmu_b/check_eco.log)::
+
+   detail: stepping A 137382 instances; 449 added, 0 removed, 807 resized, 235 moved
+   eco: touched      1491 1.09%             <=4.0%     PASS
+   detail: standard-cell area 20197.3 um2, hold buffers 537.8 um2, of which the ECO added 0.3 um2
+   eco: hold_area    2.66%                  <=10.0%    PASS (ECO's own 0.00%)
+   eco: fixed        0                      0          PASS (of 24512 macros, flops and clock cells, 1113 ports)
+   eco: PASS

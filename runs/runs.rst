@@ -26,7 +26,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 13     ad07798    B ECO [#]_   +11.3       0         +2.5       n/a       n/a       n/a         run13_eco_b.rst
 14     ad07798    B GDS [#]_   -2.0        -0.004    +2.8       n/a       0         n/a         run14_eco_b.rst
 15     580da7f    GDS [#]_     +6.1        0.0       +5.5       0         0         n/a         run15_relayout.rst
-16     580da7f    B ECO [#]_   -1.5        n/a       +2.1       n/a       0         n/a         run16_eco_b.rst
+16     580da7f    B GDS [#]_   +13.8       0         +2.2       n/a       0         n/a         run16_eco_b.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -116,13 +116,13 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    the record: its first failed electrical alone (one net at FF), which
    commit c448268's post-route stage repairs; the row's figures are of
    the repaired database, whose third sign-off run is SIGNOFF PASS.
-.. [#] Stepping B's ECO on run 15's repaired database (commit c448268),
-   first round routed (0 router markers, every net wired) and extracted:
-   slack is the ECO's measure step on that extraction (setup at SS func,
-   1 endpoint; hold at FF func under B's 10 ps uncertainty); 359 data
-   pins over 110 ps at SS. The first try, on run 15's first post-route
-   database, and a second were killed for want of memory in the route
-   step. The second round's route was running when the session ended.
+.. [#] Stepping B's ECO on run 15's repaired database (commit c448268)
+   in three routed rounds, a route-fix stage and a threshold-swap stage
+   (eco/eco.mk): the row is the flow's report of the final database
+   (setup at SS func, hold at FF func under B's 10 ps uncertainty; 0
+   data pins over 110 ps at SS, TT and FF; 0 router markers). The routed
+   first round read -1.5 ps and 359 pins over at SS, the routed second
+   round -11.6 ps and 92 pins over.
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

@@ -13,8 +13,8 @@ at 800 MHz, and sustains one line per core cycle on hits.
 
 ![Cells by unit over the final database, run 15](runs/img/run15_units_small.png)
 
-**At this commit stepping A is signed off on the current RTL, and
-stepping B is not.** Commit 580da7f mends the request FIFO's wait after
+**At this commit stepping A is signed off on the current RTL; stepping
+B's sign-off run has not ended.** Commit 580da7f mends the request FIFO's wait after
 a reset, after which `fab_req_ready` could stay low for good
 (specification, section 8.2; interface specification, section 12.3),
 with a bench case that fails without the mend. Run 15
@@ -41,13 +41,14 @@ bd7104a), and transition repair at every corner in the post-route stage
   input pins (147.35 ps on that net after it). The second run, on the
   repaired database, failed electrical on the first run's pending row
   alone (the tool reads signoff/pending), and was stopped.
-- Stepping B: its ECO (both rounds) on run 15's routed database, with
-  B's own sign-off and checks, has not finished (record
-  runs/run16_eco_b.rst). Its first round on the repaired database is
-  routed (0 router markers, every net wired); on that round's
-  extraction 359 data pins are over B's 110 ps at SS (worst 210.7 ps),
-  228 at TT and 243 at FF, and setup is -1.5 ps at SS. The second round,
-  which repairs on those routed wires, was running at this commit.
+- Stepping B: its ECO on run 15's routed database (run 16,
+  runs/run16_eco_b.rst) took three routed rounds, a route-fix stage and
+  a threshold-swap stage to close B's 110 ps data-transition limit: the
+  flow's report of the final database reads 0 data pins over 110 ps at
+  SS, TT and FF in both modes, setup +13.8 ps at SS and hold +2.2 ps at
+  FF, with 0 router markers, and `make check-eco` passed (1.09%
+  touched). B's sign-off run on that database had not ended at this
+  commit.
 - The figures of release 1.2 and runs 12 to 14 below are of the RTL
   before the mend (commit 5bf4b8c) and are kept for comparison; each
   names its run. On that RTL stepping A was signed off (SIGNOFF PASS
@@ -327,60 +328,92 @@ worst 163.1 ps), slack (hold -1.178 ps at FF, 2 endpoints) and
 parasitics (the 269 nets), and passed frozen (5 of 5), equivalence,
 structure and corners.
 
-### Second ECO round
+### ECO rounds
 
-`make eco` routes the first round into build/rmu_b/eco_7_route.odb and
-adds a second round on it (eco/eco.mk, section Second round): the
-routed first round is extracted (`eco-r2-extract`) and measured against
-B's limits (`eco-r2-measure`); eco/slew_routed.tcl reads every data pin
-on those routed wires at SS, TT and FF, swaps drivers to the fastest
-threshold, groups each long net's loads over 104 ps by place (15 um
-links) and gives each group farther than 20 um from the driver a
-buffer at its centre (BUFx4f, or BUFx6f over 8 loads), sizes up a
-driver that is itself over or has a near group, and repairs setup at
-SS by threshold swaps; then hold (func, shift), legalization of the
-round's cells and a second route into build/rmu_b/9_post.odb, which the
-final, GDS and report steps read as before. The round has run only as
-a trial of its Tcl on a database without wires (run 15's tree stage,
-placement estimates in place of the extraction, in a scratch folder);
-it has not yet run on a routed ECO.
+`make eco` (eco/eco.mk) runs three rounds on stepping A's routed
+database, each routed before the next is measured:
 
-### Stepping B on run 15 (run 16, not finished)
+1. eco/slew.tcl, eco/hold.tcl, eco/legal.tcl, eco/route.tcl on stepping
+   A's extraction: driver resizes and buffers for transitions at SS,
+   hold by threshold swaps and delay cells, legalization of the changed
+   cells alone, and an incremental route (build/rmu_b/eco_7_route.odb).
+2. eco/slew_routed.tcl on the first round's extraction, at SS, TT and
+   FF: drivers to the fastest threshold, a buffer at the centre of each
+   group of far loads over 104 ps, larger drivers; then hold, legalization
+   and route (eco_r2_6_route.odb). This step judges itself on lumped
+   loads after its first edit (the timer drops the extracted parasitics
+   of nets it has not touched once it makes instances and nets), and a
+   buffer at a far group's centre leaves the wire in front of it (run 16,
+   section Second round routed).
+3. eco/slew_split.tcl on the second round's extraction: the extraction
+   is read again after each pass; a far group gets repeaters on the line
+   from its driver (one per 40 um of Manhattan distance less one, at least
+   one); a near group gets a buffer where the driver cannot grow; setup by
+   threshold swaps. Then hold, legalization, route (eco_r3_6_route.odb)
+   and a route-fix stage (eco/route_fix.tcl) into build/rmu_b/9_post.odb,
+   which the final, GDS and report stages read.
+
+The setup check (`eco-setup`) judges the third round's legalized
+database against stepping A's figures; `eco-r2-measure` and
+`eco-r3-measure` measure the first and second rounds' routed databases,
+and `eco-report` the last one, against B's limits.
+
+### Stepping B on run 15 (run 16)
 
 Run 16 (runs/run16_eco_b.rst) is stepping B's ECO on run 15's routed
-database. On the repaired database its first round resized 643 cells,
-added 168 buffers and 4 delay cells and moved 370 in legalization; its
-route step stopped once on DRT-1231 (u_pass_pipe.g2_pass[181]_reg/SE,
-the same pin in each try; the retry cleared 72 nets) and then routed to
-0 markers in 75 minutes at 6 threads. Two earlier tries were killed by
-the kernel for want of memory beside other runs (37.2 GB at 4 threads,
-35.9 GB at 6). The routed first round reads 359, 228 and 243 data pins
-over 110 ps at SS, TT and FF (worst 210.7 ps) and setup -1.5 ps. The
-setup check now judges the second round's legalized database (commit
-3706882); on the first round it had stopped `make eco` before the
-second round.
+database. Flow figures of each routed round (func; the flow's own
+extraction of that round's routed database):
+
+| Figure (flow's STA) | Stepping A, run 15 | Round 1 routed | Round 2 routed | Round 3 routed |
+|---|---|---|---|---|
+| Data pins over 110 ps, SS / TT / FF | 1,743 / 197 / 163 | 359 / 228 / 243 | 92 / 57 / 58 | 0 / 0 / 0 (after the route fix and the swap stage) |
+| Worst data transition | 145.5 ps (SS) | 210.7 ps | 209.6 ps | under 110 ps at every corner |
+| Setup, SS | +6.1 ps | -1.5 ps (1 endpoint) | -11.6 ps (37 endpoints) | +13.8 ps |
+| Hold, FF, 10 ps uncertainty | +0.5 ps | +2.1 ps | +2.2 ps | +2.2 ps func, +2.5 ps shift |
+| Cells changed by the round (touched lists) | - | 172 added, 422 resized, 223 threshold-swapped, 370 moved | 198 added, 51 resized, 47 swapped, 222 moved | 79 added, 11 resized, 90 swapped, 86 moved |
+| Route | - | 75 min after one DRT-1231 stop, 0 markers | 47 min, 0 markers | 41 min after one DRT-1231 stop, 61 markers; route fix: 0 markers after 40 min; swap stage: 1 driver to SLVT |
+
+Own checks on stepping B's final database (run 16): `make check-eco`
+PASS (449 instances added, 807 resized, 235 moved against stepping A's
+137,382, 1.09% touched; hold-buffer area 2.66%, the ECO's own 0.3 um2;
+0 of 24,512 macros, flops and clock cells and 1,113 ports moved).
+B's sign-off run on that database (`signoff run signoff/rmu_b.toml -j 8
+--record`, from 18:22 UTC on 27 December 2026, pending file without a B
+row) had not ended at this commit.
 
 ### Open for stepping B
 
-- Stepping B has no sign-off run on the current RTL. Its two pending
-  rows (electrical, slack) are run 14's, on the RTL before the mend:
-  data transitions over 110 ps at SS, TT and FF, and setup -1.961 ps
-  at SS. The second round above is their repair; it has not run on a
-  routed ECO.
-- Memory: the ECO's detailed router held 37.2 GB at 4 threads in run
-  16 and stepping A's router 47.5 GB at 8 threads in run 15, on a
+- Stepping B's sign-off run on run 16's final database had not ended at
+  this commit (above); until it ends SIGNOFF PASS, stepping B is not
+  signed off.
+- The ECO's route steps stopped on DRT-1231 at scan-enable pins that the
+  ECO did not touch: u_pass_pipe.g2_pass[181]_reg/SE in every try of
+  the first round, u_dc_array.gen_set[39].valid[1]_reg/SE in the third;
+  each stop costs the first attempt (17 to 43 minutes). The retry that
+  clears the named pins' nets and the scan-in nets within 4 um has
+  always routed; the cause is not isolated. The clearing around the four
+  pins of runs 12 and 13 before the first attempt belongs to run 12's
+  layout: it stays in eco/route.tcl but is left out of the build
+  (`ROUTE_PRECLEAR=1` turns it on); it ran by default at commit c1f744b
+  (run 14; release 1.2, commit 5bf4b8c).
+- The route step checks that every net has a wire, not the router's
+  markers; the third round's route left 61, which the route-fix stage
+  (added after that round only) cleared. The first and second rounds'
+  routes ended at 0 markers.
+- The second round's script (eco/slew_routed.tcl) keeps its two faults
+  (lumped reading after its first edit, buffers at far groups' centres)
+  as it ran in run 16; eco/slew_split.tcl repeats its grouping code
+  rather than sharing it, so that the second round's stamps stay valid.
+  Both read their own new nets as lumped loads; the timer's worst-slack
+  figure after their netlist edits (-819.7 ps, -379.3 ps) is not a
+  figure of the database, and a new session reads +14.4 and +15.1 ps.
+- Memory: the ECO's detailed router held 35 to 43 GB at 6 threads in
+  run 16 and stepping A's router 47.5 GB at 8 threads in run 15, on a
   machine of 47 GB with 16 GB of swap. The ECO's route steps cannot run
-  beside a sign-off run there; `make signoff` runs the two steppings
-  side by side and needs a larger machine or the two branches one after
-  the other.
-- The DRT-1231 stops: run 14 had none, with the smaller ECO and the
-  clearing around the four known pins together; run 16's first route
-  stopped once on a pin outside that list (the retry's clearing took
-  it on). Which of the clearings avoids which stop is not known. The
-  clearing around the four pins of runs 12 and 13 before the first
-  attempt belongs to run 12's layout: it stays in eco/route.tcl but is
-  left out of the build (`ROUTE_PRECLEAR=1` turns it on); it ran by
-  default at commit c1f744b (run 14; release 1.2, commit 5bf4b8c).
+  beside a sign-off run there, so `make signoff` runs the two steppings
+  one after the other.
+- Hold at FF keeps 2.2 ps (func) and 2.5 ps (shift) over the 10 ps
+  uncertainty in the flow's reading.
 
 ## Release
 
