@@ -140,13 +140,17 @@ this record was written.
 
 .. image:: img/run16_eco_cells_small.png
 
-The cells that both rounds changed, drawn by ``make eco-picture`` from
-the second round's legalized database (build/rmu_b/eco_r2_5_legal.odb,
-14:05 UTC)::
+The cells that the three rounds changed, drawn by ``make eco-picture``
+from the third round's legalized database (build/rmu_b/eco_r3_5_legal.odb)
+and every round's touched lists, at 18:29 UTC of the second session (the
+swap stage's one driver is in them)::
 
-   eco: 370 added, 464 resized, 249 swapped, 0 moved of 129360 cells
+   eco: 449 added, 468 resized, 339 swapped, 0 moved of 129439 cells
 
-The second round's setup check on that database (commit 3706882) ended
+An earlier drawing of this picture, from the second round's legalized
+database at 14:05 UTC the day before, read 370 added, 464 resized and
+249 swapped. The second round's setup check on that database (commit
+3706882) ended
 ``eco_5_setup: done`` (passed). Its route step
 (``eco_r2_6_route``) was running when that session ended.
 
@@ -309,3 +313,13 @@ eco_11_report_shift.rpt, 18:26 UTC)::
    eco: hold_area    2.66%                  <=10.0%    PASS (ECO's own 0.00%)
    eco: fixed        0                      0          PASS (of 24512 macros, flops and clock cells, 1113 ports)
    eco: PASS
+
+B's gate simulations on the final netlist (``make scan-shift-sim-b``,
+``make four-state-sim-b``, 18:27 UTC): scan shift PASS on all 16 chains
+with stepping A's chain order (0 flush, pattern and flop errors);
+four-state reset PASS (fab_req_ready known and high from fabric edge 6
+after the release, el_link_up and tbl_link_up from core edge 3).
+
+.. image:: img/run16_final_gds.png
+
+Stepping B's final GDS (build/rmu_b/final.png, drawn by the GDS stage).
