@@ -123,7 +123,12 @@ top. The clock-to-output of ``fab_req_ready`` at the smallest load and
 input transition reads 273.6 ps at SS, 196.4 ps at TT and 152.4 ps at
 FF in the three models. Sign-off extracts the layout with its own tools;
 its clocks item gives a clock latency of 259.5 ps for the same database.
-Stepping B's views of the current RTL have not been built.
+Stepping B's views, built by ``make views-b`` from run 16's final
+database in the same way, give ``core_clk`` arcs within 0.4 ps of A's
+(175.97 and 268.60 ps at SS against 176.33 and 268.61 ps) and
+``fabric_clk`` arcs within 0.1 ps, mean register arrivals of 232.0 ps
+(``core_clk``) and 90.1 ps (``fabric_clk``) at SS against A's 232.1 and
+90.0 ps, and a pin map (``rmu_b_pins.rpt``) equal to A's line for line.
 
 3 Resets and start-up
 =====================

@@ -376,7 +376,9 @@ extraction of that round's routed database):
 Own checks on stepping B's final database (run 16): `make check-eco`
 PASS (449 instances added, 807 resized, 235 moved against stepping A's
 137,382, 1.09% touched; hold-buffer area 2.66%, the ECO's own 0.3 um2;
-0 of 24,512 macros, flops and clock cells and 1,113 ports moved).
+0 of 24,512 macros, flops and clock cells and 1,113 ports moved);
+`make scan-shift-sim-b` PASS (16 chains with stepping A's chain order,
+0 errors); `make four-state-sim-b` PASS.
 B's sign-off run on that database (`signoff run signoff/rmu_b.toml -j 8
 --record`, from 18:22 UTC on 27 December 2026, pending file without a B
 row) had not ended at this commit.
