@@ -121,8 +121,10 @@ corner's libraries loaded: with several corners loaded, a fast model
 can take the slow corner's clock-to-output and hide hold misses at the
 top. The clock-to-output of ``fab_req_ready`` at the smallest load and
 input transition reads 273.6 ps at SS, 196.4 ps at TT and 152.4 ps at
-FF in the three models. Sign-off extracts the layout with its own tools;
-its clocks item gives a clock latency of 259.5 ps for the same database.
+FF in the three models. Sign-off extracts the layout with its own tools
+and reads clock arrivals of 259.5 ps (``core_clk``) and 107.2 ps
+(``fabric_clk``) at SS on the same database, so the views' means are
+about 27 ps and 17 ps early against the sign-off's.
 Stepping B's views, built by ``make views-b`` from run 16's final
 database in the same way, give ``core_clk`` arcs within 0.4 ps of A's
 (175.97 and 268.60 ps at SS against 176.33 and 268.61 ps) and
