@@ -19,8 +19,8 @@ its final database, and the IR drop from its whole sign-off run. The pin
 map is run 09's (release 1.0); run 15 keeps the outline and pin
 placement fixed at the freeze, and its floorplan check passed. Stepping
 B keeps A's pins, clock trees and supply grid (its ECO changes data
-cells and the wires of their nets, not clock cells). Stepping B is not
-signed off (README, Stepping B).
+cells and the wires of their nets, not clock cells). Both steppings are
+signed off (README; stepping B in run 16).
 
 2 Clocks
 ========

@@ -323,3 +323,27 @@ after the release, el_link_up and tbl_link_up from core edge 3).
 .. image:: img/run16_final_gds.png
 
 Stepping B's final GDS (build/rmu_b/final.png, drawn by the GDS stage).
+
+Sign-off
+========
+
+``signoff run signoff/rmu_b.toml -j 8 --record --out build/signoff/rmu_b``
+from 18:22 UTC, alone but for the own checks and ``make views-b``
+(18:26 to 18:41), on the final database of the ECO of commit 8b8d6e6,
+with signoff/pending of that commit (no B row); 78 minutes::
+
+   PASS  electrical   13 of 13 items passed, 1950 s
+   PASS  slack        45 of 45 items passed, 1952 s
+   PASS  clocks       16 of 16 items passed, 3959 s
+   PASS  routing      6 of 6 items passed, 4680 s
+   SIGNOFF PASS rmu_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures of the run (build/signoff/rmu_b/report.json; ``--record`` wrote
+them to runs/signoff.csv): setup +13.842 ps at SS func, hold +2.171 ps
+at FF in both modes, power 112.51 mW, IR drop 0.740% (5.18 mV), worst
+clock pin 35.2 ps, 129,439 placed cells, utilization 56.51%. The flow's
+report of the same database read setup +13.8 ps and hold +2.2 ps.
+
+``make views-b`` on the final database: clock arcs within 0.4 ps of
+stepping A's, pin map equal to A's line for line (doc/integration.rst,
+section 2.1).

@@ -122,7 +122,8 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    (setup at SS func, hold at FF func under B's 10 ps uncertainty; 0
    data pins over 110 ps at SS, TT and FF; 0 router markers). The routed
    first round read -1.5 ps and 359 pins over at SS, the routed second
-   round -11.6 ps and 92 pins over.
+   round -11.6 ps and 92 pins over. B's whole sign-off run on the final
+   database is SIGNOFF PASS (setup +13.842 ps, hold +2.171 ps).
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

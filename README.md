@@ -13,8 +13,7 @@ at 800 MHz, and sustains one line per core cycle on hits.
 
 ![Cells by unit over the final database, run 15](runs/img/run15_units_small.png)
 
-**At this commit stepping A is signed off on the current RTL; stepping
-B's sign-off run has not ended.** Commit 580da7f mends the request FIFO's wait after
+**At this commit both steppings are signed off on the current RTL.** Commit 580da7f mends the request FIFO's wait after
 a reset, after which `fab_req_ready` could stay low for good
 (specification, section 8.2; interface specification, section 12.3),
 with a bench case that fails without the mend. Run 15
@@ -41,14 +40,16 @@ bd7104a), and transition repair at every corner in the post-route stage
   input pins (147.35 ps on that net after it). The second run, on the
   repaired database, failed electrical on the first run's pending row
   alone (the tool reads signoff/pending), and was stopped.
-- Stepping B: its ECO on run 15's routed database (run 16,
-  runs/run16_eco_b.rst) took three routed rounds, a route-fix stage and
-  a threshold-swap stage to close B's 110 ps data-transition limit: the
-  flow's report of the final database reads 0 data pins over 110 ps at
-  SS, TT and FF in both modes, setup +13.8 ps at SS and hold +2.2 ps at
-  FF, with 0 router markers, and `make check-eco` passed (1.09%
-  touched). B's sign-off run on that database had not ended at this
-  commit.
+- Stepping B, run 16's whole sign-off run (`signoff run
+  signoff/rmu_b.toml -j 8 --record`, 18:22 to 19:40 UTC on 27 December
+  2026, database of the ECO of commit 8b8d6e6, pending file without a B
+  row): **SIGNOFF PASS rmu_b** (29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record). Setup +13.842 ps (SS func), hold
+  +2.171 ps (FF, B's 10 ps uncertainty), electrical 13 of 13 under B's
+  110 ps data limit, power 112.51 mW, IR drop 0.740%. The ECO took three
+  routed rounds, a route-fix stage and a threshold-swap stage (run 16,
+  runs/run16_eco_b.rst); `make check-eco` (1.09% touched) and B's gate
+  simulations passed.
 - The figures of release 1.2 and runs 12 to 14 below are of the RTL
   before the mend (commit 5bf4b8c) and are kept for comparison; each
   names its run. On that RTL stepping A was signed off (SIGNOFF PASS
@@ -378,16 +379,23 @@ PASS (449 instances added, 807 resized, 235 moved against stepping A's
 137,382, 1.09% touched; hold-buffer area 2.66%, the ECO's own 0.3 um2;
 0 of 24,512 macros, flops and clock cells and 1,113 ports moved);
 `make scan-shift-sim-b` PASS (16 chains with stepping A's chain order,
-0 errors); `make four-state-sim-b` PASS.
-B's sign-off run on that database (`signoff run signoff/rmu_b.toml -j 8
---record`, from 18:22 UTC on 27 December 2026, pending file without a B
-row) had not ended at this commit.
+0 errors); `make four-state-sim-b` PASS. Stepping B's sign-off run on
+that database:
+
+| Target (stepping B, run 16) | Limit | Measured (sign-off run of 18:22 UTC, 27 December 2026) |
+|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF PASS rmu_b, 29 items passed |
+| Data transition, every mode and corner | 110 ps | electrical 13 of 13 pass |
+| Setup, every mode and corner | WNS 0 | +13.842 ps at SS func (TT +186.5, FF +257.8; shift +242.9 ps at SS) |
+| Hold, every mode and corner, 10 ps uncertainty | WNS 0 | +2.171 ps at FF (func and shift), +9.1 ps TT, +19.6 ps SS |
+| Frozen logic, pins, pin order, outline, clock tree | no change from A | 5 of 5 pass |
+| Routing, drc, lvs, parasitics | clean | routing 6 of 6, drc 3 of 3, lvs 7 of 7, parasitics 3 of 3 |
+| Clocks | 60 ps at TT; port skew | 16 of 16 pass (worst clock pin 35.2 ps) |
+| Power, IR drop | figure; 3% | 112.51 mW; 0.740% (5.18 mV) |
+| Placed cells, utilization | figure | 129,439; 56.51% |
 
 ### Open for stepping B
 
-- Stepping B's sign-off run on run 16's final database had not ended at
-  this commit (above); until it ends SIGNOFF PASS, stepping B is not
-  signed off.
 - The ECO's route steps stopped on DRT-1231 at scan-enable pins that the
   ECO did not touch: u_pass_pipe.g2_pass[181]_reg/SE in every try of
   the first round, u_dc_array.gen_set[39].valid[1]_reg/SE in the third;
