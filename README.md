@@ -422,8 +422,9 @@ that database:
   machine of 47 GB with 16 GB of swap. The ECO's route steps cannot run
   beside a sign-off run there, so `make signoff` runs the two steppings
   one after the other.
-- Hold at FF keeps 2.2 ps (func) and 2.5 ps (shift) over the 10 ps
-  uncertainty in the flow's reading.
+- Hold at FF keeps 2.171 ps over the 10 ps uncertainty in the sign-off
+  run (the flow's reading: 2.2 ps func, 2.5 ps shift); a few ps of
+  difference between extractions would close it.
 
 ## Release
 
