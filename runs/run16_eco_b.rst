@@ -347,3 +347,32 @@ report of the same database read setup +13.8 ps and hold +2.2 ps.
 ``make views-b`` on the final database: clock arcs within 0.4 ps of
 stepping A's, pin map equal to A's line for line (doc/integration.rst,
 section 2.1).
+
+``make check-eco-bad`` on the final database (19:58 UTC): the bad case
+(a moved flop and macro, delay cells on 15% of the cell area) fails all
+three verdicts, as it must::
+
+   eco: hold_area    15.36%                 <=10.0%    FAIL (ECO's own 13.04%)
+   eco: fixed        2                      0          FAIL (of 24512 macros, flops and clock cells, 1113 ports)
+   eco: FAIL (touched, hold_area, fixed)
+
+What went unchecked
+===================
+
+- The third round's routed database before the route fix (61 markers)
+  was not measured: its extraction and report were stopped for the
+  route-fix stage.
+- The route-fix stage's failure on markers left has not been seen to
+  fail on a bad input; it ended at 0 markers. ``make
+  check-eco-route-bad`` (the route step's guide check) was not run
+  again on this run's databases.
+- The flow's report counts pins over 110 ps and gives no worst value
+  below the limit, so the final database's worst data transition under
+  the limit is not in this record; the sign-off's electrical item passed
+  13 of 13.
+- Why the detailed router finds no access point at the named SE pins
+  (DRT-1231) was not looked into; the retries routed each time.
+- The timer's worst-slack figures after the slew steps' netlist edits
+  (-819.7 ps, -379.3 ps) were read only against report_checks in the
+  same session and a new session; where the figure comes from inside
+  the timer was not traced.
