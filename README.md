@@ -352,7 +352,8 @@ database, each routed before the next is measured:
    one); a near group gets a buffer where the driver cannot grow; setup by
    threshold swaps. Then hold, legalization, route (eco_r3_6_route.odb)
    and a route-fix stage (eco/route_fix.tcl) into build/rmu_b/9_post.odb,
-   which the final, GDS and report stages read.
+   then a threshold-swap stage (eco/swap.tcl) into
+   build/rmu_b/eco_r3_8_swap.odb, which the final and report stages read.
 
 The setup check (`eco-setup`) judges the third round's legalized
 database against stepping A's figures; `eco-r2-measure` and
@@ -472,7 +473,7 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutants items; synthesis, floorplan and power grid (whose stage runs check_power_grid on VDD and VSS); the constraint, macro and supply-pin checks of flow/ci_check.tcl in both modes on the power grid's database; and `signoff run --early` on the floorplan database, where the tool judges taps by the rows only, since no cell is placed yet. Global placement, scan stitching and the floorplan check of the placed database (`make check-floorplan`, `make check-floorplan-bad`) left CI to keep it under 20 minutes (with them, CI of commit 4cf2790 took 2,620 s) |
 | `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2; run 15's peaked at 47.5 GB at 8 threads, with swap, and took 1 h 38 min; run 15 took about 4 h 15 min from synthesis on the 15-core build machine, counting the stage runs that were kept) |
 | `make signoff` | both steppings, one after the other: `make gds`; stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets and floorplan checks (and the floorplan check's bad case) (`make signoff-a`, 8 sign-off jobs); then `make eco` at 8 threads, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations (`make signoff-b`); then `make views` (outside CI). The branches ran side by side up to release 1.2; on the 47 GB build machine the ECO's router does not fit beside a sign-off run (run 16). Run 15's sign-off run of stepping A took 1 h 51 min at 8 jobs, its routing item the last |
-| `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds, in three rounds: the first on stepping A's extraction, the second on the first round's routed and extracted database (eco/slew_routed.tcl), the third on the second round's (eco/slew_split.tcl); each round is routed before the next (stages in eco/eco.mk) |
+| `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds, in three rounds: the first on stepping A's extraction, the second on the first round's routed and extracted database (eco/slew_routed.tcl), the third on the second round's (eco/slew_split.tcl); each round is routed before the next; then a route-fix stage and a threshold-swap stage (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
 | `make check-eco-route-bad` | the ECO route step's guide check on a copy of the legalized database with the touched cells left in place, which must stop the step (run 14's database: 143 nets without guides, the 132 slew buffers' and 11 delay cells' new nets; run 13's: 514) |
 | `make eco-picture` | the cells that the ECO changed, drawn over the die from its legalized database (build/rmu_b/pictures/) |
