@@ -94,8 +94,11 @@ proc pin_rule {port} {
   error "no pin side for $port"
 }
 
-# Pins over the transition limits at one corner, to a report file. The
-# SDC sets 60 ps on clock pins, so every clock pin over that is listed.
+# Pins over the transition limits at one corner, to a report file, each
+# counted by the limit that OpenSTA gives it. OpenSTA gives the inputs of
+# clock-tree buffers the data limit (150 ps), not the SDC's 60 ps on clock
+# paths, so the clock count holds sinks alone: scripts/clock_pin_slews.tcl
+# reads every clock pin against 60 ps.
 proc report_slew_at {corner file} {
   global build_dir
   report_check_types -max_slew -corner $corner -violators > $build_dir/$file
@@ -109,6 +112,6 @@ proc report_slew_at {corner file} {
     if {$limit < 100} { incr over_clock } else { incr over_data }
   }
   close $fp
-  puts "slew: $corner: $over_clock clock pins over 60 ps, $over_data other pins over 150 ps, list in $file"
+  puts "slew: $corner: $over_clock clock sinks over 60 ps, $over_data other pins (tree-buffer inputs among them) over 150 ps, list in $file"
   report_check_types -max_slew -corner $corner -digits 1
 }
