@@ -61,6 +61,8 @@ signoff-a: gds
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-bad || status=1; \
+	$(MAKE) check-clock-slews || status=1; \
+	$(MAKE) check-clock-slews-bad || status=1; \
 	exit $$status
 
 signoff-b: gds

@@ -539,8 +539,15 @@ register tree, balanced with the flops, so a gate clock leads its flops by
 the gate's own delay instead of a subtree's. The enable nets gain fanout
 and are buffered by transition repair before the trees are built.
 
-The clock limit of 60 ps applies at the typical corner, and the tree is
-built to about 50 ps there, so that routing keeps a margin. The leaf
+The clock limit of 60 ps applies at every corner and to every pin on a
+clock path: the clock pins of flops, gate copies and macros, and the inputs
+of the tree's own buffers (the SDC's ``set_max_transition -clock_path``).
+The tree is built to about 50 ps at the typical corner, so that routing
+keeps a margin, and the slow corner reads the largest edges. After routing,
+the clock ECO stage splits every clock net with a pin over 57 ps at SS, TT
+or FF on the routed extraction, giving its far loads a copy of the net's
+driver, and ``make check-clock-slews`` reads every clock pin of the result
+on its own extraction at the three corners. The leaf
 drivers are sized from the Liberty tables of the typical corner at an input
 edge of 10 ps, with 0.17 fF/um of wire (the kit's clock wire estimate on
 M5), 0.49 fF for a flop clock pin and 2.27 fF for an ``ICGx5`` clock pin.
@@ -624,7 +631,7 @@ about 46 ps and an edge of about 100 ps by this estimate, 130 ps
 measured). A leaf of gate copies alone would need its sinks within about
 13 um on these layers. The bound takes every pin at the far end, so it
 overstates a leaf whose loads lie along its path; the measured transition
-at the typical corner after routing is the check (``make clock-slews``,
+after routing at SS, TT and FF is the check (``make check-clock-slews``,
 run records).
 
 Run 05 clustered 20 sinks over 40 um on ``BUFx8`` leaves and cut copies by

@@ -1,70 +1,99 @@
 # ----------------------------------------------------------------------
-# clock_eco.tcl : clock leaves over the TT limit, split on the routed database
+# clock_eco.tcl : clock nets over the clock limit, split on the routed database
 # ----------------------------------------------------------------------
 #
-# Run 11 routed with 5 clock pins over 60 ps at TT (worst 63.3 ps), all
-# on two leaves of gate copies whose far loads lie 22 to 26 um from the
+# The SDC holds every pin on a clock path to 60 ps at every corner: the
+# clock pins of flops, gate copies and macros, and the inputs of the tree's
+# own buffers. Run 11 routed with 5 sinks over 60 ps at TT (worst 63.3 ps),
+# all on two leaves of gate copies whose far loads lie 22 to 26 um from the
 # leaf buffer, against the 13 um that specification section 9.3 derives
-# for such a leaf on M2 and M3. This stage reads the post-route database
-# with the routed extraction at TT alone, and for each clock net with a
-# sink over the target it gives the far loads (those nearer the slow
-# pins' centre than the driver) a copy of the leaf buffer at their centre,
-# fed from the leaf buffer's own input net. Every other instance is
-# locked while the copies are legalized. The leaf and parent nets lose
-# their wires, and the global and detailed routers route them again on
-# the routed database.
+# for such a leaf on M2 and M3. Run 15 routed with 6 leaf-buffer inputs
+# over 60 ps at SS (worst 64.9 ps at clkbuf_leaf_452_core_clk/A), which a
+# reading of sinks at TT alone did not see.
 #
-#   CLOCK_ECO_TARGET_PS  sink transition that calls for a split (58); sinks
-#                        are the clock pins of flops, gate copies and
-#                        macros, not the inputs of tree buffers
+# This stage reads the post-route database with the routed extraction at
+# SS, TT and FF, and for each clock net with an input pin (sink or tree
+# buffer) over the target at any of them, it gives the far loads (those
+# nearer the slow pins' centre than the driver) a copy of the net's driver
+# at their centre, fed from the driver's own input net. A copy stands at
+# its original's tree level, so no branch grows by a buffer. Every other
+# instance is locked while the copies are legalized. The split nets and
+# their input nets lose their wires, and the global and detailed routers
+# route them again on the routed database.
 #
-# Writes 9_clock_eco.odb (the post-route database unchanged when no sink
-# is over the target); prints 'clock_eco: ...' lines. It fails when a
-# net to split has no buffer driver, when a copy cannot be placed, or
-# when the router stops.
+#   CLOCK_ECO_TARGET_PS  transition that calls for a split (57): the
+#                        limit less 3 ps for the new wires, which the
+#                        stage judges on no extraction of its own
+#
+# Writes 9_clock_eco.odb (the post-route database unchanged when no net is
+# to be split); prints 'clock_eco: ...' lines. A net over the target that
+# a block port drives is named and not split. The stage fails when a pin
+# has no transition, when a net to split is driven by a cell other than a
+# buffer, when a copy cannot be placed, or when the router stops. The clock pins of the
+# result are read again on its own extraction by make check-clock-slews.
 
 source flow/load.tcl
 source flow/split_clock_nets.tcl
 source flow/route_retry.tcl
 
-set target_ps [expr {[info exists ::env(CLOCK_ECO_TARGET_PS)] ? $::env(CLOCK_ECO_TARGET_PS) : 58}]
+set target_ps [expr {[info exists ::env(CLOCK_ECO_TARGET_PS)] ? $::env(CLOCK_ECO_TARGET_PS) : 57}]
+set corners {ss tt ff}
 
-open_checkpoint 9_post.odb tt
+open_checkpoint 9_post.odb $corners
 set ::clock_tree_built 1
 read_sdc sdc/rmu_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/9_post_before.spef
+foreach corner $corners { read_spef -corner $corner $build_dir/9_post_before.spef }
 set block [ord::get_db_block]
 
 # The time unit of the loaded libraries, for slew_max
 set unit_ps [expr {[sta::unit_scale time] < 1e-10 ? 1.0 : 1000.0}]
 
 # ----------------------------------------------------------------------
-# Sinks over the target
+# Clock pins over the target
 # ----------------------------------------------------------------------
 
+# slew_max is the largest transition over the loaded corners
 set over [dict create]
 set worst 0.0
+set worst_name ""
+set pins 0
+set over_pins 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [clock_net_loads $net] {
-    # Sinks only: the inputs of tree buffers and dummy loads carry the
-    # branch edges, which the tree builder balances
-    if {[string match {*BUF*} [[[$iterm getInst] getMaster] getName]] || [string match {*INV*} [[[$iterm getInst] getMaster] getName]]} continue
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set slew [get_property [get_pins $name] slew_max]
-    if {![string is double -strict $slew]} { error "clock_eco: no transition at $name" }
+    if {![string is double -strict $slew]} { error "clock_eco: no transition at $name ($slew)" }
     set slew [expr {$slew * $unit_ps}]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > $target_ps} { dict lappend over [$net getName] [list $iterm $slew] }
+    incr pins
+    if {$slew > $worst} { set worst $slew; set worst_name $name }
+    if {$slew > $target_ps} {
+      dict lappend over [$net getName] [list $iterm $slew]
+      incr over_pins
+    }
   }
 }
-puts [format "clock_eco: %d clock nets with sinks over %.1f ps at tt, worst %.1f ps" [dict size $over] $target_ps $worst]
+if {$pins == 0} { error "clock_eco: no input pin on a CLOCK net" }
+puts [format "clock_eco: %d of %d clock pins over %.1f ps at %s, on %d nets, worst %.1f ps at %s" \
+  $over_pins $pins $target_ps [join $corners /] [dict size $over] $worst $worst_name]
+
+# A net driven by a block port (the clock ports' nets to the root
+# buffers) has no driver in the block to copy: its edge comes from the
+# SDC's driving cell. Such a net is named and left to the check after
+# the stage (make check-clock-slews), which fails on any pin over 60 ps.
+foreach net_name [dict keys $over] {
+  set net [$block findNet $net_name]
+  if {[clock_net_driver $net] ne "NULL" || ![llength [$net getBTerms]]} continue
+  set slews [lmap row [dict get $over $net_name] { format "%s %.1f" [[[lindex $row 0] getInst] getName]/[[[lindex $row 0] getMTerm] getName] [lindex $row 1] }]
+  puts "clock_eco: $net_name is driven by a port, not split (over: [join $slews {, }] ps)"
+  dict unset over $net_name
+}
 
 # Nothing to split: the post-route database goes on unchanged
 if {![dict size $over]} {
   write_db $build_dir/9_clock_eco.odb
-  puts "clock_eco: no sink over the target, 9_post.odb written unchanged as 9_clock_eco.odb"
+  puts "clock_eco: no clock net to split, 9_post.odb written unchanged as 9_clock_eco.odb"
   exit
 }
 
@@ -126,8 +155,8 @@ dict for {net_name rows} $over {
   $copy setPlacementStatus PLACED
   lappend copies $copy
   lappend dirty_nets $net [$input getNet] $copy_net
-  set slews [lmap row $rows { format %.1f [lindex $row 1] }]
-  puts "clock_eco: $net_name: [llength $far] of [expr {[llength $far] + [llength [clock_net_loads $net]]}] loads to $name (sinks over: [join $slews {, }] ps)"
+  set slews [lmap row $rows { format "%s %.1f" [[[lindex $row 0] getInst] getName]/[[[lindex $row 0] getMTerm] getName] [lindex $row 1] }]
+  puts "clock_eco: $net_name ([$master getName]): [llength $far] of [expr {[llength $far] + [llength [clock_net_loads $net]]}] loads to $name (over: [join $slews {, }] ps)"
 }
 
 # Only the copies move: every other instance is locked around the placer

@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 PYTHON_EXE  ?= python3
 KLAYOUT     := klayout -zz
 
-.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix clock-eco clock-eco-extract clock-slews-eco final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
+.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix clock-eco clock-eco-extract check-clock-slews check-clock-slews-bad final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
 
 # ----------------------------------------------------------------------
 # Stages
@@ -78,22 +78,42 @@ post-extract: route
 post-route: post-extract
 	@$(STAGE) 9_post $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_post_before.spef flow/post_route.tcl flow/vt_swap.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/post_route.tcl
 
-# Clock leaves whose sinks read over 58 ps at TT on the routed extraction
-# get a copy of their buffer beside the far loads, and the router routes
-# the changed nets on the routed database (flow/clock_eco.tcl). With no
-# such sink the stage copies the post-route database unchanged.
+# Clock nets with an input pin (sink or tree-buffer input) over 57 ps at
+# SS, TT or FF on the routed extraction get a copy of their driver beside
+# the far loads, and the router routes the changed nets on the routed
+# database (flow/clock_eco.tcl). With no such pin the stage copies the
+# post-route database unchanged.
 clock-eco: post-route
 	@$(STAGE) 9_clock_eco $(BUILD_DIR)/9_clock_eco.odb $(BUILD_DIR)/9_post.odb $(BUILD_DIR)/9_post_before.spef \
 	  flow/clock_eco.tcl flow/split_clock_nets.tcl flow/route_retry.tcl $(COMMON) $(SDC) -- $(ROUTE_ENV) $(OPENROAD) flow/clock_eco.tcl
 
 # Parasitics of the clock ECO's database, in a session of its own, for
-# the clock-pin reading after the ECO (make clock-slews-eco)
+# the clock-pin reading after the ECO (make check-clock-slews)
 clock-eco-extract: clock-eco
 	@$(STAGE) 9_clock_eco_extract $(BUILD_DIR)/9_clock_eco.spef $(BUILD_DIR)/9_clock_eco.odb flow/extract.tcl $(COMMON) -- \
 	  env CHECKPOINT=9_clock_eco.odb SPEF=9_clock_eco.spef $(OPENROAD) flow/extract.tcl
 
-clock-slews-eco: clock-eco-extract
-	$(MAKE) clock-slews CLOCK_SLEWS_ODB=9_clock_eco.odb CLOCK_SLEWS_PARASITICS=$(BUILD_DIR)/9_clock_eco.spef
+# Every clock pin of the clock ECO's database (the final database's
+# netlist and wires) on its own extraction at SS, TT and FF, each corner in
+# a session of its own, against the SDC's 60 ps on clock paths; fails
+# when any pin is over at any corner
+check-clock-slews: clock-eco-extract
+	@status=0; for corner in ss tt ff; do \
+	  $(MAKE) --no-print-directory clock-slews CLOCK_SLEWS_ODB=9_clock_eco.odb \
+	    CLOCK_SLEWS_PARASITICS=$(BUILD_DIR)/9_clock_eco.spef CLOCK_SLEWS_CORNER=$$corner CLOCK_SLEWS_STRICT=1 || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-clock-slews: PASS"; else echo "check-clock-slews: FAIL"; fi; exit $$status
+
+# The bad case: the post-route database ahead of the clock ECO, at SS,
+# where the ECO found pins over the limit; the check must fail there on
+# a count of pins over, not on a missing file or an unread pin
+check-clock-slews-bad: post-route
+	@if $(MAKE) --no-print-directory clock-slews CLOCK_SLEWS_ODB=9_post.odb \
+	    CLOCK_SLEWS_PARASITICS=$(BUILD_DIR)/9_post_before.spef CLOCK_SLEWS_CORNER=ss CLOCK_SLEWS_STRICT=1; then \
+	  echo "check-clock-slews-bad: the check passed on the post-route database"; exit 1; fi; \
+	grep -q '^clock-slews: ss: FAIL, [1-9][0-9]* clock pins over' $(BUILD_DIR)/9_post_clock_slews_ss.log \
+	  || { echo "check-clock-slews-bad: the check failed without a count of pins over"; exit 1; }; \
+	echo "check-clock-slews-bad: the check fails on the post-route database, as it must"
 
 final: clock-eco
 	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_clock_eco.odb flow/final.tcl $(COMMON) -- \
@@ -146,9 +166,10 @@ route-estimate: placed
 CLOCK_SLEWS_ODB        ?= 8_grt.odb
 CLOCK_SLEWS_PARASITICS ?= global_routing
 CLOCK_SLEWS_CORNER     ?= tt
+CLOCK_SLEWS_STRICT     ?= 0
 
 clock-slews:
-	CHECKPOINT=$(CLOCK_SLEWS_ODB) PARASITICS=$(CLOCK_SLEWS_PARASITICS) CORNER=$(CLOCK_SLEWS_CORNER) THREADS=4 \
+	CHECKPOINT=$(CLOCK_SLEWS_ODB) PARASITICS=$(CLOCK_SLEWS_PARASITICS) CORNER=$(CLOCK_SLEWS_CORNER) STRICT=$(CLOCK_SLEWS_STRICT) THREADS=4 \
 	  REPORT=$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).rpt \
 	  $(OPENROAD) scripts/clock_pin_slews.tcl > $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log 2>&1 \
 	  || { tail -5 $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log; exit 1; }

@@ -14,9 +14,12 @@
 #   PARASITICS  placement (default), global_routing, or a SPEF file
 #   LIMIT_PS    60 (default)
 #   REPORT      report file in the build folder
+#   STRICT      when 1, the script fails when a pin is over the limit
 #
 # Prints 'clock-slews: CORNER: N of M clock pins over L ps, worst W ps at
-# PIN' and fails when a pin has no transition or no pin is found.
+# PIN' and fails when a pin has no transition or no pin is found; with
+# STRICT=1 it prints 'clock-slews: CORNER: FAIL' or 'clock-slews: CORNER:
+# PASS' after it and fails on any pin over the limit.
 
 source flow/load.tcl
 
@@ -25,6 +28,7 @@ set corner     [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "tt"}]
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
 set limit_ps   [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 60}]
 set report     [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "clock_pin_slews_$corner.rpt"}]
+set strict     [expr {[info exists ::env(STRICT)] && $::env(STRICT) eq "1"}]
 
 open_checkpoint $checkpoint $corner
 read_sdc sdc/rmu_func.sdc
@@ -74,3 +78,10 @@ close $fp
 lassign [lindex $rows 0] worst_name worst_net worst_slew
 puts [format "clock-slews: %s: %d of %d clock pins over %g ps, worst %.1f ps at %s (%s), list in %s" \
   $corner $over $total $limit_ps [expr {$worst_slew * $unit_ps}] $worst_name $worst_net $report]
+if {$strict} {
+  if {$over} {
+    puts "clock-slews: $corner: FAIL, $over clock pins over $limit_ps ps"
+    exit 1
+  }
+  puts "clock-slews: $corner: PASS"
+}
