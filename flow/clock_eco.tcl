@@ -15,7 +15,8 @@
 # SS, TT and FF, and for each clock net with an input pin (sink or tree
 # buffer) over the target at any of them, it gives the far loads (those
 # nearer the slow pins' centre than the driver) a copy of the net's driver
-# at their centre, fed from the driver's own input net. A copy stands at
+# part of the way towards their centre, fed from the driver's own input
+# net. A copy stands at
 # its original's tree level, so no branch grows by a buffer. Every other
 # instance is locked while the copies are legalized. The split nets and
 # their input nets lose their wires, and the global and detailed routers
@@ -24,6 +25,17 @@
 #   CLOCK_ECO_TARGET_PS  transition that calls for a split (57): the
 #                        limit less 3 ps for the new wires, which the
 #                        stage judges on no extraction of its own
+#   CLOCK_ECO_REACH      where a copy stands, as a fraction of the way
+#                        from the driver to its far loads' centre (0.5)
+#
+# In run 17's first form the copies stood at the far loads' centre and
+# the incremental global route was not resistance-aware: the split nets'
+# pins fell to 23 to 38 ps at SS, but their input nets grew to reach the
+# copies, and the trunk net clknet_3_4_0_core_clk went to 98.8 ps at the
+# input of the copy that it fed 46 um from its driver (clknet_5_23_0 to
+# 61.3 ps). A copy now stands half way, and the changed nets are routed
+# resistance-aware, as the global-route stage routes every net since
+# run 15.
 #
 # Writes 9_clock_eco.odb (the post-route database unchanged when no net is
 # to be split); prints 'clock_eco: ...' lines. A net over the target that
@@ -37,6 +49,7 @@ source flow/split_clock_nets.tcl
 source flow/route_retry.tcl
 
 set target_ps [expr {[info exists ::env(CLOCK_ECO_TARGET_PS)] ? $::env(CLOCK_ECO_TARGET_PS) : 57}]
+set reach     [expr {[info exists ::env(CLOCK_ECO_REACH)] ? $::env(CLOCK_ECO_REACH) : 0.5}]
 set corners {ss tt ff}
 
 open_checkpoint 9_post.odb $corners
@@ -151,7 +164,8 @@ dict for {net_name rows} $over {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  $copy setLocation [expr {$fx / [llength $far]}] [expr {$fy / [llength $far]}]
+  lassign $driver_xy dx dy
+  $copy setLocation [expr {round($dx + $reach * ($fx / [llength $far] - $dx))}] [expr {round($dy + $reach * ($fy / [llength $far] - $dy))}]
   $copy setPlacementStatus PLACED
   lappend copies $copy
   lappend dirty_nets $net [$input getNet] $copy_net
@@ -178,7 +192,7 @@ global_connect
 foreach net [lsort -unique $dirty_nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -congestion_report_file $build_dir/9_clock_eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/9_clock_eco_congestion.rpt
 
 if {[info exists ::env(CLOCK_ECO_NO_ROUTE)]} {
   puts "clock_eco: CLOCK_ECO_NO_ROUTE set, the detailed router was not run"

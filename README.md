@@ -204,11 +204,12 @@ stepping A is in signoff/pending):
   runs; the sign-off's own proof did not finish. No test was found for
   it, and the interface specification gives no rule that separates it.
 - The stages' own transition report counts clock-buffer inputs against
-  the 150 ps data limit, which OpenSTA gives them, so it reported 0 clock
-  pins over 60 ps where there were 94 (run 06). `make clock-slews`
-  (scripts/clock_pin_slews.tcl) counts every clock pin at one corner and
-  stands beside it; the stage report is unchanged, because flow/load.tcl
-  is an input of every stage.
+  the 150 ps data limit, which OpenSTA gives them; its line says so
+  (commit 19f170a: "clock sinks over 60 ps", "other pins (tree-buffer
+  inputs among them) over 150 ps"). It missed 94 such pins in run 06
+  and the 6 of run 15 at SS. The clock ECO stage and `make
+  check-clock-slews` (scripts/clock_pin_slews.tcl) read every clock pin
+  against 60 ps; the stage report itself still does not.
 - Clock trunks across the SRAM columns: the tree stage leaves some trunk
   nets with loads on both sides of the data SRAM columns, and whether
   the global router takes them straight over the columns depended on
@@ -472,15 +473,15 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutants items; synthesis, floorplan and power grid (whose stage runs check_power_grid on VDD and VSS); the constraint, macro and supply-pin checks of flow/ci_check.tcl in both modes on the power grid's database; and `signoff run --early` on the floorplan database, where the tool judges taps by the rows only, since no cell is placed yet. Global placement, scan stitching and the floorplan check of the placed database (`make check-floorplan`, `make check-floorplan-bad`) left CI to keep it under 20 minutes (with them, CI of commit 4cf2790 took 2,620 s) |
 | `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2; run 15's peaked at 47.5 GB at 8 threads, with swap, and took 1 h 38 min; run 15 took about 4 h 15 min from synthesis on the 15-core build machine, counting the stage runs that were kept) |
-| `make signoff` | both steppings, one after the other: `make gds`; stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets and floorplan checks (and the floorplan check's bad case) (`make signoff-a`, 8 sign-off jobs); then `make eco` at 8 threads, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations (`make signoff-b`); then `make views` (outside CI). The branches ran side by side up to release 1.2; on the 47 GB build machine the ECO's router does not fit beside a sign-off run (run 16). Run 15's sign-off run of stepping A took 1 h 51 min at 8 jobs, its routing item the last |
+| `make signoff` | both steppings, one after the other: `make gds`; stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets, floorplan and clock-pin checks (and the bad cases of the floorplan and clock-pin checks) (`make signoff-a`, 8 sign-off jobs); then `make eco` at 8 threads, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations (`make signoff-b`); then `make views` (outside CI). The branches ran side by side up to release 1.2; on the 47 GB build machine the ECO's router does not fit beside a sign-off run (run 16). Run 15's sign-off run of stepping A took 1 h 51 min at 8 jobs, its routing item the last |
 | `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds, in three rounds: the first on stepping A's extraction, the second on the first round's routed and extracted database (eco/slew_routed.tcl), the third on the second round's (eco/slew_split.tcl); each round is routed before the next; then a route-fix stage and a threshold-swap stage (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
 | `make check-eco-route-bad` | the ECO route step's guide check on a copy of the legalized database with the touched cells left in place, which must stop the step (run 14's database: 143 nets without guides, the 132 slew buffers' and 11 delay cells' new nets; run 13's: 514) |
 | `make eco-picture` | the cells that the ECO changed, drawn over the die from its legalized database (build/rmu_b/pictures/) |
 | `make views` | hand-off views of each stepping (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC), under build/views/; each corner's Liberty is written in an OpenROAD session with that corner alone loaded (run 15's views of stepping A: 14 minutes at 2 threads) |
-| `make clock-eco` | the clock ECO on the post-route database (flow/clock_eco.tcl), a stage of the `make gds` chain between post-route and final: clock leaves with sinks over 58 ps at TT on the routed extraction get a copy of their buffer beside the far loads, and the changed nets are routed again by the global and detailed routers; with no such sink it writes the post-route database unchanged |
-| `make clock-slews-eco` | the clock ECO's database extracted in a session of its own (`make clock-eco-extract`) and its clock pins read at TT |
-| `make clock-slews` | transition of every clock pin at one corner (`CLOCK_SLEWS_ODB`, `CLOCK_SLEWS_PARASITICS`, `CLOCK_SLEWS_CORNER`; default the global-route database at TT) |
+| `make clock-eco` | the clock ECO on the post-route database (flow/clock_eco.tcl), a stage of the `make gds` chain between post-route and final: every clock net with an input pin (sink or tree-buffer input) over 57 ps at SS, TT or FF on the routed extraction gets a copy of its driver beside the far loads, and the changed nets are routed again by the global and detailed routers; a net driven by a block port is named and not split; with no net to split it writes the post-route database unchanged |
+| `make check-clock-slews`, `make check-clock-slews-bad` | the clock ECO's database extracted in a session of its own (`make clock-eco-extract`) and every clock pin read at SS, TT and FF, each corner in a session of its own, against the SDC's 60 ps on clock paths; fails on any pin over. The bad case reads the post-route database ahead of the clock ECO at SS and must see the check fail on a count of pins over (run 17: 6 pins, worst 64.9 ps). Both run in `make signoff-a` |
+| `make clock-slews` | transition of every clock pin at one corner (`CLOCK_SLEWS_ODB`, `CLOCK_SLEWS_PARASITICS`, `CLOCK_SLEWS_CORNER`; default the global-route database at TT; `CLOCK_SLEWS_STRICT=1` fails on any pin over) |
 | `make pictures` | the unit and clock-tree pictures of a routed database (`PICTURE_ODB=...`) |
 | `make bench` | `signoff run signoff/rmu.toml --only lock,design,bench` |
 | `make mutants` | mutants and coverage |
