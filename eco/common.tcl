@@ -5,7 +5,7 @@
 source flow/load.tcl
 
 set eco_dir      [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/rmu_b"}]
-set eco_input    [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/rmu/9_clock_eco.odb"}]
+set eco_input    [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/rmu/9_clock_swap.odb"}]
 set eco_mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set spef_dir     [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$eco_dir/spef"}]
 

@@ -4,7 +4,7 @@
 
 # Routed input of the ECO and the final database it is judged against
 ECO_FROM    ?= build/rmu
-ECO_INPUT   ?= $(ECO_FROM)/9_clock_eco.odb
+ECO_INPUT   ?= $(ECO_FROM)/9_clock_swap.odb
 ECO_START   ?= $(ECO_FROM)/final.odb
 ECO_DIR     ?= build/rmu_b
 ECO_THREADS ?= 4

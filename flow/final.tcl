@@ -2,7 +2,7 @@
 # final.tcl : fill, final database, DEF and netlist
 # ----------------------------------------------------------------------
 
-# FINAL_INPUT  routed database in the build folder: 9_clock_eco.odb for
+# FINAL_INPUT  routed database in the build folder: 9_clock_swap.odb for
 #              stepping A, 9_post.odb for stepping B's ECO
 
 source flow/load.tcl

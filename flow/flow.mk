@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard design.json rtl/*.sv rtl/*/*.sv) $(RTL_FILES))
 PYTHON_EXE  ?= python3
 KLAYOUT     := klayout -zz
 
-.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix clock-eco clock-eco-extract check-clock-slews check-clock-slews-bad final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
+.PHONY: synth floorplan pdn place scan placed cts shift-hold grt route post-extract post-route route-fix clock-eco clock-eco-extract clock-swap check-clock-slews check-clock-slews-bad final gds ci-flow check-floorplan check-floorplan-ci check-floorplan-bad route-estimate clock-slews clock-guides
 
 # ----------------------------------------------------------------------
 # Stages
@@ -93,31 +93,45 @@ clock-eco-extract: clock-eco
 	@$(STAGE) 9_clock_eco_extract $(BUILD_DIR)/9_clock_eco.spef $(BUILD_DIR)/9_clock_eco.odb flow/extract.tcl $(COMMON) -- \
 	  env CHECKPOINT=9_clock_eco.odb SPEF=9_clock_eco.spef $(OPENROAD) flow/extract.tcl
 
-# Every clock pin of the clock ECO's database (the final database's
-# netlist and wires) on its own extraction at SS, TT and FF, each corner in
-# a session of its own, against the SDC's 60 ps on clock paths; fails
-# when any pin is over at any corner
-check-clock-slews: clock-eco-extract
-	@status=0; for corner in ss tt ff; do \
-	  $(MAKE) --no-print-directory clock-slews CLOCK_SLEWS_ODB=9_clock_eco.odb \
-	    CLOCK_SLEWS_PARASITICS=$(BUILD_DIR)/9_clock_eco.spef CLOCK_SLEWS_CORNER=$$corner CLOCK_SLEWS_STRICT=1 || status=1; \
-	done; \
+# Hold and setup repaired again by threshold swaps on the clock ECO's
+# extraction, since the ECO moves clock arrivals (flow/clock_swap.tcl);
+# no wire changes, so that extraction holds for the result
+clock-swap: clock-eco-extract
+	@$(STAGE) 9_clock_swap $(BUILD_DIR)/9_clock_swap.odb $(BUILD_DIR)/9_clock_eco.odb $(BUILD_DIR)/9_clock_eco.spef \
+	  flow/clock_swap.tcl flow/vt_swap.tcl $(COMMON) $(SDC) -- env THREADS=8 $(OPENROAD) flow/clock_swap.tcl
+
+# Every clock pin of the database after the clock ECO and its swaps (the
+# final database's netlist and wires) on the ECO's extraction, which the
+# swaps leave valid, in func and in shift mode,
+# each at SS, TT and FF and each in a session of its own, against the
+# SDC's 60 ps on clock paths; fails when any pin is over in any mode at
+# any corner
+check-clock-slews: clock-swap
+	@status=0; for mode in func shift; do for corner in ss tt ff; do \
+	  $(MAKE) --no-print-directory clock-slews CLOCK_SLEWS_ODB=9_clock_swap.odb \
+	    CLOCK_SLEWS_PARASITICS=$(BUILD_DIR)/9_clock_eco.spef CLOCK_SLEWS_MODE=$$mode CLOCK_SLEWS_CORNER=$$corner \
+	    CLOCK_SLEWS_STRICT=1 || status=1; \
+	done; done; \
 	if [ $$status -eq 0 ]; then echo "check-clock-slews: PASS"; else echo "check-clock-slews: FAIL"; fi; exit $$status
 
-# The bad case: the post-route database ahead of the clock ECO, at SS,
-# where the ECO found pins over the limit; the check must fail there on
-# a count of pins over, not on a missing file or an unread pin
+# The bad case: the post-route database ahead of the clock ECO, at SS in
+# both modes, where the ECO found pins over the limit; the check must
+# fail in each mode on a count of pins over, not on a missing file or an
+# unread pin
 check-clock-slews-bad: post-route
-	@if $(MAKE) --no-print-directory clock-slews CLOCK_SLEWS_ODB=9_post.odb \
-	    CLOCK_SLEWS_PARASITICS=$(BUILD_DIR)/9_post_before.spef CLOCK_SLEWS_CORNER=ss CLOCK_SLEWS_STRICT=1; then \
-	  echo "check-clock-slews-bad: the check passed on the post-route database"; exit 1; fi; \
-	grep -q '^clock-slews: ss: FAIL, [1-9][0-9]* clock pins over' $(BUILD_DIR)/9_post_clock_slews_ss.log \
-	  || { echo "check-clock-slews-bad: the check failed without a count of pins over"; exit 1; }; \
-	echo "check-clock-slews-bad: the check fails on the post-route database, as it must"
+	@for mode in func shift; do \
+	  if $(MAKE) --no-print-directory clock-slews CLOCK_SLEWS_ODB=9_post.odb \
+	      CLOCK_SLEWS_PARASITICS=$(BUILD_DIR)/9_post_before.spef CLOCK_SLEWS_MODE=$$mode CLOCK_SLEWS_CORNER=ss \
+	      CLOCK_SLEWS_STRICT=1; then \
+	    echo "check-clock-slews-bad: the check passed on the post-route database in $$mode mode"; exit 1; fi; \
+	  grep -q "^clock-slews: $$mode/ss: FAIL, [1-9][0-9]* clock pins over" $(BUILD_DIR)/9_post_clock_slews_$${mode}_ss.log \
+	    || { echo "check-clock-slews-bad: the check failed in $$mode mode without a count of pins over"; exit 1; }; \
+	done; \
+	echo "check-clock-slews-bad: the check fails on the post-route database in both modes, as it must"
 
-final: clock-eco
-	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_clock_eco.odb flow/final.tcl $(COMMON) -- \
-	  env FINAL_INPUT=9_clock_eco.odb $(OPENROAD) flow/final.tcl
+final: clock-swap
+	@$(STAGE) 10_final $(BUILD_DIR)/final.odb $(BUILD_DIR)/9_clock_swap.odb flow/final.tcl $(COMMON) -- \
+	  env FINAL_INPUT=9_clock_swap.odb $(OPENROAD) flow/final.tcl
 
 # The stream reads the cells' LEF paths relative to the DEF's folder, so
 # the layer technology file is generated there.
@@ -160,20 +174,23 @@ route-estimate: placed
 	$(OPENROAD) flow/route_estimate.tcl > $(BUILD_DIR)/6_placed_grt.log 2>&1; \
 	  sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD_DIR)/6_placed_grt.log
 
-# Transition of every clock pin at one corner, for a database of the
-# build folder, in a session with that corner alone. The stages' own
-# slew reports count clock-buffer inputs against the data limit.
+# Transition of every clock pin at one corner in one mode, for a
+# database of the build folder, in a session with that corner alone. The
+# stages' own slew reports count clock-buffer inputs against the data
+# limit.
 CLOCK_SLEWS_ODB        ?= 8_grt.odb
 CLOCK_SLEWS_PARASITICS ?= global_routing
+CLOCK_SLEWS_MODE       ?= func
 CLOCK_SLEWS_CORNER     ?= tt
 CLOCK_SLEWS_STRICT     ?= 0
+CLOCK_SLEWS_NAME        = $(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_MODE)_$(CLOCK_SLEWS_CORNER)
 
 clock-slews:
-	CHECKPOINT=$(CLOCK_SLEWS_ODB) PARASITICS=$(CLOCK_SLEWS_PARASITICS) CORNER=$(CLOCK_SLEWS_CORNER) STRICT=$(CLOCK_SLEWS_STRICT) THREADS=4 \
-	  REPORT=$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).rpt \
-	  $(OPENROAD) scripts/clock_pin_slews.tcl > $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log 2>&1 \
-	  || { tail -5 $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log; exit 1; }
-	@grep '^clock-slews: ' $(BUILD_DIR)/$(basename $(CLOCK_SLEWS_ODB))_clock_slews_$(CLOCK_SLEWS_CORNER).log
+	CHECKPOINT=$(CLOCK_SLEWS_ODB) PARASITICS=$(CLOCK_SLEWS_PARASITICS) MODE=$(CLOCK_SLEWS_MODE) CORNER=$(CLOCK_SLEWS_CORNER) \
+	  STRICT=$(CLOCK_SLEWS_STRICT) THREADS=4 REPORT=$(CLOCK_SLEWS_NAME).rpt \
+	  $(OPENROAD) scripts/clock_pin_slews.tcl > $(BUILD_DIR)/$(CLOCK_SLEWS_NAME).log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/$(CLOCK_SLEWS_NAME).log; exit 1; }
+	@grep '^clock-slews: ' $(BUILD_DIR)/$(CLOCK_SLEWS_NAME).log
 
 # Global-route guides of the leaf and the other clock nets by layer, for a
 # database of the build folder that holds guides

@@ -11,27 +11,31 @@
 #
 #   CHECKPOINT  database in the build folder (for example 8_grt.odb)
 #   CORNER      tt (default), ss or ff
+#   MODE        func (default) or shift: the SDC read (sdc/rmu_MODE.sdc)
 #   PARASITICS  placement (default), global_routing, or a SPEF file
 #   LIMIT_PS    60 (default)
 #   REPORT      report file in the build folder
 #   STRICT      when 1, the script fails when a pin is over the limit
 #
-# Prints 'clock-slews: CORNER: N of M clock pins over L ps, worst W ps at
-# PIN' and fails when a pin has no transition or no pin is found; with
-# STRICT=1 it prints 'clock-slews: CORNER: FAIL' or 'clock-slews: CORNER:
-# PASS' after it and fails on any pin over the limit.
+# Prints 'clock-slews: MODE/CORNER: N of M clock pins over L ps, worst W
+# ps at PIN' and fails when a pin has no transition or no pin is found;
+# with STRICT=1 it prints 'clock-slews: MODE/CORNER: FAIL' or
+# 'clock-slews: MODE/CORNER: PASS' after it and fails on any pin over the
+# limit.
 
 source flow/load.tcl
 
 set checkpoint $::env(CHECKPOINT)
 set corner     [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "tt"}]
+set mode       [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
 set limit_ps   [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 60}]
 set report     [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "clock_pin_slews_$corner.rpt"}]
 set strict     [expr {[info exists ::env(STRICT)] && $::env(STRICT) eq "1"}]
 
+if {$mode ni {func shift}} { error "clock-slews: unknown mode $mode" }
 open_checkpoint $checkpoint $corner
-read_sdc sdc/rmu_func.sdc
+read_sdc sdc/rmu_$mode.sdc
 set_propagated_clock [all_clocks]
 
 switch -- $parasitics {
@@ -67,7 +71,7 @@ set unit_ps [expr {[sta::unit_scale time] < 1e-10 ? 1.0 : 1000.0}]
 set rows [lsort -real -decreasing -index 2 $rows]
 set over 0
 set fp [open $build_dir/$report w]
-puts $fp "# clock-pin transitions at $corner ($parasitics), from $checkpoint, limit $limit_ps ps"
+puts $fp "# clock-pin transitions in $mode mode at $corner ($parasitics), from $checkpoint, limit $limit_ps ps"
 foreach row $rows {
   lassign $row name net slew
   set ps [expr {$slew * $unit_ps}]
@@ -76,12 +80,12 @@ foreach row $rows {
 }
 close $fp
 lassign [lindex $rows 0] worst_name worst_net worst_slew
-puts [format "clock-slews: %s: %d of %d clock pins over %g ps, worst %.1f ps at %s (%s), list in %s" \
-  $corner $over $total $limit_ps [expr {$worst_slew * $unit_ps}] $worst_name $worst_net $report]
+puts [format "clock-slews: %s/%s: %d of %d clock pins over %g ps, worst %.1f ps at %s (%s), list in %s" \
+  $mode $corner $over $total $limit_ps [expr {$worst_slew * $unit_ps}] $worst_name $worst_net $report]
 if {$strict} {
   if {$over} {
-    puts "clock-slews: $corner: FAIL, $over clock pins over $limit_ps ps"
+    puts "clock-slews: $mode/$corner: FAIL, $over clock pins over $limit_ps ps"
     exit 1
   }
-  puts "clock-slews: $corner: PASS"
+  puts "clock-slews: $mode/$corner: PASS"
 }
