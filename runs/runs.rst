@@ -27,6 +27,7 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
 14     ad07798    B GDS [#]_   -2.0        -0.004    +2.8       n/a       0         n/a         run14_eco_b.rst
 15     580da7f    GDS [#]_     +6.1        0.0       +5.5       0         0         n/a         run15_relayout.rst
 16     580da7f    B GDS [#]_   +13.8       0         +2.2       n/a       0         n/a         run16_eco_b.rst
+17     580da7f    GDS [#]_     +8.3        0         +2.3       0         0         n/a         run17_clock_slews.rst
 =====  =========  ===========  ==========  ========  =========  ========  ======  ==========  ==========================
 
 .. [#] FF corner with ideal clocks, before any hold repair.
@@ -124,6 +125,16 @@ Run    RTL        Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC   
    first round read -1.5 ps and 359 pins over at SS, the routed second
    round -11.6 ps and 92 pins over. B's whole sign-off run on the final
    database is SIGNOFF PASS (setup +13.842 ps, hold +2.171 ps).
+.. [#] Stepping A from synthesis on the RTL of run 15 with run 15's flow up
+   to the post-route stage (the same figures there), then the clock ECO
+   that reads every clock pin at SS, TT and FF (commits ea9d5a0 and
+   cae449c) and the clock swap stage (commit 3faed1b). Slack from the
+   whole sign-off run on the final database, SIGNOFF PASS (setup +8.332 ps
+   at SS func, hold +2.301 ps at FF); the first sign-off run, on the
+   clock ECO's database before the swap stage, failed hold at FF
+   (-2.931 ps, 13 endpoints). DRC is the router's count after the clock
+   ECO's route. 0 of 24,897 clock pins over 60 ps in both modes at SS, TT
+   and FF (``make check-clock-slews``).
 
 Area is the standard-cell area without taps, fill and macros. DRC is
 ``n/a`` until a run is routed in detail.

@@ -13,7 +13,17 @@ at 800 MHz, and sustains one line per core cycle on hits.
 
 ![Cells by unit over the final database, run 15](runs/img/run15_units_small.png)
 
-**At this commit both steppings are signed off on the current RTL.** Commit 580da7f mends the request FIFO's wait after
+**At this commit stepping A, as `make` builds it (run 17,
+runs/run17_clock_slews.rst), is signed off: SIGNOFF PASS rmu, and every
+clock pin is under the SDC's 60 ps on clock paths in both modes at SS,
+TT and FF (`make check-clock-slews`, worst 58.3 ps). Stepping B has not
+been built on that database**: its sign-off (run 16, SIGNOFF PASS rmu_b)
+is of an ECO on run 15's stepping-A database, whose clock tree has 6
+clock pins over 60 ps at SS, which the sign-off command does not flag
+(section Known issues). Figures below name their run: run 17 for
+stepping A unless a row says otherwise, run 16 for stepping B.
+
+Commit 580da7f mends the request FIFO's wait after
 a reset, after which `fab_req_ready` could stay low for good
 (specification, section 8.2; interface specification, section 12.3),
 with a bench case that fails without the mend. Run 15
@@ -25,6 +35,20 @@ setup repair after the route stage's transition repair (commit
 bd7104a), and transition repair at every corner in the post-route stage
 (commit c448268).
 
+- Stepping A, run 17's whole sign-off run (`make signoff-a`, 16:57 to
+  18:57 UTC on 29 December 2026, final database of 16:49 UTC from the
+  flow of commit 3faed1b): **SIGNOFF PASS rmu** (28 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record). Setup
+  +8.332 ps (SS func), hold +2.301 ps (FF, both modes), power
+  112.44 mW, IR drop 0.740%. The own checks of `make signoff-a` passed
+  on the same database, the clock-pin check among them, and the bad
+  cases of the floorplan and clock-pin checks failed as they must. Run
+  17 differs from run 15 after the post-route stage alone: the clock
+  ECO now reads every clock pin at SS, TT and FF and split four nets
+  (commits ea9d5a0 and cae449c), and a clock swap stage repairs the hold
+  that the split nets' moved arrivals broke (commit 3faed1b; the first
+  sign-off run on the clock ECO's database failed hold at FF, -2.931 ps
+  on 13 scan endpoints).
 - Stepping A, run 15's third whole sign-off run (`make signoff-a`, 11:42
   to 13:54 UTC on 27 December 2026, database of 10:58 UTC from the
   flow of commit c448268, pending file of commit 9973638): **SIGNOFF PASS rmu**
@@ -69,7 +93,10 @@ row between the stacked data SRAMs, commit 268a413; the tree stage's
 macro-straddle split, commit c1c0260; sign-off: 26 passed, open on one
 clock pin at 62.089 ps and a stale pending row); run 12 closed clocks
 (the clock ECO stage, commits 6cf4cc9 and d47093f, which on run 15 found
-no clock sink over its 58 ps target and wrote its input unchanged).
+no clock sink over its 58 ps target at TT and wrote its input unchanged;
+it read sinks alone, and run 15's database has 6 leaf-buffer inputs over
+60 ps at SS); run 17 closed those (the clock ECO reads every clock pin
+at three corners, and a clock swap stage repairs hold after it).
 
 ## RTL freeze
 
@@ -108,33 +135,38 @@ first estimate.
 
 ## Targets and measured results: stepping A
 
-The run 15 column is run 15's third whole sign-off run (SIGNOFF PASS;
-database of 10:58 UTC from the flow of commit c448268, 27 December 2026,
-record runs/run15_relayout.rst) unless the cell names another source. The run 12 column is run 12's sign-off run
-on the RTL before the mend (release 1.2 gave every figure of it again).
+The run 17 column is run 17's whole sign-off run (SIGNOFF PASS; final
+database of 16:49 UTC from the flow of commit 3faed1b, 29 December
+2026, record runs/run17_clock_slews.rst) and the own checks of the same
+`make signoff-a`, unless the cell names another source. The run 15
+column is run 15's third whole sign-off run (SIGNOFF PASS; database of
+10:58 UTC from the flow of commit c448268, 27 December 2026, record
+runs/run15_relayout.rst): the same RTL and flow up to the post-route
+stage, before the clock ECO read every clock pin. Run 12's figures, on
+the RTL before the mend, are in its record.
 
-| Target | Limit | Run 15 (current RTL) | Run 12 (RTL before the mend) |
+| Target | Limit | Run 17 (current flow) | Run 15 |
 |---|---|---|---|
 | Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1,000 | 1,000 | 1,000 |
 | Hit latency (`bench_hit_latency_cycles`) | at most 9 | 8 | 8 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass: lines 100%, branches 98.9%, mutants 29 of 30 and 20 of 20; mutant 21 survives (listed below) | the same |
-| Synthesized cells | size check | 98,287 (sign-off's count; the flow's synthesis log 98,308) | 98,387 |
-| Placed cells | plan 127,000 (118,000 to 136,000) | 128,990 (sign-off's count and `make check-targets` of 11:50 UTC, pass) | 125,802 (own targets check) |
+| Synthesized cells | size check | 98,287 (sign-off's count; the flow's synthesis log 98,308) | the same |
+| Placed cells | plan 127,000 (118,000 to 136,000) | 128,994 (`make check-targets`, pass) | 128,990 |
 | Structure | pass | pass, 7 of 7 | pass, 7 of 7 |
-| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +6.133 ps at SS func; TT +186.5 ps, FF +257.8 ps; shift +238.8 ps at SS | pass; +10.087 ps at SS func |
-| Hold, all modes and corners | WNS 0 | pass; worst +5.478 ps at FF (both modes); TT +12.5 ps, SS +23.9 ps | pass; +0.551 ps at FF (scan_in[7] to a miss-table flop's scan input) |
-| Utilization | 54 to 58% (outline sized for 56%) | 56.37% (sign-off's figure and `make check-targets`, pass) | 55.76% (own targets check) |
+| Setup, all modes and corners | WNS 0 | pass (slack 45 of 45 items); worst +8.332 ps at SS func (bank_fill_vpn[2] to a TLB SRAM's address); TT +194.7 ps, FF +267.0 ps; shift +235.7 ps at SS | pass; +6.133 ps at SS func |
+| Hold, all modes and corners | WNS 0 | pass; worst +2.301 ps at FF (both modes; rx_pass[92] to a line-slot flop's scan input); TT +10.1 ps, SS +18.4 ps | pass; +5.478 ps at FF |
+| Utilization | 54 to 58% (outline sized for 56%) | 56.37% (`make check-targets`, pass) | 56.37% |
 | Outline | about 2:1, die at most 54,921 um2 | core 328.05 x 164.16 um, die 54,920.5 um2 | the same |
-| SLVT share | at most 25% | 4.70% (6,057 of 128,990 cells; `make check-targets`, pass) | 3.36% |
-| Clock insertion and skew | own bars 400 ps, 10% of the period | `make check-targets`: core_clk 311.2 ps and 89.6 ps at SS, skew 63.0 ps at FF; fabric_clk 126.5 ps and 45.5 ps at SS, pass. The sign-off's own figures: skew 81.2 ps, port skew 51.2 ps | core_clk 335.6 ps, 97.8 ps at SS (own targets check) |
-| Clock transition at TT | 60 ps | pass (clocks 16 of 16 items); worst clock pin 35.3 ps; the flow's clock ECO read 36.0 ps worst and changed nothing | pass; 45.387 ps |
+| SLVT share | at most 25% | 4.70% (6,061 of 128,994 cells; `make check-targets`, pass) | 4.70% |
+| Clock insertion and skew | own bars 400 ps, 10% of the period | `make check-targets`: core_clk 310.6 ps and 89.3 ps at SS, skew 64.9 ps at FF; fabric_clk 131.2 ps and 44.6 ps at SS, pass. The sign-off's own figures: skew 81.0 ps, port skew 49.3 ps | core_clk 311.2 ps and 89.6 ps at SS; skew 81.2 ps, port skew 51.2 ps (sign-off) |
+| Clock transition | 60 ps on every clock-path pin at every corner (SDC); the sign-off's clocks item reads sinks at TT | pass: clocks item 16 of 16 (worst sink 35.3 ps at TT); `make check-clock-slews` 0 of 24,897 clock pins over 60 ps in func and shift at SS, TT and FF, worst 58.3 ps at SS (clkbuf_0_core_clk/A, the core_clk port net) | **Miss** at SS: 6 leaf-buffer inputs over 60 ps, worst 64.88 ps (section Known issues); clocks item pass, 35.3 ps at TT |
 | Macros, sdc, constraints, exceptions | pass | pass | pass |
-| Router violations | 0 | 0 after 8 iterations of the route stage (1 h 38 min at 8 threads, 47.5 GB peak); the sign-off's routing item 6 of 6 | 0; routing 6 of 6 |
+| Router violations | 0 | 0: the route stage as in run 15 (0 after 8 iterations), the clock ECO's route 0 markers after 6 iterations; the sign-off's routing item 6 of 6 | 0 after 8 iterations of the route stage (1 h 38 min at 8 threads, 47.5 GB peak); routing 6 of 6 |
 | DRC, LVS | none | none: drc 3 of 3 items (the deck on 116 of the die's 578 windows, as the tool draws them), lvs 7 of 7 | none |
-| Static IR drop | 3% | 0.740% (5.18 mV) | 0.747% on VSS |
-| Power | figure | 112.45 mW (leakage 3.11 mW, clock 20.21 mW, macros 74.10 mW) | 110.30 mW |
-| Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items). The first run, before commit c448268, failed (11 of 13): 9 loads of net38336 over at FF in both modes, worst 152.0 ps at _106313_/A2; the flow reads 147.35 ps on that net at FF after the repair | pass; worst data pin 145.1 ps at SS |
-| Scan shift, four-state reset | pass | pass on run 15's final netlist (16 chains, 0 errors; four-state PASS), with the floorplan check (PASS) and its bad case (fails as it must), run by hand at 11:50 UTC on the database of 10:58 UTC | pass (16 chains, 0 errors) |
+| Static IR drop | 3% | 0.740% (5.18 mV on VSS) | 0.740% |
+| Power | figure | 112.44 mW (leakage 3.11 mW, clock 20.20 mW, macros 74.10 mW) | 112.45 mW |
+| Electrical (transition) | 150 ps data, 60 ps clock | pass (13 of 13 items); worst data pin 147.3 ps at FF (_106313_/A2, a load of net38336) | pass (13 of 13) after commit c448268; the first run failed (11 of 13): 9 loads of net38336 over at FF, worst 152.0 ps |
+| Scan shift, four-state reset | pass | pass on run 17's final netlist (16 chains, 0 errors; four-state PASS), with the floorplan check (PASS) and its bad case (fails as it must), in `make signoff-a` | pass (16 chains, 0 errors) |
 
 The bench prints the latency as the core edges from the fabric handshake to
 `el_req_valid`, less the four-edge crossing into the FIFO head register
@@ -178,7 +210,11 @@ before the mend.
 
 On the current RTL, run 15's third whole sign-off run is
 SIGNOFF PASS rmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record: electrical, open in the first run on one net at FF,
-closed by the post-route stage of commit c448268.
+closed by the post-route stage of commit c448268. Run 15's database has
+6 clock pins over 60 ps at SS, which no sign-off item flags; run 17
+closes them (the clock ECO of commits ea9d5a0 and cae449c, the clock
+swap stage of commit 3faed1b), and its whole sign-off run is SIGNOFF
+PASS rmu with the same 28 items.
 
 Open or weak, with their figures in the run records (no row of
 stepping A is in signoff/pending):
@@ -186,14 +222,24 @@ stepping A is in signoff/pending):
 - Transition margin: the load swaps of commit c448268 leave net38336 at
   147.35 ps at FF in the flow's reading, 2.65 ps under the limit rather
   than the 3 ps aimed at.
-- Hold margin: run 15's worst hold slack is +5.478 ps at FF (run 12:
-  +0.551 ps, scan_in[7] to a miss-table flop's scan input, whose input
-  budget follows the tree). The flow's own STA read +5.48 ps after the
-  post-route stage.
-- Clock-pin margin in the flow's reading (run 12): the worst of 24,331
-  clock pins at TT was 58.5 ps (a macro-tree buffer input, which the
-  sign-off's 20,644 pins leave out). Run 15's clock ECO read 36.0 ps
-  worst over the clock leaves' sinks.
+- Hold margin: run 17's worst hold slack is +2.301 ps at FF, both
+  modes (run 15: +5.478 ps; run 12: +0.551 ps). The clock ECO's splits
+  move clock arrivals (the loads of clkbuf_5_16_0_core_clk_eco come
+  18 ps later at FF than through the original driver), and the clock
+  swap stage brings hold back by threshold swaps alone: six endpoints
+  stay under its 5 ps target (1.8 to 2.7 ps in the flow's reading),
+  with no cell on their paths that a swap can slow within its 30 ps
+  setup guard. The flow read +1.80 ps after the swap stage.
+- Clock-pin margin: run 17's worst clock pin is the root buffer's input
+  on the core_clk port net, 58.3 ps at SS (1.7 ps under the limit); the
+  clock ECO does not split a net that a port drives, and the edge there
+  follows the SDC's driving cell. The other 24,896 clock pins are at
+  53.9 ps or less at SS, 47.2 ps or less at TT and FF.
+- The clock ECO's detailed route stopped once on DRT-1231 at an
+  untouched scan-enable pin (u_pass_pipe.g2_pass[181]_reg/SE) in both
+  of run 17's forms, as in run 16's ECO routes; the stage destroys that
+  pin's net and routes again, and the second attempt ended at 0
+  markers. The cause of the missing access point was not found.
 - Mutant 21 survives (rtl/rmu_stage_reg.sv, line 30: the reset term of
   the payload clock-gate enable stuck at 1, in `u_elem_gen.u_g2_reg`
   alone). It changes no output: the register then reloads on idle cycles
@@ -209,7 +255,12 @@ stepping A is in signoff/pending):
   inputs among them) over 150 ps"). It missed 94 such pins in run 06
   and the 6 of run 15 at SS. The clock ECO stage and `make
   check-clock-slews` (scripts/clock_pin_slews.tcl) read every clock pin
-  against 60 ps; the stage report itself still does not.
+  against 60 ps; the stage report itself still does not, and the clock
+  ECO judges pins on the func constraints alone (the check reads both
+  modes).
+- The hand-off views and their figures in doc/integration.rst are run
+  15's (stepping A) and run 16's (stepping B); `make views` was not run
+  on run 17's database.
 - Clock trunks across the SRAM columns: the tree stage leaves some trunk
   nets with loads on both sides of the data SRAM columns, and whether
   the global router takes them straight over the columns depended on
@@ -217,6 +268,19 @@ stepping A is in signoff/pending):
   top; run 11's did not). Resistance-aware global routing took every
   such net straight in a trial on run 15's database; nothing in the flow
   checks the clock nets' detours after global routing.
+
+## Known issues
+
+Misses against the kit's rules or the project's limits that the
+sign-off command does not show, each under the name it was raised by.
+They are listed here and not in signoff/pending, since no sign-off item
+fails on them.
+
+| Item | Miss | State at this commit |
+|---|---|---|
+| rmu:electrical:slew/func/SS | Run 15's signed-off database: 6 clock pins over the SDC's 60 ps on clock paths at SS; worst clkbuf_leaf_452_core_clk/A 64.88 ps, clkbuf_leaf_498_core_clk/A 62.66 ps. All six are leaf-buffer inputs on two branch nets (clknet_6_50__leaf_core_clk, clknet_6_46__leaf_core_clk); the flow's extraction reads the same six (64.9 and 62.7 ps worst; `make check-clock-slews-bad`, run 17) | closed for stepping A in run 17's database: the clock ECO split those two nets and two more (commits ea9d5a0, cae449c); `make check-clock-slews` reads 0 of 24,897 clock pins over 60 ps at SS, TT and FF, worst 58.3 ps at SS; the database's whole sign-off run is SIGNOFF PASS rmu |
+| rmu:electrical:slew/shift/SS | The same 6 pins in shift mode (the same nets and values; `make check-clock-slews-bad` in shift mode, run 17) | closed for stepping A as the row above: `make check-clock-slews` reads shift mode too, 0 pins over at SS, TT and FF, worst 58.3 ps |
+| stepping B (rmu_b), not raised | Run 16's database keeps run 15's clock tree: its ECO changes no clock net, so the same six pins are expected over at SS; they were not read, since run 16's build is gone | open: `make eco` now starts from run 17's database after the clock swap stage (build/rmu/9_clock_swap.odb); stepping B has not been built or signed off on it |
 
 ## Stepping B
 
@@ -398,6 +462,11 @@ that database:
 
 ### Open for stepping B
 
+- Run 16 was built on run 15's clock-ECO database, which has 6 clock
+  pins over 60 ps at SS (section Known issues); B's ECO changes no clock
+  net, and its clock pins were not read at SS. `make eco` now starts
+  from run 17's database after the clock swap stage, and stepping B has not been built
+  or signed off on it.
 - The ECO's route steps stopped on DRT-1231 at scan-enable pins that the
   ECO did not touch: u_pass_pipe.g2_pass[181]_reg/SE in every try of
   the first round, u_dc_array.gen_set[39].valid[1]_reg/SE in the third;
@@ -474,14 +543,15 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutants items; synthesis, floorplan and power grid (whose stage runs check_power_grid on VDD and VSS); the constraint, macro and supply-pin checks of flow/ci_check.tcl in both modes on the power grid's database; and `signoff run --early` on the floorplan database, where the tool judges taps by the rows only, since no cell is placed yet. Global placement, scan stitching and the floorplan check of the placed database (`make check-floorplan`, `make check-floorplan-bad`) left CI to keep it under 20 minutes (with them, CI of commit 4cf2790 took 2,620 s) |
 | `make gds` | every flow stage from synthesis to build/rmu/final.gds (detailed routing needs Debian's libjemalloc2; run 15's peaked at 47.5 GB at 8 threads, with swap, and took 1 h 38 min; run 15 took about 4 h 15 min from synthesis on the 15-core build machine, counting the stage runs that were kept) |
 | `make signoff` | both steppings, one after the other: `make gds`; stepping A's whole sign-off run with `--record` and its scan shift, four-state, targets, floorplan and clock-pin checks (and the bad cases of the floorplan and clock-pin checks) (`make signoff-a`, 8 sign-off jobs); then `make eco` at 8 threads, stepping B's sign-off run with `--record`, `make check-eco` and B's scan shift and four-state simulations (`make signoff-b`); then `make views` (outside CI). The branches ran side by side up to release 1.2; on the 47 GB build machine the ECO's router does not fit beside a sign-off run (run 16). Run 15's sign-off run of stepping A took 1 h 51 min at 8 jobs, its routing item the last |
-| `make eco` | stepping B as an ECO on build/rmu/9_clock_eco.odb (stepping A's routed database after the clock ECO), to build/rmu_b/final.gds, in three rounds: the first on stepping A's extraction, the second on the first round's routed and extracted database (eco/slew_routed.tcl), the third on the second round's (eco/slew_split.tcl); each round is routed before the next; then a route-fix stage and a threshold-swap stage (stages in eco/eco.mk) |
+| `make eco` | stepping B as an ECO on build/rmu/9_clock_swap.odb (stepping A's routed database after the clock ECO and its threshold swaps), to build/rmu_b/final.gds, in three rounds: the first on stepping A's extraction, the second on the first round's routed and extracted database (eco/slew_routed.tcl), the third on the second round's (eco/slew_split.tcl); each round is routed before the next; then a route-fix stage and a threshold-swap stage (stages in eco/eco.mk) |
 | `make check-eco`, `make check-eco-bad` | stepping B's own targets (instances touched at most 4%, hold-buffer area at most 10%, fixed cells in place) and their failing case |
 | `make check-eco-route-bad` | the ECO route step's guide check on a copy of the legalized database with the touched cells left in place, which must stop the step (run 14's database: 143 nets without guides, the 132 slew buffers' and 11 delay cells' new nets; run 13's: 514) |
 | `make eco-picture` | the cells that the ECO changed, drawn over the die from its legalized database (build/rmu_b/pictures/) |
 | `make views` | hand-off views of each stepping (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC), under build/views/; each corner's Liberty is written in an OpenROAD session with that corner alone loaded (run 15's views of stepping A: 14 minutes at 2 threads) |
 | `make clock-eco` | the clock ECO on the post-route database (flow/clock_eco.tcl), a stage of the `make gds` chain between post-route and final: every clock net with an input pin (sink or tree-buffer input) over 57 ps at SS, TT or FF on the routed extraction gets a copy of its driver beside the far loads, and the changed nets are routed again by the global and detailed routers; a net driven by a block port is named and not split; with no net to split it writes the post-route database unchanged |
-| `make check-clock-slews`, `make check-clock-slews-bad` | the clock ECO's database extracted in a session of its own (`make clock-eco-extract`) and every clock pin read at SS, TT and FF, each corner in a session of its own, against the SDC's 60 ps on clock paths; fails on any pin over. The bad case reads the post-route database ahead of the clock ECO at SS and must see the check fail on a count of pins over (run 17: 6 pins, worst 64.9 ps). Both run in `make signoff-a` |
-| `make clock-slews` | transition of every clock pin at one corner (`CLOCK_SLEWS_ODB`, `CLOCK_SLEWS_PARASITICS`, `CLOCK_SLEWS_CORNER`; default the global-route database at TT; `CLOCK_SLEWS_STRICT=1` fails on any pin over) |
+| `make clock-swap` | hold and setup repaired again by threshold swaps on the clock ECO's own extraction (`make clock-eco-extract`), since the ECO moves clock arrivals (flow/clock_swap.tcl): a swap for hold keeps 30 ps of setup slack, a swap for setup keeps 10 ps of hold slack, then data-pin transition swaps at SS, TT and FF; no cell is added or moved and no wire changes; writes build/rmu/9_clock_swap.odb, which the final stage reads |
+| `make check-clock-slews`, `make check-clock-slews-bad` | the database after the clock ECO and its swaps (build/rmu/9_clock_swap.odb) on the clock ECO's extraction (`make clock-eco-extract`, in a session of its own; the swaps change no wire), every clock pin read in func and in shift mode at SS, TT and FF, each mode and corner in a session of its own, against the SDC's 60 ps on clock paths; fails on any pin over. The bad case reads the post-route database ahead of the clock ECO at SS in both modes and must see the check fail in each on a count of pins over (run 17: 6 pins, worst 64.9 ps). Both run in `make signoff-a` |
+| `make clock-slews` | transition of every clock pin at one corner in one mode (`CLOCK_SLEWS_ODB`, `CLOCK_SLEWS_PARASITICS`, `CLOCK_SLEWS_MODE`, `CLOCK_SLEWS_CORNER`; default the global-route database in func mode at TT; `CLOCK_SLEWS_STRICT=1` fails on any pin over) |
 | `make pictures` | the unit and clock-tree pictures of a routed database (`PICTURE_ODB=...`) |
 | `make bench` | `signoff run signoff/rmu.toml --only lock,design,bench` |
 | `make mutants` | mutants and coverage |
