@@ -546,8 +546,10 @@ The tree is built to about 50 ps at the typical corner, so that routing
 keeps a margin, and the slow corner reads the largest edges. After routing,
 the clock ECO stage splits every clock net with a pin over 57 ps at SS, TT
 or FF on the routed extraction, giving its far loads a copy of the net's
-driver, and ``make check-clock-slews`` reads every clock pin of the result
-on its own extraction in func and shift mode at the three corners. The leaf
+driver. A copy moves its loads' arrivals, so the clock swap stage then
+repairs hold and setup again by threshold swaps on the ECO's extraction,
+and ``make check-clock-slews`` reads every clock pin of the result on that
+extraction in func and shift mode at the three corners. The leaf
 drivers are sized from the Liberty tables of the typical corner at an input
 edge of 10 ps, with 0.17 fF/um of wire (the kit's clock wire estimate on
 M5), 0.49 fF for a flop clock pin and 2.27 fF for an ``ICGx5`` clock pin.
